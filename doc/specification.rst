@@ -1,0 +1,390 @@
+Hobby-LL specification
+======================
+
+Hobby-LL is the link layer of one coherent socket-to-socket link. It sits
+between the link PHY on its east side and the mesh stop on its west side. On
+the PHY side it moves one 192-bit flit per link clock in each direction. On the
+mesh side it moves 48-bit headers and 64-byte lines, as 256-bit beats, in each
+direction. The processor has four links, and each link has its own copy of the
+block beside its PHY. The block is one hardened level, ``hobby_ll``, built on
+ASAP7 and signed off flat.
+
+The protocol basis is the Intel QuickPath Interconnect presentation at Hot
+Chips 21 (sections Link Layer, Virtual Channels Mapping Function, Interleaving
+of Messages and CRC Protection Properties). The flit format, the retry rules
+and the credit rules below are this block's own.
+
+Message classes and headers
+---------------------------
+
+A message is one header, or one header followed by one 64-byte line. There are
+six message classes. DRS and NCB messages carry a line, and the others do not.
+
+======  =====  ==========================================
+Class   Code   Carries a line
+======  =====  ==========================================
+HOM     0      no
+SNP     1      no
+NDR     2      no
+DRS     3      yes
+NCS     4      no
+NCB     5      yes
+======  =====  ==========================================
+
+A header is 48 bits. The block reads only its top three fields and passes the
+rest through unchanged.
+
+=========  ======  ==============================================================
+Bits       Field   Meaning
+=========  ======  ==============================================================
+47:45      class   message class code. Codes 6 and 7 are never presented.
+44         vn      virtual network requested by the mesh stop, VN0 or VN1
+43         vna     set by the transmitting block when the header used a VNA
+                   credit. The mesh stop's value on transmit is ignored. On
+                   receive the block delivers the bit as received.
+42:0       body    opaque to the link layer
+=========  ======  ==============================================================
+
+Credit pools
+------------
+
+There are 13 credit pools, numbered as follows.
+
+=========  ================================
+Pool       Meaning
+=========  ================================
+0 to 5     VN0, class 0 to 5
+6 to 11    VN1, class 0 to 5
+12         VNA, shared by every class
+=========  ================================
+
+A header that uses pool ``p`` is charged to that pool at the transmitter
+and is held against the same pool at the receiver until the mesh stop takes
+it. A DRS or NCB header's credit also covers its line, because every data
+region is at least as large as the credits that can target it.
+
+Flit format
+-----------
+
+A flit is 192 bits. Bits 191 to 176 hold the CRC, and bits 175 to 0 are the
+payload. Bit 175 tells the two kinds of flit apart in every receive state.
+
+Data flit (bit 175 = 0)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ========  =========================================================
+Bits       Field     Meaning
+=========  ========  =========================================================
+175        kind      0
+174        poison    the line that this flit belongs to is not valid
+173:171    zero      sent as 0, ignored on receive
+170:0      chunk     line data
+=========  ========  =========================================================
+
+A line takes three data flits, in order. The first carries line bits 170 to
+0, the second bits 341 to 171, and the third bits 511 to 342 in chunk bits
+169 to 0, with chunk bit 170 sent as 0. The poison bit of every data flit of
+a line is equal. A line is poisoned at the receiver if any of its flits has
+the bit set.
+
+Header flit (bit 175 = 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ============  ===================================================
+Bits       Field         Meaning
+=========  ============  ===================================================
+175        kind          1
+174:172    type          see the table of types
+171:169    slot_valid    bit 2 for slot 0, bit 1 for slot 1, bit 0 for
+                         slot 2 (type HDR only)
+168:165    data_count    data flits announced by this flit: 3 for each
+                         DRS or NCB header in its slots
+164        ack_valid     the ack field is valid
+163:156    ack           cumulative acknowledge: the next sequence number
+                         that the sender of this flit expects to receive
+155:152    cr_pool       credit pool of the credit return (0 to 12)
+151:148    cr_count      credits returned to ``cr_pool``; 0 for none
+147:144    zero          sent as 0, ignored on receive
+143:96     slot 0        header, or type-specific field
+95:48      slot 1        header
+47:0       slot 2        header, or type-specific field
+=========  ============  ===================================================
+
+======  ============  ==========  ============================================
+Code    Type          Sequenced   Contents
+======  ============  ==========  ============================================
+0       HDR           yes         up to three headers and a credit return
+1       NULL          no          an acknowledge only
+2       RETRY_REQ     no          slot 2 bits 7:0: the first sequence number
+                                  that the receiver wants again
+3       REPLAY_START  no          slot 2 bits 7:0: first replayed sequence
+                                  number ``S``; bits 15:8: the sequence
+                                  number ``E`` after the last replayed flit
+4       INIT          no          slot 2 bit 0: ``seen``, set once the sender
+                                  has received an INIT flit from the peer
+5 to 7  reserved      no          never sent. A flit with one is an error.
+======  ============  ==========  ============================================
+
+Every flit that the peer must act on once and only once is sequenced: data
+flits and HDR flits. An HDR flit carries at least one header or a non-zero
+credit return. Every type but INIT carries a valid acknowledge. The fields
+slot_valid, data_count, cr_pool and cr_count are zero in unsequenced flits.
+
+The headers of one HDR flit are of different classes, and fill the slots
+from slot 0 in the order in which they were picked. For each DRS or NCB
+header, in slot order, three data flits follow on the link. Further header
+flits may be inserted between those data flits, and such an inserted flit
+announces no data (its slots hold no DRS or NCB header).
+
+Sequence numbers and CRC
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each sequenced flit gets the next 8-bit sequence number, starting at 0 after
+link initialization. The number is not carried in the flit. The receiver
+counts sequenced flits, and the rolling CRC ties each one to the flits before
+it.
+
+The CRC is CRC-16 with the polynomial x^16 + x^12 + x^5 + 1 (0x1021), shifted
+in from payload bit 175 down to bit 0, with no final inversion. Its register
+starts at a seed:
+
+- A sequenced flit is seeded with the CRC of the previous sequenced flit. The
+  first sequenced flit after link initialization is seeded with 0x0000.
+- An unsequenced flit is seeded with 0xFFFF, so it can be recognised in any
+  receive state.
+
+A replayed flit is sent exactly as it was stored, so it checks against the
+same seed as the first time.
+
+Transmitter rules
+-----------------
+
+Staging and the pick
+~~~~~~~~~~~~~~~~~~~~
+
+Headers from the mesh stop wait in the transmit header queue, one region for
+each class, and are moved into flop-staged class queues of ``STAGE_DEPTH``
+entries (4 as built) at one header per link clock. In every link clock the
+packer may pick the head header of each class at most once, so an HDR flit
+holds up to three headers of three different classes. A head is eligible when
+all of the following hold:
+
+- its own pool (VN0 or VN1 of its class) has a credit, or the VNA pool has one
+  that the other picks of the same clock have not taken. The own pool is used
+  first.
+- for DRS and NCB, a whole line of that class is in the transmit data queue
+  (the line-present flag), and the previous data message of the block has
+  had all of its data flits sent or scheduled. A header flit inserted into a
+  data message carries only headers of classes without a line.
+- the receiver's staging FIFO has room for it (see staging tokens).
+
+The pick rotates its starting class each clock, and takes up to three
+eligible heads in rotating order. Debits apply in the same clock as the pick.
+A credit return and a debit of one pool in the same clock both apply.
+
+When data flits are still owed for an earlier data header, the next flit is a
+data flit, except that an HDR flit is inserted ahead of it when the previous
+flit was a data flit and either an eligible header without a line or a credit
+return is waiting.
+
+Staging tokens
+~~~~~~~~~~~~~~
+
+The receiver's staging FIFO has ``RX_STAGE_DEPTH`` = 8 entries, takes up to
+three headers per link clock and writes one per link clock to the receive
+header queue. The transmitter keeps a token count ``T`` that models the FIFO's
+fill. In each link clock, when a flit with ``h`` headers leaves the output
+register, ``T`` becomes ``max(T - 1, 0) + h``. A flit with ``h`` headers may
+leave only when ``max(T - 1, 0) + h`` is at most 8. This holds for new flits
+and for replayed HDR flits alike. While a replayed HDR flit waits for room,
+NULL flits are sent in its place.
+
+The receiver still guards the FIFO. A header flit whose headers do not fit is
+dropped and treated as a flit in error, so it is replayed later.
+
+Retry buffer and acknowledges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each sequenced flit is written, with its CRC, to the retry buffer at the
+address of its sequence number. At most 255 flits are unacknowledged at any
+time. When 255 are outstanding, the transmitter sends only unsequenced flits.
+
+An acknowledge ``A`` is taken when it lies in the window, that is when
+``(A - oldest) mod 256`` is at most ``(next - oldest) mod 256``. It frees every
+flit before ``A``. An acknowledge outside the window is ignored and counted as
+a protocol error. Acknowledges in replayed flits, whose sequence numbers lie
+in ``[S, E)`` of the last REPLAY_START received, are ignored, because they are
+older than the peer's current state.
+
+Replay
+~~~~~~
+
+When a RETRY_REQ for sequence number ``S`` arrives and ``S`` lies in the
+window, the transmitter frees every flit before ``S``, stops new flits, sends
+REPLAY_START with ``S`` and ``E`` (its next sequence number), then sends the
+flits ``S`` to ``E - 1`` from the retry buffer on consecutive clocks where the
+staging tokens allow, and then resumes new flits. A RETRY_REQ that arrives
+during a replay restarts it from its own ``S``. A RETRY_REQ outside the
+window is ignored and counted as a protocol error.
+
+Receiver rules
+--------------
+
+The receiver keeps the next expected sequence number, the rolling seed and a
+state, NORMAL or RETRY_WAIT. It checks every flit on which ``phy_rx_valid``
+is high, against the rolling seed when it is a data or HDR flit and against
+0xFFFF otherwise.
+
+In NORMAL:
+
+- a good sequenced flit is accepted. The expected number advances, the seed
+  becomes its CRC, and its headers, data, credit return and acknowledge are
+  used.
+- a good NULL flit gives its acknowledge.
+- a good RETRY_REQ starts a replay of the receiver's own transmit direction.
+- a good REPLAY_START with ``S`` equal to the expected number records
+  ``[S, E)`` for the acknowledge rule. With another ``S`` it counts as an
+  error.
+- a flit that fails its CRC, has a reserved type, brings a data flit that no
+  header announced, or brings headers that do not fit the staging FIFO, is an
+  error. The receiver counts it, drops it, enters RETRY_WAIT and sends a
+  RETRY_REQ with the expected number.
+
+In RETRY_WAIT, sequenced flits are dropped unchecked. Unsequenced flits are
+used as in NORMAL. A REPLAY_START whose ``S`` equals the expected number
+returns the receiver to NORMAL. If none arrives within ``RETRY_TIMEOUT`` link
+clocks of the last RETRY_REQ (register RETRY_TIMEOUT, 128 after reset), the
+RETRY_REQ is sent again, because a request can itself be lost to an error. A
+repeated request restarts the peer's replay, so the timeout must be longer
+than the round trip.
+
+A RETRY_REQ and any acknowledge have priority over new flits: the request is
+sent in the next free header-flit slot of the output, ahead of new traffic.
+
+Link initialization
+-------------------
+
+After ``rst_lnk_n`` is released, the block is in state INIT. In INIT it sends
+INIT flits, with ``seen`` set once it has received a good INIT flit from the
+peer. It leaves INIT for ACTIVE when ``seen`` is set and it receives a good
+INIT flit with ``seen`` set, or any good flit that is not INIT.
+
+An ACTIVE block that receives a good INIT flit with ``seen`` clear takes it
+as a reset of the peer. It then:
+
+- counts its unacknowledged flits in ERR_LOST and frees them,
+- sets its transmit sequence number, its receive expected number and both
+  seeds to their initial values, and its transmit credits to zero,
+- sets every grant that it had made to the peer to zero, since the peer lost
+  its credit counters,
+- finishes a line that it was receiving as a poisoned line, and abandons a
+  line that it was sending, discarding the rest of it,
+- returns to INIT with ``seen`` set.
+
+Credits start at zero after initialization. Each receiver then grants credits
+through the credit-return fields of its HDR flits. For each pool it keeps the
+count of headers held (accepted and not yet taken by its mesh stop) and the
+count of credits granted and not yet used. It grants while their sum is below
+the pool's credit limit, at most 15 credits of one pool per flit, rotating
+over pools. An end that was not reset therefore keeps and delivers what its
+queues hold, and grants only what is free.
+
+Credit limits and queue regions
+-------------------------------
+
+====================  ==========  ==========================================
+Queue                 Entries     Regions
+====================  ==========  ==========================================
+Receive headers       128         six class regions of 21 entries
+Receive data          64 lines    DRS and NCB, 32 lines each
+Transmit headers      64          six class regions of 10 entries
+Transmit data         32 lines    DRS and NCB, 16 lines each
+====================  ==========  ==========================================
+
+The credit limits reset to 4 for every VN0 and VN1 pool and 12 for VNA. A
+receive header region then holds the 4 + 4 + 12 = 20 credits that can target
+it, and a receive data region the 20 lines that can target it. Software must
+keep ``VN0 + VN1 + VNA`` at most 21 for every class. Because both ends of a
+link are this block, the transmitter also treats a grant that would raise a
+pool above its own limit as a protocol error and clips it.
+
+Reset of one domain
+-------------------
+
+There are three resets, ``rst_lnk_n``, ``rst_mesh_n`` and ``rst_cfg_n``, each
+asserted asynchronously and released through a synchronizer in its own
+domain. A reset of one domain removes whole messages and never splits a header
+from its line.
+
+Link reset (``rst_lnk_n`` alone)
+  The link domain restarts with INIT flits, and every unacknowledged flit is
+  lost. Both sides of every two-clock queue are flushed, with the link-side
+  staging FIFO, the staged transmit headers and the repacking buffer. The mesh
+  domain is not reset. It keeps a count of the lines that it still owes the
+  mesh stop for receive headers already delivered, and delivers those lines
+  as poisoned after the flush, ahead of any new line. It keeps a count of the
+  lines still owed by the mesh stop for transmit headers already accepted, and
+  accepts and discards those lines. The peer counts its own lost flits.
+
+Mesh reset (``rst_mesh_n`` alone)
+  Both sides of every two-clock queue are flushed, together with the
+  link-side staging FIFO, the staged transmit headers and the repacking
+  buffer. The headers held against each pool are released, so their credits
+  are granted to the peer again. A data message whose header was flushed has
+  its remaining data flits dropped on receive. A data message already started
+  on the link is finished with its remaining data flits poisoned and zero.
+
+Register reset (``rst_cfg_n`` alone)
+  The registers return to their reset values, but the link domain keeps its
+  shadow copies of the credit limits and of RETRY_TIMEOUT, and the rate-select
+  flop keeps its value. The link keeps running.
+
+The rate-select flop is written only by a register write and is reset only
+while ``rst_lnk_n`` and ``rst_cfg_n`` are both asserted. Its reset value
+selects ``clk_lnk_f``.
+
+Every port holds its valid and ready outputs low while the logic behind it is
+in reset. A two-clock queue's logic is in reset while either of its domains
+is.
+
+Clock switch
+------------
+
+``clk_lnk_f`` and ``clk_lnk_r`` meet at a glitch-free switch. The select comes
+from the rate-select flop through a synchronizer in each link clock. The switch
+stops the old clock on a low phase before it starts the new one on a low
+phase, so no pulse at its output is shorter than the shorter of the two
+clocks' high and low phases. Flits lost while the clock changes are recovered
+by retry. Both ends of a link change rate together, under the PHY's control,
+and the block has no notion of the peer's rate.
+
+Registers
+---------
+
+The register port is a four-phase handshake on ``clk_cfg``. You raise
+``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable. The block
+raises ``cfg_ack`` after the access, with ``cfg_rdata`` valid on a read, and
+holds it until you drop ``cfg_req``. It then drops ``cfg_ack``, and you may
+start the next access in the clock after that. Addresses are word addresses.
+A read of an unmapped address returns 0, and a write to one is ignored.
+
+=========  ===============  ======  =====================================================
+Address    Name             Access  Contents
+=========  ===============  ======  =====================================================
+0x00       ID               RO      0x484C4C01
+0x01       CTRL             RW      bit 0: rate select, 0 for ``clk_lnk_f``, 1 for ``clk_lnk_r``
+0x02       STATUS           RO      bit 0: link ACTIVE; bit 1: receiver in RETRY_WAIT;
+                                    bit 2: replay in progress; bit 3: rate in use
+0x03       RETRY_TIMEOUT    RW      bits 9:0, link clocks, reset value 128
+0x08       ERR_CRC          RC      flits received in error
+0x09       ERR_RETRY        RC      RETRY_REQ flits sent
+0x0A       ERR_REPLAY       RC      replays started
+0x0B       ERR_LOST         RC      unacknowledged flits lost at initialization
+0x0C       ERR_POISON       RC      poisoned lines delivered on the receive mesh port
+0x0D       ERR_PROTO        RC      acknowledges, retry requests or grants out of range
+0x10-0x1C  CREDIT_LIMIT     RW      bits 4:0, the limit of pool (address - 0x10)
+=========  ===============  ======  =====================================================
+
+Counters are 16 bits and saturate. RC means that a write of any value clears
+the counter. A read returns a copy that follows the link domain within about
+ten clocks of either domain.
