@@ -1,0 +1,255 @@
+Hobby-LL clocking, reset and test
+=================================
+
+Hobby-LL has five clocks and three resets, and one layout serves three modes.
+The link logic runs on one switched link clock, taken from ``clk_lnk_f`` or
+``clk_lnk_r`` by a glitch-free switch. The mesh logic runs on ``clk_mesh`` and
+the register block on ``clk_cfg``. Two-clock queues and handshakes join the
+domains. In scan shift, ``clk_scan`` drives every tree.
+
+Clocks and modes
+----------------
+
+=============  ==========  =========  ===========  ===========  ===========  ================================
+Clock          Source      Frequency  Period (ps)  Setup        Hold         Clocks registers in
+                                                   uncertainty  uncertainty
+                                                   (ps)         (ps)
+=============  ==========  =========  ===========  ===========  ===========  ================================
+``clk_lnk_f``  PHY PLL     1.125 GHz  888.9        30           10           ``func_f``, and the switch's
+                                                                             synchronizers in every mode
+``clk_lnk_r``  PHY PLL     750 MHz    1333.3       30           10           ``func_r``, and the switch's
+                                                                             synchronizers in every mode
+``clk_mesh``   mesh stop   1.0 GHz    1000         30           10           ``func_f``, ``func_r``
+``clk_cfg``    register    200 MHz    5000         150          10           ``func_f``, ``func_r``
+               network
+``clk_scan``   tester      100 MHz    10000        300          10           ``shift``
+=============  ==========  =========  ===========  ===========  ===========  ================================
+
+Every clock is defined in every mode, with the same period and uncertainty.
+Both link clocks stay defined in ``shift`` because the switch's synchronizers
+run on them ahead of the scan mux.
+
+==========  =============  ===========  =================================  ===============================
+Mode        ``test_mode``  ``scan_en``  Link tree                          Mesh and register trees
+==========  =============  ===========  =================================  ===============================
+``func_f``  0              0            ``clk_lnk_f``                      ``clk_mesh``, ``clk_cfg``
+``func_r``  0              0            ``clk_lnk_r``                      ``clk_mesh``, ``clk_cfg``
+``shift``   1              1            ``clk_scan``                       ``clk_scan``
+==========  =============  ===========  =================================  ===============================
+
+In ``func_f`` and ``func_r`` the constraints set case analysis on the switch's
+enables so that exactly one link clock passes. In ``shift`` both enables are
+low.
+
+Clock switch and scan muxes
+---------------------------
+
+``hll_clk_switch`` merges the clock switch and the link tree's scan mux into two
+levels of SLVT gates. Three NAND2 gates combine ``clk_lnk_f`` with its enable,
+``clk_lnk_r`` with its enable and ``clk_scan`` with ``test_mode``, and one NAND3
+combines their outputs. ``test_mode`` forces both link enables low. The gates
+are kit cells instantiated in the RTL so that synthesis keeps them. The path
+ahead of the link tree is about 60 ps.
+
+The enables come from cross-coupled synchronizers, one in each link clock. The
+rate-select flop drives both. Each enable changes on the falling edge of its own
+clock, so the switch stops the old clock on a low phase before it starts the
+new clock on a low phase. No pulse at the switch output is shorter than the
+shorter of the two clocks' high and low phases. The enable flops are not
+scanned and are reset, to ``clk_lnk_f``, only while ``rst_lnk_n`` and
+``rst_cfg_n`` are both asserted, so a reset of one domain alone never changes
+the rate.
+
+The switch uses plain logic cells rather than an integrated clock gate, because
+static timing analysis passes no rising edge through a clock gate whose enable
+is held at 1, and that would leave the link tree unclocked in analysis.
+
+``hll_clk_mux`` selects ``clk_scan`` for the mesh tree and the register tree
+while ``test_mode`` is high, with the same kind of NAND structure.
+
+Timing budgets
+--------------
+
+Setup is judged at the SS corner (0.63 V, 100 C) with maximum RC, and hold at
+FF with minimum RC and at every other corner. Cells and nets carry 5% OCV. The
+constraints are in ps and fF.
+
+Every input, clocks included, is driven by ``BUFx4_ASAP7_75t_R``, and every
+output drives 10 fF, which stands for the neighbour's input and about 50 um of
+route. Port delays count from the mean clock arrival at the block's registers,
+because the PHY's and the mesh stop's trees are built to match the block's
+insertion delay.
+
+=============================  ================  =============  =====================  ======================
+Ports                          Modes             Clock          Input max / min (ps)   Output max / min (ps)
+=============================  ================  =============  =====================  ======================
+``phy_rx_*``, ``phy_tx_*``     ``func_f``        ``clk_lnk_f``  400.0 / 40             417.8 / -30
+``phy_rx_*``, ``phy_tx_*``     ``func_r``        ``clk_lnk_r``  600.0 / 40             626.7 / -30
+``mesh_*``                     ``func_f``,       ``clk_mesh``   500 / 0                480 / 0
+                               ``func_r``
+``cfg_*``                      ``func_f``,       ``clk_cfg``    2000 / 0               2000 / 0
+                               ``func_r``
+``scan_in``, ``scan_out``      every mode        ``clk_scan``   3000 / 0               3000 / 0
+every port                     ``shift``         ``clk_scan``   3000 / 0               3000 / 0
+=============================  ================  =============  =====================  ======================
+
+The PHY port delays are the specification's, 45% of the period at the inputs
+and 47% at the outputs, with a 40 ps input minimum and 30 ps of output hold.
+What remains of each period, after the outside delay and the setup uncertainty,
+is the budget inside the block.
+
+======================================  ==========  ===================================  ==============
+Path                                    Mode        Derivation (ps)                      Budget (ps)
+======================================  ==========  ===================================  ==============
+PHY input pin to first register         ``func_f``  888.9 - 400.0 - 30                   458.9 - setup
+PHY input pin to first register         ``func_r``  1333.3 - 600.0 - 30                  703.3 - setup
+register clock to PHY output pin        ``func_f``  888.9 - 417.8 - 30                   441.1
+register clock to PHY output pin        ``func_r``  1333.3 - 626.7 - 30                  676.6
+mesh input pin to first register        both        1000 - 500 - 30                      470 - setup
+register clock to mesh output pin       both        1000 - 480 - 30                      490
+register port, each way                 both        5000 - 2000 - 150                    2850
+register clock to PHY output pin, min   both        30 + 10                              at least 40
+======================================  ==========  ===================================  ==============
+
+The PHY budgets are the tightest, so both sets of PHY port registers are placed
+in the north band next to their pins, with no logic between the input pins and
+the input register and none between the output register and the output pins.
+
+Every crossing between clocks and every asynchronous input carries a
+``set_max_delay`` bound with a written reason, and no blanket false path is
+used.
+
+Clock trees
+-----------
+
+The link tree's insertion delay must stay under the specification's limit of
+380 ps from either source pin, in every mode, to match the PHY's tree.
+
+=======================================  ===========
+Part of the link clock path              Budget (ps)
+=======================================  ===========
+switch and scan mux, two SLVT levels     60
+tree, built in SLVT                      280
+margin                                   40
+total, the specification's limit         380
+=======================================  ===========
+
+The farthest link sinks are the clock pins of the westernmost register-file
+column, about 210 um from the root at the north-east corner. The tree is
+therefore built in SLVT with its trunk on M5 and M6, and the macro clock pins
+hang on the register tree rather than on a separate macro tree. The link domain
+uses load enables and no clock gates, because the tree balances every sink to
+its slowest branch, so a single clock gate would add its delay (about 47 ps for
+an RVT gate) to the whole tree.
+
+The mesh tree's insertion delay must stay under the specification's limit of
+350 ps. Skew must stay under 80 ps in each domain in every mode. The registers
+that drive and capture each macro are placed within about 20 um of its pins on
+the same clock leaf as its clock pin, which keeps the skew at the macros small
+and hold repair near one buffer per macro input. Clock gates
+(``ICGx1_ASAP7_75t_R``, with test enable on ``scan_en``) are used only in the
+register block and on the mesh domain's wide data registers, where the 350 ps
+budget allows them.
+
+SLVT cells must stay at or below the specification's limit of 32% of all cells.
+They are used in the clock switch and scan muxes, the link tree and the packer's
+credit loop.
+
+Resets and synchronizers
+------------------------
+
+The three resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in each domain that they reach. While ``test_mode`` is
+high, each synchronizer passes its input straight through, so the tester
+controls reset. Every scanned flop has a synchronous reset, because no ASAP7
+scan flop has an asynchronous one. A domain's clock must therefore run while its
+reset is asserted.
+
+===================================  ============================  ======================  ==================================================
+Synchronizer                         Input, asserted while         Clock                   Resets
+===================================  ============================  ======================  ==================================================
+``u_lnk_rst_sync``                   ``rst_lnk_n``                 link (switched)         receive and transmit paths, link state machine,
+                                                                                           retry buffer control, credits
+``u_mesh_rst_sync``                  ``rst_mesh_n``                ``clk_mesh``            ``hll_mesh_rx``, ``hll_mesh_tx``, the mesh side
+                                                                                           of the register block
+``u_cfg_rst_sync``                   ``rst_cfg_n``                 ``clk_cfg``             register block
+``u_queue_lnk_rst_sync``             either link or mesh reset     link (switched)         link side of every two-clock queue, staged
+                                                                                           transmit headers, staging FIFO, repacking buffer
+``u_queue_mesh_rst_sync``            either link or mesh reset     ``clk_mesh``            mesh side of every two-clock queue
+``u_both_lnk_rst_sync``              both link and register reset  link (switched)         link shadows of CREDIT_LIMIT and RETRY_TIMEOUT
+``u_both_cfg_rst_sync``              both link and register reset  ``clk_cfg``             rate-select flop
+===================================  ============================  ======================  ==================================================
+
+The switch's enable flops are reset directly while both ``rst_lnk_n`` and
+``rst_cfg_n`` are asserted, so the switch passes ``clk_lnk_f`` from the start of
+a power-on reset and the link synchronizers are clocked. What each reset does to
+the messages in flight, and when each port accepts its first transfer, is given
+in Hobby-LL interface, section Resets.
+
+The domains meet at these crossings:
+
+- the two-clock queues, whose per-region counts cross in Gray code through
+  two-flop synchronizers,
+- the register shadows, counter copies, counter clears and STATUS, which cross
+  by request and acknowledge handshakes with the data held stable,
+- the receive data queue's poison flags, which are read only for complete lines
+  that the synchronized counts show, so they need no synchronizer of their own,
+- the rate select, which crosses into each link clock at the switch.
+
+Scan
+----
+
+There are 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by
+location after global placement. Their lengths must lie within 10% of each
+other. A lockup latch is inserted wherever a chain changes clock tree, and no
+chain ends on the first stage of a synchronizer. The reset synchronizers, the
+other synchronizers and the switch's enable flops stay out of the chains.
+
+In ``shift``, ``clk_scan`` reaches the link tree through the switch and the
+mesh and register trees through their own muxes, so the trees have different
+insertion delays. Hold between trees is closed at the FF corner in ``shift``,
+and the lockup latches cover the chain crossings.
+
+Checks
+------
+
+The specification's clocking and test targets are checked as follows. None of
+these checks has been run yet, and their results are recorded with the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Target
+     - Run
+   * - link tree insertion delay from either source pin, every mode
+     - under 380 ps
+     - insertion-delay script, on the first layout with clock trees
+   * - mesh tree insertion delay
+     - under 350 ps
+     - insertion-delay script, on the first layout with clock trees
+   * - skew in each domain, every mode
+     - under 80 ps
+     - skew script, on the first layout with clock trees
+   * - hold buffers at macro inputs
+     - about one per input
+     - count on the first layout with clock trees
+   * - clock switch, 200 switches at random phase under traffic
+     - shortest output pulse at least 40% of the fast period (355.6 ps), no flit lost
+     - switch simulation
+   * - rate change, and register and link resets in mode R
+     - rate kept, traffic resumes with nothing lost
+     - testbench runs ``rate``, ``reset_cfg`` and ``reset_link``
+   * - scan chains
+     - 16 chains within 10% of each other, each flushes
+     - floorplan and scan check in CI, scan shift simulation
+   * - control outputs after reset
+     - none unknown
+     - short four-state simulation
+   * - SLVT share
+     - at most 32% of cells
+     - cell count after synthesis
+   * - timing in ``shift``
+     - no unclocked or unconstrained register
+     - early sign-off run in CI

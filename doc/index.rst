@@ -1,0 +1,21 @@
+Hobby-LL
+========
+
+Hobby-LL is the link layer of one coherent socket-to-socket link, built as one
+hardened block on ASAP7 at a 1.125 GHz link clock. It moves one 192-bit flit per
+link clock in each direction on the PHY side, and 48-bit headers and 64-byte
+lines on the mesh side. The specification defines the protocol and the
+registers. The other documents tell you how to connect, program and place the
+block, and how its sizes and margins were derived.
+
+.. toctree::
+   :maxdepth: 1
+
+   specification
+   interface
+   integration
+   clocking
+   performance
+   floorplan
+   protocol_models
+   design_review
