@@ -1,0 +1,40 @@
+// Two-clock register file model, 64 by 64
+module fakeregfile_64x64 (
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] memory [64];
+
+  // Write the masked bits, corrupting memory on an unknown enable or address
+  always @(posedge wclk) begin
+    if (wen_in === 1'b1 && !$isunknown(waddr_in)) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end else if (wen_in !== 1'b0) begin
+      if ($isunknown(waddr_in)) begin
+        for (int i = 0; i < 64; i++) begin
+          memory[i] <= 'x;
+        end
+      end else begin
+        memory[waddr_in] <= 'x;
+      end
+    end
+  end
+
+  // Register read data on the read clock
+  always @(posedge rclk) begin
+    if (ren_in === 1'b1 && !$isunknown(raddr_in)) begin
+      rdata_out <= memory[raddr_in];
+    end else if (ren_in !== 1'b0) begin
+      rdata_out <= 'x;
+    end
+  end
+
+endmodule

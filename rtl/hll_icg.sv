@@ -1,0 +1,16 @@
+// Clock gate
+module hll_icg (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic clk_out
+);
+
+  ICGx1_ASAP7_75t_R u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (clk_out)
+  );
+
+endmodule

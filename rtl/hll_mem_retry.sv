@@ -1,0 +1,20 @@
+// Retry buffer memory
+module hll_mem_retry (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wr_data,
+  output logic [63:0] rd_data
+);
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (wr_data),
+    .rd_out  (rd_data)
+  );
+
+endmodule
