@@ -182,6 +182,12 @@ The pick rotates its starting class each clock, and takes up to three
 eligible heads in rotating order. Debits apply in the same clock as the pick.
 A credit return and a debit of one pool in the same clock both apply.
 
+The line-present flag is registered, so a line that reaches the transmit data
+queue in one clock can be used by the pick of the next clock. A DRS or NCB
+head is eligible only in a clock in which no data flit is owed for an earlier
+flit. Both data classes can still be picked into the same flit, and their
+data flits then follow in slot order.
+
 When data flits are still owed for an earlier data header, the next flit is a
 data flit, except that an HDR flit is inserted ahead of it when the previous
 flit was a data flit and either an eligible header without a line or a credit
@@ -197,7 +203,10 @@ fill. In each link clock, when a flit with ``h`` headers leaves the output
 register, ``T`` becomes ``max(T - 1, 0) + h``. A flit with ``h`` headers may
 leave only when ``max(T - 1, 0) + h`` is at most 8. This holds for new flits
 and for replayed HDR flits alike. While a replayed HDR flit waits for room,
-NULL flits are sent in its place.
+NULL flits are sent in its place. The room test of the pick is this test
+applied to the flit being built, so ``T`` must already count every flit that
+leaves before it. The FIFO writes out one header before it takes those of an
+arriving flit, as the formula assumes.
 
 The receiver still guards the FIFO. A header flit whose headers do not fit is
 dropped and treated as a flit in error, so it is replayed later.
@@ -214,7 +223,9 @@ An acknowledge ``A`` is taken when it lies in the window, that is when
 flit before ``A``. An acknowledge outside the window is ignored and counted as
 a protocol error. Acknowledges in replayed flits, whose sequence numbers lie
 in ``[S, E)`` of the last REPLAY_START received, are ignored, because they are
-older than the peer's current state.
+older than the peer's current state. The receiver forgets ``[S, E)`` once its
+expected number reaches ``E``, so that new flits whose numbers wrap into the
+same range give their acknowledges again.
 
 Replay
 ~~~~~~
@@ -251,12 +262,18 @@ In NORMAL:
   RETRY_REQ with the expected number.
 
 In RETRY_WAIT, sequenced flits are dropped unchecked. Unsequenced flits are
-used as in NORMAL. A REPLAY_START whose ``S`` equals the expected number
-returns the receiver to NORMAL. If none arrives within ``RETRY_TIMEOUT`` link
-clocks of the last RETRY_REQ (register RETRY_TIMEOUT, 128 after reset), the
-RETRY_REQ is sent again, because a request can itself be lost to an error. A
-repeated request restarts the peer's replay, so the timeout must be longer
-than the round trip.
+used as in NORMAL. A flit that fails its CRC is counted and dropped, and no
+request is sent for it. A REPLAY_START whose ``S`` equals the expected number
+returns the receiver to NORMAL, and one with another ``S`` is ignored. If none
+arrives within ``RETRY_TIMEOUT`` link clocks of the last RETRY_REQ (register
+RETRY_TIMEOUT, 128 after reset), the RETRY_REQ is sent again, because a
+request can itself be lost to an error.
+
+A repeated request restarts the peer's replay, so ``RETRY_TIMEOUT`` must be
+longer than the round trip from a RETRY_REQ leaving to its REPLAY_START
+arriving. With a shorter timeout the peer restarts a replay whose flits the
+receiver has already taken, and the acknowledges of those flits free
+retry-buffer entries that the restarted replay still has to send.
 
 A RETRY_REQ and any acknowledge have priority over new flits: the request is
 sent in the next free header-flit slot of the output, ahead of new traffic.
@@ -267,7 +284,21 @@ Link initialization
 After ``rst_lnk_n`` is released, the block is in state INIT. In INIT it sends
 INIT flits, with ``seen`` set once it has received a good INIT flit from the
 peer. It leaves INIT for ACTIVE when ``seen`` is set and it receives a good
-INIT flit with ``seen`` set, or any good flit that is not INIT.
+INIT flit with ``seen`` set, or any good flit that is not INIT. The INIT flit
+that sets ``seen`` can itself carry ``seen`` and end INIT. A good flit that is
+not INIT and ends INIT is then used as in ACTIVE, because the peer may
+already be sending sequenced flits. While ``seen`` is clear, every flit but
+INIT is dropped.
+
+For the first ``RETRY_TIMEOUT`` link clocks after ``rst_lnk_n`` is released,
+the block sends INIT flits with ``seen`` clear and ignores every flit that it
+receives. Flits that the peer sent before it saw the reset are still on the
+link during that time, and INIT flits with ``seen`` set among them would
+otherwise end INIT at this end while the peer never learns of the reset.
+
+While ``seen`` is set in INIT, a flit in error puts the receiver in
+RETRY_WAIT as in ACTIVE, because the peer may already be ACTIVE and the lost
+flit may be sequenced. The RETRY_REQ is sent once the block is ACTIVE.
 
 An ACTIVE block that receives a good INIT flit with ``seen`` clear takes it
 as a reset of the peer. It then:
@@ -280,6 +311,8 @@ as a reset of the peer. It then:
 - finishes a line that it was receiving as a poisoned line, and abandons a
   line that it was sending, discarding the rest of it,
 - returns to INIT with ``seen`` set.
+
+An ACTIVE block ignores a good INIT flit with ``seen`` set.
 
 Credits start at zero after initialization. Each receiver then grants credits
 through the credit-return fields of its HDR flits. For each pool it keeps the
