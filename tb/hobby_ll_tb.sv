@@ -1,0 +1,1228 @@
+// Hobby-LL top-level testbench
+module hobby_ll_tb;
+  import hll_tb_pkg::*;
+  import hll_ref_model_pkg::*;
+  import hll_peer_pkg::*;
+
+  // clock periods in ns
+  real period_f = 0.8889;
+  real period_r = 1.3333;
+  real period_mesh = 1.0;
+  real period_cfg = 5.0;
+
+  logic clk_lnk_f = 1'b0;
+  logic clk_lnk_r = 1'b0;
+  logic clk_mesh = 1'b0;
+  logic clk_cfg = 1'b0;
+  logic clk_scan = 1'b0;
+  logic rst_lnk_n = 1'b0;
+  logic rst_mesh_n = 1'b0;
+  logic rst_cfg_n = 1'b0;
+
+  logic phy_rx_valid = 1'b0;
+  logic [191:0] phy_rx_flit = '0;
+  logic phy_tx_valid;
+  logic [191:0] phy_tx_flit;
+
+  logic mesh_rx_hdr_valid;
+  logic [47:0] mesh_rx_hdr;
+  logic [5:0] mesh_rx_hdr_ready = '0;
+  logic mesh_rx_data_valid;
+  logic [255:0] mesh_rx_data;
+  logic mesh_rx_data_poison;
+  logic mesh_rx_data_ready = 1'b0;
+
+  logic mesh_tx_hdr_valid = 1'b0;
+  logic [47:0] mesh_tx_hdr = '0;
+  logic [5:0] mesh_tx_hdr_ready;
+  logic mesh_tx_data_valid = 1'b0;
+  logic [255:0] mesh_tx_data = '0;
+  logic mesh_tx_data_ready;
+
+  logic cfg_req = 1'b0;
+  logic cfg_write = 1'b0;
+  logic [7:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic cfg_ack;
+  logic [31:0] cfg_rdata;
+
+  logic [15:0] scan_out;
+
+  hobby_ll dut (
+    .clk_lnk_f           (clk_lnk_f),
+    .clk_lnk_r           (clk_lnk_r),
+    .rst_lnk_n           (rst_lnk_n),
+    .clk_mesh            (clk_mesh),
+    .rst_mesh_n          (rst_mesh_n),
+    .clk_cfg             (clk_cfg),
+    .rst_cfg_n           (rst_cfg_n),
+    .phy_rx_valid        (phy_rx_valid),
+    .phy_rx_flit         (phy_rx_flit),
+    .phy_tx_valid        (phy_tx_valid),
+    .phy_tx_flit         (phy_tx_flit),
+    .mesh_rx_hdr_valid   (mesh_rx_hdr_valid),
+    .mesh_rx_hdr         (mesh_rx_hdr),
+    .mesh_rx_hdr_ready   (mesh_rx_hdr_ready),
+    .mesh_rx_data_valid  (mesh_rx_data_valid),
+    .mesh_rx_data        (mesh_rx_data),
+    .mesh_rx_data_poison (mesh_rx_data_poison),
+    .mesh_rx_data_ready  (mesh_rx_data_ready),
+    .mesh_tx_hdr_valid   (mesh_tx_hdr_valid),
+    .mesh_tx_hdr         (mesh_tx_hdr),
+    .mesh_tx_hdr_ready   (mesh_tx_hdr_ready),
+    .mesh_tx_data_valid  (mesh_tx_data_valid),
+    .mesh_tx_data        (mesh_tx_data),
+    .mesh_tx_data_ready  (mesh_tx_data_ready),
+    .cfg_req             (cfg_req),
+    .cfg_write           (cfg_write),
+    .cfg_addr            (cfg_addr),
+    .cfg_wdata           (cfg_wdata),
+    .cfg_ack             (cfg_ack),
+    .cfg_rdata           (cfg_rdata),
+    .test_mode           (1'b0),
+    .scan_en             (1'b0),
+    .clk_scan            (clk_scan),
+    .scan_in             (16'h0000),
+    .scan_out            (scan_out)
+  );
+
+  hll_ref_model model;
+  hll_peer peer;
+  string test_name;
+
+  // clocks, asynchronous with odd offsets
+  /* verilator lint_off ZERODLY */
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_f)) period_f = 0.8889;
+    #(0.137ns);
+    forever #(period_f / 2.0 * 1ns) clk_lnk_f = ~clk_lnk_f;
+  end
+
+  initial begin
+    #(0.291ns);
+    forever #(period_r / 2.0 * 1ns) clk_lnk_r = ~clk_lnk_r;
+  end
+
+  initial begin
+    #(0.413ns);
+    forever #(period_mesh / 2.0 * 1ns) clk_mesh = ~clk_mesh;
+  end
+
+  initial begin
+    #(1.709ns);
+    forever #(period_cfg / 2.0 * 1ns) clk_cfg = ~clk_cfg;
+  end
+  /* verilator lint_on ZERODLY */
+
+  // The peer runs on the link clock of the rate in use. It changes only while both
+  // clocks are low, so its own clock never has a short pulse.
+  bit peer_rate = 1'b0;
+  wire peer_clk = peer_rate ? clk_lnk_r : clk_lnk_f;
+
+  task automatic peer_follow(bit rate);
+    wait (!clk_lnk_f && !clk_lnk_r);
+    peer_rate = rate;
+    note($sformatf("peer follows to %s", rate ? "clk_lnk_r" : "clk_lnk_f"));
+  endtask
+
+  // finish
+  bit finishing = 1'b0;
+
+  task automatic finish_run();
+    if (finishing) return;
+    finishing = 1'b1;
+    if (errors == 0) $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic abort_run(string message);
+    fail(message);
+    if (finishing) return;
+    finishing = 1'b1;
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // watchdog
+  real watchdog_ns = 30000.0;
+
+  initial begin
+    #(1ns);
+    #(watchdog_ns * 1ns);
+    abort_run($sformatf("watchdog: run %s did not end within %0.0f ns", test_name, watchdog_ns));
+  end
+
+  always @(negedge clk_mesh)
+    if (errors >= error_limit) abort_run("too many errors");
+
+  // ---------------------------------------------------------------------
+  // peer side of the PHY port
+
+  longint link_clock = 0;
+  int link_reset_clocks = 0;
+  bit check_free_grants = 1'b0;
+  int free_grant_pools[$];
+
+  bit over_granted[POOLS];
+
+  always @(negedge peer_clk) begin : peer_side
+    bit valid;
+    flit_t flit;
+    int pool;
+    int held;
+    link_clock++;
+    if (peer != null) begin
+      peer.step(phy_tx_valid === 1'b1, phy_tx_flit, valid, flit);
+      phy_rx_valid = valid;
+      phy_rx_flit = flit;
+    end
+
+    // outputs held low in reset
+    if (!rst_lnk_n) link_reset_clocks++;
+    else link_reset_clocks = 0;
+    if (link_reset_clocks > 6 && phy_tx_valid !== 1'b0) fail("phy_tx_valid high while the link domain is in reset");
+    if (peer != null && peer.enable && rst_lnk_n && $isunknown(phy_tx_valid)) fail("phy_tx_valid unknown");
+
+    // grants only from free entries while a class is held at the mesh port, one report a pool
+    if (check_free_grants && peer.active)
+      foreach (free_grant_pools[i]) begin
+        pool = free_grant_pools[i];
+        held = model.held_count(1, pool);
+        if (peer.credits[pool] + held > peer.limit_far[pool] && !over_granted[pool]) begin
+          over_granted[pool] = 1'b1;
+          fail($sformatf("block granted pool %0d up to %0d credits at the peer while it holds %0d headers, limit %0d",
+                         pool, peer.credits[pool], held, peer.limit_far[pool]));
+        end
+      end
+  end
+
+  // peer traffic
+  bit peer_feed = 1'b0;
+  int peer_weights[6] = '{10, 5, 5, 40, 5, 35};
+  int peer_backlog = 12;
+  int peer_poison_percent = 0;
+
+  // A class that cannot leave stops taking new messages, so the others keep flowing.
+  always @(negedge peer_clk) begin : peer_feeder
+    int cls;
+    if (peer != null && peer_feed)
+      for (int attempt = 0; attempt < 6 && peer.queued_messages() < peer_backlog; attempt++) begin
+        cls = pick_weighted(peer_weights);
+        if (peer.send_queue[cls].size() < 8)
+          void'(peer.add_message(cls, 1'($urandom_range(1)), $urandom_range(99) < peer_poison_percent));
+      end
+  end
+
+  // ---------------------------------------------------------------------
+  // mesh stop model
+
+  longint mesh_clock = 0;
+  int mesh_reset_clocks = 0;
+  int queue_reset_clocks = 0;
+  bit mesh_stop_follows_reset = 1'b1;
+
+  // transmit side
+  int tx_pending[QUEUE_SLOTS][$];
+  int tx_lines[$];
+  longint tx_line_time[$];
+  int tx_beat = 0;
+  bit tx_header_on = 1'b0;
+  int tx_header_serial;
+  bit tx_data_on = 1'b0;
+  bit tx_blind = 1'b0;
+  int tx_data_delay = 0;
+  int tx_header_idle = 0;
+  int tx_data_idle = 0;
+  bit tx_feed = 1'b0;
+  int tx_weights[6] = '{10, 5, 5, 40, 5, 35};
+  int tx_backlog = 12;
+  longint tx_headers = 0;
+  longint tx_beats = 0;
+  longint tx_first_header = -1;
+  longint tx_last_beat = -1;
+
+  // receive side
+  bit rx_hold[CLASSES];
+  bit rx_hold_data = 1'b0;
+  int rx_idle = 0;
+  int rx_beat = 0;
+  line_t rx_line;
+  bit rx_poison = 1'b0;
+  longint rx_headers = 0;
+  longint rx_lines = 0;
+  longint rx_first_header = -1;
+  longint rx_last_beat = -1;
+  bit tx_beat_pending = 1'b0;
+  bit rx_beat_pending = 1'b0;
+
+  function automatic int tx_queued();
+    int count = 0;
+    for (int c = 0; c < CLASSES; c++) count += tx_pending[c].size();
+    return count;
+  endfunction
+
+  function automatic int mesh_message(int cls, bit vn);
+    int serial = model.create(0, cls, vn);
+    tx_pending[cls].push_back(serial);
+    return serial;
+  endfunction
+
+  // the mesh stop shares rst_mesh_n and drops what it was doing
+  task automatic mesh_stop_reset();
+    int serial;
+    tx_header_on = 1'b0;
+    tx_data_on = 1'b0;
+    tx_beat = 0;
+    while (tx_lines.size() > 0) begin
+      serial = tx_lines.pop_front();
+      void'(tx_line_time.pop_front());
+      model.mark_lossy(0, serial);
+    end
+    rx_beat = 0;
+    rx_poison = 1'b0;
+    void'(model.forget_lines(1));
+  endtask
+
+  always @(negedge clk_mesh) begin : mesh_stop
+    int candidates[$];
+    int cls;
+    int serial;
+    header_t value;
+    mesh_clock++;
+
+    if (!rst_mesh_n) mesh_reset_clocks++;
+    else mesh_reset_clocks = 0;
+    if (!rst_mesh_n || !rst_lnk_n) queue_reset_clocks++;
+    else queue_reset_clocks = 0;
+
+    if (model != null) begin
+      if (!rst_mesh_n && mesh_stop_follows_reset) begin
+        mesh_stop_reset();
+      end else begin
+        // refill the transmit backlog
+        if (tx_feed)
+          for (int attempt = 0; attempt < 6 && tx_queued() < tx_backlog; attempt++) begin
+            cls = pick_weighted(tx_weights);
+            if (tx_pending[cls].size() < 8) void'(mesh_message(cls, 1'($urandom_range(1))));
+          end
+
+        // choose a header of a class that can be taken
+        if (!tx_header_on) begin
+          candidates.delete();
+          for (int c = 0; c < CLASSES; c++)
+            if (tx_pending[c].size() > 0 && (mesh_tx_hdr_ready[c] === 1'b1 || tx_blind)) candidates.push_back(c);
+          if (candidates.size() > 0 && $urandom_range(99) >= tx_header_idle) begin
+            cls = candidates[$urandom_range(candidates.size() - 1)];
+            tx_header_serial = tx_pending[cls][0];
+            tx_header_on = 1'b1;
+          end
+        end
+
+        // lines in header order, each after its own header
+        if (!tx_data_on && tx_lines.size() > 0)
+          if (mesh_clock >= tx_line_time[0] && $urandom_range(99) >= tx_data_idle) tx_data_on = 1'b1;
+
+        // receive readies from own room
+        for (int c = 0; c < CLASSES; c++) mesh_rx_hdr_ready[c] = !rx_hold[c] && $urandom_range(99) >= rx_idle;
+        mesh_rx_data_ready = !rx_hold_data && $urandom_range(99) >= rx_idle;
+      end
+
+      // drive
+      if (tx_header_on) begin
+        value = model.header[0][tx_header_serial];
+        value[43] = 1'($urandom);
+        mesh_tx_hdr = value;
+      end else begin
+        mesh_tx_hdr = '0;
+      end
+      mesh_tx_hdr_valid = tx_header_on;
+      mesh_tx_data_valid = tx_data_on;
+      if (tx_data_on) mesh_tx_data = model.line[0][tx_lines[0]][256 * tx_beat +: 256];
+      else mesh_tx_data = '0;
+      if (!rst_mesh_n && mesh_stop_follows_reset) begin
+        mesh_rx_hdr_ready = '0;
+        mesh_rx_data_ready = 1'b0;
+      end
+
+      // sample just after the drive, as the next rising edge will
+      #(1ps);
+
+      // ports quiet in reset
+      if (mesh_reset_clocks > 6 && (mesh_rx_hdr_valid !== 1'b0 || mesh_rx_data_valid !== 1'b0 ||
+                                    mesh_tx_hdr_ready !== 6'd0 || mesh_tx_data_ready !== 1'b0))
+        fail("mesh port valid or ready high while the mesh domain is in reset");
+      if (queue_reset_clocks > 6 && (mesh_rx_hdr_valid !== 1'b0 || mesh_tx_hdr_ready !== 6'd0))
+        fail("mesh header valid or ready high while the queues are in reset");
+      if (rst_mesh_n && mesh_reset_clocks == 0 && peer != null && peer.enable &&
+          ($isunknown(mesh_rx_hdr_valid) || $isunknown(mesh_rx_data_valid) || $isunknown(mesh_tx_hdr_ready) ||
+           $isunknown(mesh_tx_data_ready)))
+        fail("mesh port valid or ready unknown");
+
+      // transfers the next rising edge will make
+      tx_beat_pending = tx_data_on && mesh_tx_data_ready === 1'b1;
+      rx_beat_pending = mesh_rx_data_valid === 1'b1 && mesh_rx_data_ready === 1'b1;
+
+      // transmit transfers
+      if (tx_header_on && mesh_tx_hdr_ready[header_class(mesh_tx_hdr)] === 1'b1) begin
+        serial = tx_header_serial;
+        cls = header_class(mesh_tx_hdr);
+        void'(tx_pending[cls].pop_front());
+        model.enter(0, serial);
+        if (carries_line(cls)) begin
+          tx_lines.push_back(serial);
+          tx_line_time.push_back(mesh_clock + 1 + longint'(tx_data_delay));
+        end
+        tx_header_on = 1'b0;
+        tx_blind = 1'b0;
+        tx_headers++;
+        if (tx_first_header < 0) tx_first_header = mesh_clock;
+      end
+      if (tx_data_on && mesh_tx_data_ready === 1'b1) begin
+        tx_beats++;
+        tx_last_beat = mesh_clock;
+        tx_beat++;
+        if (tx_beat == 2) begin
+          void'(tx_lines.pop_front());
+          void'(tx_line_time.pop_front());
+          tx_beat = 0;
+        end
+      end
+      tx_data_on = 1'b0;
+
+      // receive transfers
+      if (mesh_rx_hdr_valid === 1'b1 && mesh_rx_hdr_ready[header_class(mesh_rx_hdr) % 8] === 1'b1) begin
+        if (header_class(mesh_rx_hdr) >= CLASSES) fail($sformatf("mesh_rx_hdr with class code %0d", header_class(mesh_rx_hdr)));
+        else begin
+          model.header_out(1, mesh_rx_hdr);
+          rx_headers++;
+          if (rx_first_header < 0) rx_first_header = mesh_clock;
+        end
+      end
+      if (mesh_rx_data_valid === 1'b1 && mesh_rx_data_ready === 1'b1) begin
+        if (rx_beat == 0) begin
+          rx_line[255:0] = mesh_rx_data;
+          rx_poison = mesh_rx_data_poison;
+          rx_beat = 1;
+        end else begin
+          rx_line[511:256] = mesh_rx_data;
+          // a line cut by a reset may be poisoned from its second beat on
+          if (mesh_rx_data_poison !== rx_poison &&
+              !(model.line_queue[1].size() > 0 && model.lossy[1][model.line_queue[1][0]]))
+            fail("mesh_rx_data_poison differs between the beats of a line");
+          model.line_out(1, rx_line, rx_poison | mesh_rx_data_poison);
+          rx_beat = 0;
+          rx_lines++;
+          rx_last_beat = mesh_clock;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // register port
+
+  int cfg_reset_clocks = 0;
+
+  always @(negedge clk_cfg) begin
+    if (!rst_cfg_n) cfg_reset_clocks++;
+    else cfg_reset_clocks = 0;
+    if (cfg_reset_clocks > 6 && cfg_ack !== 1'b0) fail("cfg_ack high while the register domain is in reset");
+  end
+
+  task automatic cfg_access(bit write, logic [7:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
+                            input bit now = 1'b0);
+    int wait_clocks;
+    if (!now) @(negedge clk_cfg);
+    if (cfg_ack !== 1'b0) fail($sformatf("cfg_ack is %b before a request to %h", cfg_ack, addr));
+    cfg_write = write;
+    cfg_addr = addr;
+    cfg_wdata = wdata;
+    cfg_req = 1'b1;
+    wait_clocks = 0;
+    do begin
+      @(negedge clk_cfg);
+      wait_clocks++;
+    end while (cfg_ack !== 1'b1 && wait_clocks < 100);
+    if (cfg_ack !== 1'b1) fail($sformatf("no cfg_ack for an access to %h", addr));
+    rdata = cfg_rdata;
+    cfg_req = 1'b0;
+    wait_clocks = 0;
+    do begin
+      @(negedge clk_cfg);
+      wait_clocks++;
+    end while (cfg_ack !== 1'b0 && wait_clocks < 100);
+    if (cfg_ack !== 1'b0) fail($sformatf("cfg_ack stays high after an access to %h", addr));
+  endtask
+
+  task automatic cfg_read(logic [7:0] addr, output logic [31:0] rdata);
+    cfg_access(1'b0, addr, '0, rdata);
+  endtask
+
+  task automatic cfg_write_reg(logic [7:0] addr, logic [31:0] wdata);
+    logic [31:0] ignored;
+    cfg_access(1'b1, addr, wdata, ignored);
+  endtask
+
+  task automatic cfg_expect(logic [7:0] addr, logic [31:0] expected, string what);
+    logic [31:0] value;
+    cfg_read(addr, value);
+    if (value !== expected) fail($sformatf("%s: register %h reads %h, expected %h", what, addr, value, expected));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // common steps
+
+  task automatic link_clocks(int count);
+    repeat (count) @(negedge peer_clk);
+  endtask
+
+  task automatic mesh_clocks(int count);
+    repeat (count) @(negedge clk_mesh);
+  endtask
+
+  task automatic cfg_clocks(int count);
+    repeat (count) @(negedge clk_cfg);
+  endtask
+
+  // Hold every reset for 20 clocks of the slowest clock, then release them in turn.
+  task automatic reset_all();
+    rst_lnk_n = 1'b0;
+    rst_mesh_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    cfg_clocks(22);
+    rst_cfg_n = 1'b1;
+    mesh_clocks(3);
+    rst_mesh_n = 1'b1;
+    link_clocks(5);
+    rst_lnk_n = 1'b1;
+    link_clocks(10);
+  endtask
+
+  task automatic wait_active(int limit = 2000);
+    int count = 0;
+    while (!(peer.active && rst_lnk_n) && count < limit) begin
+      link_clocks(1);
+      count++;
+    end
+    if (!peer.active) abort_run("link did not become active");
+  endtask
+
+  // every pool granted up to the block's limit
+  task automatic wait_granted(int limit = 2000);
+    int count = 0;
+    bit full = 1'b0;
+    while (!full && count < limit) begin
+      link_clocks(1);
+      count++;
+      full = 1'b1;
+      for (int p = 0; p < POOLS; p++) if (peer.credits[p] < peer.limit_far[p]) full = 1'b0;
+    end
+    if (!full) fail("the block did not grant every pool up to its limit");
+  endtask
+
+  task automatic bring_up();
+    peer.enable = 1'b1;
+    wait_active();
+    link_clocks(20);
+    note("link up");
+  endtask
+
+  // stop traffic and wait until every message has arrived or been allowed lost
+  task automatic drain(int limit = 20000);
+    int count = 0;
+    peer_feed = 1'b0;
+    tx_feed = 1'b0;
+    while (count < limit && !(tx_queued() == 0 && !tx_header_on && tx_lines.size() == 0 && peer.idle() &&
+                              model.open_count(0) == 0 && model.open_count(1) == 0)) begin
+      link_clocks(1);
+      count++;
+    end
+    if (count >= limit)
+      fail($sformatf("traffic did not drain: %0d mesh and %0d peer messages waiting, %0d and %0d open",
+                     tx_queued(), peer.queued_messages(), model.open_count(0), model.open_count(1)));
+    else note("traffic drained");
+  endtask
+
+  // after a drain every credit comes back to the peer
+  task automatic check_credit_closure();
+    link_clocks(300);
+    for (int p = 0; p < POOLS; p++)
+      if (peer.credits[p] != peer.limit_far[p])
+        fail($sformatf("pool %0d holds %0d credits at the peer after the drain, expected %0d", p, peer.credits[p],
+                       peer.limit_far[p]));
+  endtask
+
+  task automatic finish_traffic();
+    drain();
+    check_credit_closure();
+    model.finish();
+    note($sformatf("peer saw %0d errors, sent %0d retry requests and %0d replays, far end sent %0d replays",
+                   peer.errors_seen, peer.retries_sent, peer.replays_sent, peer.far_replays));
+  endtask
+
+  function automatic void start_traffic();
+    peer_feed = 1'b1;
+    tx_feed = 1'b1;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // runs
+
+  task automatic run_workload();
+    longint clock0, seen0, sent0, lines_tx0, lines_rx0, null0, grant0, control0;
+    realtime time0;
+    real clocks, nanoseconds;
+    rx_idle = 3;
+    bring_up();
+    start_traffic();
+    link_clocks(600);
+    note("window starts");
+    clock0 = link_clock;
+    null0 = peer.far_null;
+    grant0 = peer.far_grant_only;
+    control0 = peer.far_control;
+    seen0 = peer.payload_seen;
+    sent0 = peer.payload_sent;
+    lines_tx0 = model.lines_done[0];
+    lines_rx0 = model.lines_done[1];
+    time0 = $realtime;
+    for (int i = 0; i < 3; i++) begin
+      link_clocks(1000);
+      note($sformatf("window: %0d link clocks, block sent %0d payload flits, peer sent %0d",
+                     link_clock - clock0, peer.payload_seen - seen0, peer.payload_sent - sent0));
+    end
+    clocks = real'(link_clock - clock0);
+    nanoseconds = ($realtime - time0) / 1.0ns;
+    $display("FIGURE tx_flit_pct %0.2f", 100.0 * real'(peer.payload_seen - seen0) / clocks);
+    $display("FIGURE rx_flit_pct %0.2f", 100.0 * real'(peer.payload_sent - sent0) / clocks);
+    $display("FIGURE tx_line_rate_gbps %0.2f", real'(model.lines_done[0] - lines_tx0) * 512.0 / nanoseconds);
+    $display("FIGURE rx_line_rate_gbps %0.2f", real'(model.lines_done[1] - lines_rx0) * 512.0 / nanoseconds);
+    $display("FIGURE window_ns %0.2f", nanoseconds);
+    note($sformatf("block overhead: %0d NULL flits, %0d credit returns alone, %0d other control flits",
+                   peer.far_null - null0, peer.far_grant_only - grant0, peer.far_control - control0));
+    note($sformatf("peer overhead: %0d NULL flits with nothing to send, %0d with the window full, %0d in replays, %0d credit returns alone",
+                   peer.null_idle, peer.null_window, peer.null_replay, peer.grant_only));
+    finish_traffic();
+  endtask
+
+  task automatic run_burst();
+    int lines;
+    real per_line;
+    for (int p = 0; p < POOLS; p++) peer.hold_grant[p] = 1'b1;
+    bring_up();
+
+    // transmit burst into empty queues with nothing draining
+    note("transmit burst of 16 lines, DRS and NCB in turn");
+    mesh_clocks(5);
+    tx_first_header = -1;
+    tx_last_beat = -1;
+    for (int i = 0; i < 16; i++) void'(mesh_message((i % 2 == 1) ? 5 : 3, 1'(i / 2 % 2)));
+    mesh_clocks(100);
+    lines = int'(tx_beats / 2);
+    if (lines != 16) fail($sformatf("only %0d of 16 lines taken with the link stalled", lines));
+    per_line = real'(tx_last_beat - tx_first_header) / 16.0;
+    $display("FIGURE mesh_tx_line_clk %0.2f", per_line);
+    for (int p = 0; p < POOLS; p++) peer.hold_grant[p] = 1'b0;
+    drain();
+
+    // receive burst from full queues
+    note("receive burst of 20 lines with every ready low");
+    for (int c = 0; c < CLASSES; c++) rx_hold[c] = 1'b1;
+    rx_hold_data = 1'b1;
+    for (int i = 0; i < 20; i++) void'(peer.add_message((i % 2 == 1) ? 5 : 3, 1'(i / 2 % 2)));
+    link_clocks(400);
+    if (!peer.idle()) fail("peer could not send the receive burst");
+    @(negedge clk_mesh);
+    rx_first_header = -1;
+    rx_last_beat = -1;
+    rx_lines = 0;
+    for (int c = 0; c < CLASSES; c++) rx_hold[c] = 1'b0;
+    rx_hold_data = 1'b0;
+    mesh_clocks(120);
+    if (rx_lines != 20) fail($sformatf("only %0d of 20 lines delivered", rx_lines));
+    per_line = real'(rx_last_beat - rx_first_header) / 20.0;
+    $display("FIGURE mesh_rx_line_clk %0.2f", per_line);
+    finish_traffic();
+  endtask
+
+  task automatic run_ack();
+    bring_up();
+    wait_granted();
+    peer.probe = 1'b1;
+    for (int i = 0; i < 48; i++) begin
+      void'(peer.add_message(i % 3, 1'(i % 2)));
+      link_clocks(24 + i % 5);
+    end
+    link_clocks(40);
+    peer.probe = 1'b0;
+    if (peer.probe_sequence.size() != 0) fail($sformatf("%0d flits never acknowledged", peer.probe_sequence.size()));
+    if (peer.ack_latency_count < 48) fail($sformatf("only %0d flits measured", peer.ack_latency_count));
+    note($sformatf("%0d flits acknowledged", peer.ack_latency_count));
+    $display("FIGURE ack_latency_clk %0.2f", real'(peer.ack_latency_max));
+    finish_traffic();
+  endtask
+
+  // corrupt one flit, to the block when outgoing is set, else from the block
+  task automatic inject(bit outgoing, corrupt_kind_t kind, string what);
+    note($sformatf("corrupt %s", what));
+    if (outgoing) peer.corrupt_out[kind]++;
+    else peer.corrupt_in[kind]++;
+    link_clocks(160);
+    if ((outgoing ? peer.corrupt_out[kind] : peer.corrupt_in[kind]) != 0) fail($sformatf("no flit to corrupt for %s", what));
+  endtask
+
+  task automatic run_crc();
+    logic [31:0] value;
+    peer_weights = '{15, 10, 10, 30, 10, 25};
+    tx_weights = '{15, 10, 10, 30, 10, 25};
+
+    // Three-header flits that must wait for staging room on replay. The block gets VNA
+    // credits only once fifteen headers of three classes are staged.
+    for (int p = 0; p < POOLS; p++) peer.hold_grant[p] = 1'b1;
+    bring_up();
+    note("five three-header flits each way, the first one corrupted");
+    for (int i = 0; i < 5; i++)
+      for (int c = 0; c < 3; c++) begin
+        void'(mesh_message(c, 1'(i % 2)));
+        void'(peer.add_message(c, 1'(i % 2)));
+      end
+    peer.corrupt_in[FULL_HEADER_FLIT]++;
+    peer.corrupt_out[FULL_HEADER_FLIT]++;
+    mesh_clocks(60);
+    peer.hold_grant[VNA] = 1'b0;
+    link_clocks(300);
+    if (peer.corrupt_in[FULL_HEADER_FLIT] != 0) fail("the block sent no three-header flit");
+    if (peer.corrupt_out[FULL_HEADER_FLIT] != 0) fail("the peer sent no three-header flit");
+    for (int p = 0; p < POOLS; p++) peer.hold_grant[p] = 1'b0;
+    drain();
+
+    // single errors on each kind of flit, in both directions
+    start_traffic();
+    link_clocks(200);
+    for (int i = 0; i < 3; i++) begin
+      inject(1'b1, HEADER_FLIT, "a header flit to the block");
+      inject(1'b1, DATA_FLIT, "a data flit to the block");
+      inject(1'b0, HEADER_FLIT, "a header flit from the block");
+      inject(1'b0, DATA_FLIT, "a data flit from the block");
+    end
+
+    // lost retry requests
+    peer.corrupt_in[ANY_FLIT]++;
+    inject(1'b1, RETRY_FLIT, "the peer's retry request");
+    link_clocks(200);
+    peer.corrupt_out[HEADER_FLIT]++;
+    inject(1'b0, RETRY_FLIT, "the block's retry request");
+    link_clocks(200);
+
+    // both directions within one round trip
+    peer.corrupt_in[HEADER_FLIT]++;
+    inject(1'b1, HEADER_FLIT, "header flits in both directions");
+    finish_traffic();
+    cfg_read(ADDR_ERR_CRC, value);
+    if (value == 0) fail("ERR_CRC counted nothing");
+    cfg_read(ADDR_ERR_REPLAY, value);
+    if (value == 0) fail("ERR_REPLAY counted nothing");
+    if (peer.far_replays < 8) fail($sformatf("block made only %0d replays", peer.far_replays));
+  endtask
+
+  // a header on the mesh port and a register read in the first clock after a reset
+  task automatic access_after_reset();
+    logic [31:0] value;
+    fork
+      begin
+        tx_blind = 1'b1;
+        if (tx_queued() == 0) void'(mesh_message(0, 1'b0));
+      end
+      begin
+        cfg_access(1'b0, ADDR_ID, '0, value, 1'b1);
+        if (value !== ID_VALUE) fail($sformatf("ID reads %h in the first access after the reset", value));
+      end
+    join
+  endtask
+
+  // a mesh clock whose next edge moves a beat on both data ports
+  task automatic wait_beat_transfers();
+    int count = 0;
+    do begin
+      @(negedge clk_mesh);
+      #(2ps);
+      count++;
+    end while (!(tx_beat_pending && rx_beat_pending) && count < 400);
+    if (count >= 400) note("no clock with beats on both data ports, the reset goes in anyway");
+  endtask
+
+  task automatic run_reset_link();
+    int marked;
+    tx_data_delay = 6;
+    rx_idle = 20;
+    bring_up();
+    start_traffic();
+    link_clocks(700 + $urandom_range(50));
+
+    // Assert the reset just before an edge that moves a beat on each mesh data port. The mesh
+    // domain is not reset, so the block must honour both transfers.
+    wait_beat_transfers();
+    note("rst_lnk_n asserted with a beat moving on each mesh data port");
+    rst_lnk_n = 1'b0;
+    marked = model.mark_lossy_open(0) + model.mark_lossy_open(1);
+    note($sformatf("%0d messages in flight may be removed", marked));
+    link_clocks(20);
+    @(negedge clk_cfg);
+    rst_lnk_n = 1'b1;
+    note("rst_lnk_n released");
+    access_after_reset();
+    wait_active();
+    link_clocks(1500);
+    note($sformatf("peer counted %0d flits lost", peer.lost_total));
+    finish_traffic();
+  endtask
+
+  task automatic run_reset_mesh();
+    int marked;
+    tx_data_delay = 6;
+    rx_idle = 20;
+    bring_up();
+    start_traffic();
+    link_clocks(700 + $urandom_range(50));
+    note("rst_mesh_n asserted");
+    peer.poison_change_ok = 1'b1;
+    @(negedge clk_mesh);
+    rst_mesh_n = 1'b0;
+    model.lossy_window[0] = 1'b1;
+    model.lossy_window[1] = 1'b1;
+    marked = model.mark_lossy_open(0) + model.mark_lossy_open(1);
+    note($sformatf("%0d messages in flight may be removed", marked));
+    mesh_clocks(20);
+    @(negedge clk_cfg);
+    rst_mesh_n = 1'b1;
+    note("rst_mesh_n released");
+    access_after_reset();
+    link_clocks(30);
+    model.lossy_window[0] = 1'b0;
+    model.lossy_window[1] = 1'b0;
+    marked = model.mark_lossy_open(1);
+    note($sformatf("%0d more peer messages sent during the reset may be removed", marked));
+    link_clocks(1500);
+    peer.poison_change_ok = 1'b0;
+    finish_traffic();
+  endtask
+
+  task automatic run_reset_cfg();
+    logic [31:0] value;
+    int errors_before;
+    cfg_write_reg(ADDR_CTRL, 32'd1);
+    peer_follow(1'b1);
+    cfg_write_reg(ADDR_CREDIT_LIMIT, 32'd2);
+    cfg_write_reg(ADDR_CREDIT_LIMIT + 8'd12, 32'd10);
+    cfg_write_reg(ADDR_RETRY_TIMEOUT, 32'd100);
+    peer.limit_far[0] = 2;
+    peer.limit_far[VNA] = 10;
+    peer.limit_local[0] = 2;
+    peer.limit_local[VNA] = 10;
+    cfg_clocks(10);
+    cfg_expect(ADDR_STATUS, 32'h8, "rate R before the link starts");
+    bring_up();
+    wait_granted();
+    start_traffic();
+    link_clocks(400);
+
+    note("rst_cfg_n asserted");
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b0;
+    cfg_clocks(20);
+    rst_cfg_n = 1'b1;
+    note("rst_cfg_n released");
+    cfg_access(1'b0, ADDR_ID, '0, value, 1'b1);
+    if (value !== ID_VALUE) fail($sformatf("ID reads %h in the first access after the register reset", value));
+    cfg_expect(ADDR_CTRL, 32'd1, "rate-select flop kept");
+    cfg_expect(ADDR_CREDIT_LIMIT, 32'd4, "credit limit register reset");
+    cfg_expect(ADDR_CREDIT_LIMIT + 8'd12, 32'd12, "VNA limit register reset");
+    cfg_expect(ADDR_RETRY_TIMEOUT, 32'd128, "retry timeout register reset");
+    for (logic [7:0] a = ADDR_ERR_CRC; a <= ADDR_ERR_PROTO; a++) cfg_expect(a, 32'd0, "counter reset");
+    cfg_expect(ADDR_STATUS, 32'h9, "link active at rate R");
+    link_clocks(600);
+    if (peer.errors_seen != 0) fail($sformatf("peer saw %0d errors across the register reset", peer.errors_seen));
+    if (peer.far_inits != 0) fail("link re-initialized across the register reset");
+
+    // link reset alone keeps the rate
+    errors_before = peer.errors_seen;
+    note("rst_lnk_n asserted in mode R");
+    @(negedge clk_lnk_r);
+    rst_lnk_n = 1'b0;
+    void'(model.mark_lossy_open(0));
+    void'(model.mark_lossy_open(1));
+    link_clocks(20);
+    rst_lnk_n = 1'b1;
+    note("rst_lnk_n released");
+    wait_active();
+    link_clocks(600);
+    cfg_expect(ADDR_CTRL, 32'd1, "rate-select flop kept across the link reset");
+    cfg_expect(ADDR_STATUS, 32'h9, "link active at rate R after the link reset");
+    if (peer.errors_seen != errors_before)
+      fail($sformatf("peer saw %0d errors after the link reset, so the rate moved", peer.errors_seen - errors_before));
+    finish_traffic();
+  endtask
+
+  task automatic delivered_between(int direction, int first, int last, int expected, string what);
+    int count = model.delivered_of(direction, first, last);
+    if (count != expected) fail($sformatf("%s: %0d delivered, expected %0d", what, count, expected));
+    else note($sformatf("%s: %0d delivered", what, count));
+  endtask
+
+  task automatic run_credits();
+    int first;
+    int last;
+    int vna_count;
+    int own_left;
+    for (int p = 0; p < POOLS; p++) peer.hold_grant[p] = 1'b1;
+    bring_up();
+
+    // exhaust each VN0 and VN1 pool with four grants
+    for (int p = 0; p < 2 * CLASSES; p++) begin
+      first = -1;
+      for (int i = 0; i < 6; i++) begin
+        last = mesh_message(p % CLASSES, 1'(p / CLASSES));
+        if (first < 0) first = last;
+      end
+      peer.hold_grant[p] = 1'b0;
+      while (peer.granted[p] == 0) link_clocks(1);
+      peer.hold_grant[p] = 1'b1;
+      link_clocks(200);
+      delivered_between(0, first, last, 4, $sformatf("pool %0d with four credits", p));
+      peer.hold_grant[p] = 1'b0;
+      link_clocks(200);
+      delivered_between(0, first, last, 6, $sformatf("pool %0d after more grants", p));
+      peer.hold_grant[p] = 1'b1;
+    end
+
+    // VNA after the own pool runs dry
+    own_left = peer.granted[0];
+    first = -1;
+    for (int i = 0; i < 18; i++) begin
+      last = mesh_message(0, 1'b0);
+      if (first < 0) first = last;
+    end
+    peer.hold_grant[VNA] = 1'b0;
+    while (peer.granted[VNA] == 0) link_clocks(1);
+    peer.hold_grant[VNA] = 1'b1;
+    link_clocks(300);
+    vna_count = 0;
+    for (int s = first; s <= last; s++)
+      if (model.state[0][s] == DONE && model.delivered_vna[0][s]) vna_count++;
+    delivered_between(0, first, last, own_left + 12, $sformatf("HOM on VN0 with %0d own credits and twelve VNA", own_left));
+    if (vna_count != 12) fail($sformatf("%0d HOM headers used VNA, expected 12", vna_count));
+    for (int p = 0; p < POOLS; p++) peer.hold_grant[p] = 1'b0;
+    drain();
+
+    // a single pool returned and debited together
+    note("SNP stream on one pool with two credits");
+    peer.limit_local[1] = 2;
+    for (int i = 0; i < 40; i++) void'(mesh_message(1, 1'b0));
+    drain();
+    peer.limit_local[1] = 4;
+
+    // three-header flits, then one class at full rate
+    note("three-header flits from the peer, then SNP alone");
+    for (int i = 0; i < 8; i++)
+      for (int c = 0; c < 3; c++) void'(peer.add_message(c, 1'(i % 2)));
+    for (int i = 0; i < 30; i++) void'(peer.add_message(1, 1'(i % 2)));
+    drain();
+
+    // lines delayed behind their headers
+    note("lines 40 mesh clocks behind their headers");
+    tx_data_delay = 40;
+    for (int i = 0; i < 12; i++) begin
+      void'(mesh_message(3, 1'(i % 2)));
+      void'(mesh_message(5, 1'(i % 2)));
+      void'(mesh_message(i % 3, 1'b0));
+    end
+    drain();
+    tx_data_delay = 0;
+
+    // DRS held at the peer fills the transmit DRS region while NCB flows
+    note("DRS held at the peer, NCB keeps flowing");
+    peer.hold_class[3] = 1'b1;
+    first = -1;
+    for (int i = 0; i < 30; i++) void'(mesh_message(3, 1'(i % 2)));
+    for (int i = 0; i < 30; i++) begin
+      last = mesh_message(5, 1'(i % 2));
+      if (first < 0) first = last;
+    end
+    link_clocks(1200);
+    delivered_between(0, first, last, 30, "NCB with the DRS region full");
+    peer.release_class(3);
+    drain();
+
+    // DRS held at the receive mesh port while NCB flows
+    note("DRS held at the receive mesh port, NCB keeps flowing");
+    rx_hold[3] = 1'b1;
+    first = -1;
+    for (int i = 0; i < 24; i++) void'(peer.add_message(3, 1'(i % 2)));
+    for (int i = 0; i < 24; i++) begin
+      last = peer.add_message(5, 1'(i % 2));
+      if (first < 0) first = last;
+    end
+    link_clocks(1200);
+    delivered_between(1, first, last, 24, "NCB with DRS held at the mesh port");
+    rx_hold[3] = 1'b0;
+    finish_traffic();
+  endtask
+
+  task automatic change_rate(bit rate);
+    logic [31:0] value;
+    int polls;
+    note($sformatf("rate select %0d", rate));
+    peer.lenient = 1'b1;
+    cfg_write_reg(ADDR_CTRL, 32'(rate));
+    fork
+      peer_follow(rate);
+      begin
+        cfg_write_reg(ADDR_RETRY_TIMEOUT, rate ? 32'd200 : 32'd128);
+        cfg_expect(ADDR_RETRY_TIMEOUT, rate ? 32'd200 : 32'd128, "write during the rate change");
+      end
+    join
+    polls = 0;
+    do begin
+      cfg_read(ADDR_STATUS, value);
+      polls++;
+    end while (value[3] !== rate && polls < 100);
+    if (value[3] !== rate) fail("STATUS rate in use did not follow CTRL");
+    link_clocks(400);
+    peer.lenient = 1'b0;
+    note($sformatf("rate %0d settled, peer saw %0d errors so far", rate, peer.errors_seen));
+  endtask
+
+  task automatic run_rate();
+    longint lines_before;
+    bring_up();
+    start_traffic();
+    link_clocks(500);
+    change_rate(1'b1);
+    lines_before = model.lines_done[0] + model.lines_done[1];
+    link_clocks(600);
+    if (model.lines_done[0] + model.lines_done[1] == lines_before) fail("no traffic at rate R");
+    change_rate(1'b0);
+    lines_before = model.lines_done[0] + model.lines_done[1];
+    link_clocks(600);
+    if (model.lines_done[0] + model.lines_done[1] == lines_before) fail("no traffic back at rate F");
+    finish_traffic();
+  endtask
+
+  task automatic run_registers();
+    logic [7:0] unmapped[12] = '{8'h04, 8'h05, 8'h06, 8'h07, 8'h0E, 8'h0F, 8'h1D, 8'h1F, 8'h20, 8'h7F, 8'h80, 8'hFF};
+    logic [31:0] value;
+    int polls;
+    bit seen_bit;
+
+    // reset values with the link still in INIT
+    note("reset values");
+    cfg_expect(ADDR_ID, ID_VALUE, "ID");
+    cfg_expect(ADDR_CTRL, 32'd0, "CTRL reset");
+    cfg_expect(ADDR_STATUS, 32'd0, "STATUS before the link starts");
+    cfg_expect(ADDR_RETRY_TIMEOUT, 32'd128, "RETRY_TIMEOUT reset");
+    for (logic [7:0] a = ADDR_ERR_CRC; a <= ADDR_ERR_PROTO; a++) cfg_expect(a, 32'd0, "counter reset");
+    for (int p = 0; p < POOLS; p++) cfg_expect(ADDR_CREDIT_LIMIT + 8'(p), p == VNA ? 32'd12 : 32'd4, "credit limit reset");
+    foreach (unmapped[i]) cfg_expect(unmapped[i], 32'd0, "unmapped read");
+
+    // write and read back
+    note("write and read back");
+    cfg_write_reg(ADDR_ID, 32'h12345678);
+    cfg_expect(ADDR_ID, ID_VALUE, "ID ignores writes");
+    cfg_write_reg(ADDR_STATUS, 32'hFFFFFFFF);
+    cfg_expect(ADDR_STATUS, 32'd0, "STATUS ignores writes");
+    cfg_write_reg(ADDR_RETRY_TIMEOUT, 32'hFFFFFFFF);
+    cfg_expect(ADDR_RETRY_TIMEOUT, 32'h3FF, "RETRY_TIMEOUT field");
+    cfg_write_reg(ADDR_RETRY_TIMEOUT, 32'h155);
+    cfg_expect(ADDR_RETRY_TIMEOUT, 32'h155, "RETRY_TIMEOUT");
+    cfg_write_reg(ADDR_RETRY_TIMEOUT, 32'd128);
+    for (int p = 0; p < POOLS; p++) begin
+      cfg_write_reg(ADDR_CREDIT_LIMIT + 8'(p), 32'hFFFFFFE0 | 32'(p + 3));
+      cfg_expect(ADDR_CREDIT_LIMIT + 8'(p), 32'(p + 3), "credit limit");
+    end
+    cfg_write_reg(ADDR_CREDIT_LIMIT + 8'd5, 32'hFFFFFFFF);
+    cfg_expect(ADDR_CREDIT_LIMIT + 8'd5, 32'h1F, "credit limit field");
+    for (int p = 0; p < POOLS; p++) cfg_write_reg(ADDR_CREDIT_LIMIT + 8'(p), p == VNA ? 32'd12 : 32'd4);
+    foreach (unmapped[i]) begin
+      cfg_write_reg(unmapped[i], 32'hFFFFFFFF);
+      cfg_expect(unmapped[i], 32'd0, "unmapped write ignored");
+    end
+    cfg_expect(ADDR_CTRL, 32'd0, "CTRL after unmapped writes");
+    cfg_expect(ADDR_RETRY_TIMEOUT, 32'd128, "RETRY_TIMEOUT after unmapped writes");
+
+    // rate select and rate in use
+    cfg_write_reg(ADDR_CTRL, 32'hFFFFFFFE);
+    cfg_expect(ADDR_CTRL, 32'd0, "CTRL bit 0 only");
+    cfg_write_reg(ADDR_CTRL, 32'd1);
+    peer_follow(1'b1);
+    cfg_expect(ADDR_CTRL, 32'd1, "CTRL");
+    cfg_clocks(10);
+    cfg_expect(ADDR_STATUS, 32'h8, "STATUS rate in use R");
+    cfg_write_reg(ADDR_CTRL, 32'd0);
+    peer_follow(1'b0);
+    cfg_clocks(10);
+    cfg_expect(ADDR_STATUS, 32'h0, "STATUS rate in use F");
+
+    // counters over a short error run
+    bring_up();
+    wait_granted();
+    cfg_expect(ADDR_STATUS, 32'h1, "STATUS link active");
+    note("error run");
+    for (int i = 0; i < 3; i++) begin
+      void'(peer.add_message(0, 1'b0));
+      void'(peer.add_message(3, 1'b1));
+      inject(1'b1, HEADER_FLIT, "a header flit to the block");
+    end
+    for (int i = 0; i < 2; i++) begin
+      void'(mesh_message(1, 1'b0));
+      inject(1'b0, HEADER_FLIT, "a header flit from the block");
+    end
+    void'(peer.add_message(3, 1'b0, 1'b1));
+    void'(peer.add_message(5, 1'b1, 1'b1));
+    drain();
+    peer.inject_bad_ack = 1'b1;
+    link_clocks(20);
+    peer.inject_bad_retry = 1'b1;
+    link_clocks(20);
+    peer.inject_bad_grant = 2;
+    link_clocks(60);
+    cfg_clocks(20);
+    cfg_expect(ADDR_ERR_CRC, 32'd3, "ERR_CRC");
+    cfg_expect(ADDR_ERR_RETRY, 32'd3, "ERR_RETRY");
+    cfg_expect(ADDR_ERR_REPLAY, 32'd2, "ERR_REPLAY");
+    cfg_expect(ADDR_ERR_LOST, 32'd0, "ERR_LOST");
+    cfg_expect(ADDR_ERR_POISON, 32'd2, "ERR_POISON");
+    cfg_expect(ADDR_ERR_PROTO, 32'd3, "ERR_PROTO");
+    for (logic [7:0] a = ADDR_ERR_CRC; a <= ADDR_ERR_PROTO; a++) begin
+      cfg_write_reg(a, 32'd0);
+      cfg_clocks(12);
+      cfg_expect(a, 32'd0, "counter cleared by a write");
+    end
+
+    // STATUS bit 1: the block waits for a replay that the peer holds back
+    note("receiver in RETRY_WAIT");
+    peer.ignore_retry = 1'b1;
+    void'(peer.add_message(0, 1'b0));
+    peer.corrupt_out[HEADER_FLIT]++;
+    seen_bit = 1'b0;
+    polls = 0;
+    do begin
+      cfg_read(ADDR_STATUS, value);
+      if (value[1]) seen_bit = 1'b1;
+      polls++;
+    end while (!seen_bit && polls < 40);
+    if (!seen_bit) fail("STATUS bit 1 never showed RETRY_WAIT");
+    peer.ignore_retry = 1'b0;
+    link_clocks(400);
+    cfg_expect(ADDR_STATUS, 32'h1, "STATUS after the replay");
+
+    // STATUS bit 2: a long replay after a late retry request
+    note("replay in progress");
+    peer.retry_delay = 250;
+    tx_feed = 1'b1;
+    link_clocks(100);
+    peer.corrupt_in[HEADER_FLIT]++;
+    polls = 0;
+    while (!peer.retry_wait && polls < 1000) begin
+      link_clocks(1);
+      polls++;
+    end
+    link_clocks(200);
+    seen_bit = 1'b0;
+    polls = 0;
+    do begin
+      cfg_read(ADDR_STATUS, value);
+      if (value[2]) seen_bit = 1'b1;
+      polls++;
+    end while (!seen_bit && polls < 30);
+    if (!seen_bit) fail("STATUS bit 2 never showed a replay");
+    peer.retry_delay = 0;
+    finish_traffic();
+  endtask
+
+  task automatic run_peer_init();
+    logic [31:0] value;
+    longint ack_at_init;
+    longint lost_expected;
+    peer_weights = '{30, 10, 10, 20, 10, 20};
+    bring_up();
+    start_traffic();
+    rx_hold[0] = 1'b1;
+    free_grant_pools = '{0, 6, VNA};
+    check_free_grants = 1'b1;
+    link_clocks(800);
+    note($sformatf("block holds %0d HOM headers for the mesh port", model.held_count(1, 0) + model.held_count(1, 6) +
+                                                                  model.held_count(1, VNA)));
+    ack_at_init = peer.ack_sent_last;
+    void'(model.mark_lossy_on_link(0));
+    peer.reinitialize();
+    wait_active();
+    link_clocks(600);
+    lost_expected = peer.far_sequenced_before_init - ack_at_init;
+    check_free_grants = 1'b0;
+    rx_hold[0] = 1'b0;
+    cfg_read(ADDR_ERR_LOST, value);
+    if (value != 32'(lost_expected)) fail($sformatf("ERR_LOST is %0d, expected %0d", value, lost_expected));
+    else note($sformatf("ERR_LOST %0d", value));
+    link_clocks(600);
+    finish_traffic();
+  endtask
+
+  task automatic run_window();
+    int stuck;
+    longint accepted;
+    tx_weights = '{25, 15, 15, 15, 15, 15};
+    tx_backlog = 24;
+    bring_up();
+    start_traffic();
+    link_clocks(300);
+    note("acknowledges withheld");
+    peer.set_hold_ack(1'b1);
+    stuck = 0;
+    accepted = peer.rx_accepted;
+    while (stuck < 150 && link_clock < 100000) begin
+      link_clocks(1);
+      if (peer.rx_accepted == accepted) stuck++;
+      else stuck = 0;
+      accepted = peer.rx_accepted;
+    end
+    note($sformatf("block stopped with %0d flits outstanding", peer.rx_accepted - peer.held_ack_count));
+    if (peer.rx_accepted - peer.held_ack_count != longint'(WINDOW))
+      fail($sformatf("block stopped at %0d outstanding flits, expected %0d", peer.rx_accepted - peer.held_ack_count, WINDOW));
+    peer.hold_ack = 1'b0;
+    note("acknowledges released");
+    link_clocks(500);
+    finish_traffic();
+  endtask
+
+  // ---------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    $timeformat(-9, 3, " ns", 0);
+    model = new();
+    peer = new("peer", model, 1);
+    $display("run %s, link period %0.4f ns", test_name, period_f);
+    reset_all();
+    case (test_name)
+      "workload": run_workload();
+      "burst": run_burst();
+      "ack": run_ack();
+      "crc": run_crc();
+      "reset_link": run_reset_link();
+      "reset_mesh": run_reset_mesh();
+      "reset_cfg": run_reset_cfg();
+      "credits": run_credits();
+      "rate": run_rate();
+      "registers": run_registers();
+      "peer_init": run_peer_init();
+      "window": run_window();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
