@@ -1,0 +1,138 @@
+# Hobby-LL build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+
+# Design
+TOP := hobby_ll
+BUILD ?= build/$(TOP)
+STAGE_DEPTH ?= $(shell sed -n 's/.*parameter int STAGE_DEPTH *= *\([0-9]*\).*/\1/p' rtl/$(TOP).sv)
+RTL := rtl/hll_pkg.sv rtl/$(TOP).sv $(sort $(filter-out rtl/hll_pkg.sv,$(wildcard rtl/hll_*.sv)))
+SDC := constraints/func_f.sdc
+SDC_PARTS := $(sort $(wildcard constraints/*.sdc))
+FLOW_COMMON := flow/settings.tcl flow/load.tcl
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEF := $(foreach flavour,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+MACRO_LEF := $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_LEF)/$(macro).lef)
+export FLOW_HOME STAGE_DEPTH
+
+KEYS := $(BUILD)/keys
+FLOW_ENV = FLOW_NETLIST=$(BUILD)/synth.v FLOW_SDC=$(SDC) FLOW_OUT_DIR=$(BUILD)
+
+.PHONY: synth floorplan pdn place flow-ci check-layout check-layout-faults check-floorplan check-floorplan-faults equiv early picture congestion clean-flow
+
+# ---------------------------------------------------------------------------
+# Layout flow through detailed placement
+#
+# Each stage has a key file that holds the hashes of its inputs and of the key
+# before it. A key is rewritten only when that content changes, so a stage is
+# redone after a change of content, never after a mere change of date.
+
+define content_key
+$(KEYS)/$(1).key: $(2) FORCE
+	@mkdir -p $(KEYS)
+	@{ sha256sum $(2) $(3); echo '$(4)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "key: $(1) changed"; fi
+endef
+
+$(eval $(call content_key,synth,,$(RTL) tools/synth.tcl $(SDC_PARTS),STAGE_DEPTH=$(STAGE_DEPTH) $(SYNTH_SETTINGS)))
+$(eval $(call content_key,floorplan,$(KEYS)/synth.key,flow/floorplan.tcl flow/macros.tcl flow/pin_rows.tcl flow/pins_phy.tcl flow/pins_mesh.tcl flow/pins_west.tcl $(FLOW_COMMON)))
+$(eval $(call content_key,pdn,$(KEYS)/floorplan.key,flow/pdn.tcl))
+$(eval $(call content_key,scan_swap,$(KEYS)/pdn.key,flow/scan_swap.tcl))
+$(eval $(call content_key,global_place,$(KEYS)/scan_swap.key,flow/place_global.tcl))
+$(eval $(call content_key,scan_stitch,$(KEYS)/global_place.key,flow/scan_stitch.tcl))
+$(eval $(call content_key,detail_place,$(KEYS)/scan_stitch.key,flow/place_detail.tcl))
+
+# Keep a copy of the RTL as synthesized, which the equivalence check proves the layout against
+RTL_COPY := $(addprefix $(BUILD)/rtl/,$(notdir $(RTL)))
+
+$(BUILD)/synth.v: $(KEYS)/synth.key
+	@echo "synth: STAGE_DEPTH=$(STAGE_DEPTH)"
+	rm -rf $(BUILD)/stages $(BUILD)/rtl
+	mkdir -p $(BUILD)/rtl
+	cp $(RTL) $(BUILD)/rtl/
+	$(SYNTHESIZE) $(BUILD) $(STAGE_DEPTH) $(SDC) $(RTL_COPY) 2>&1 | tee $(BUILD)/synth.log
+	@head -4 $(BUILD)/synth_results.txt
+
+$(BUILD)/1_floorplan.odb: $(KEYS)/floorplan.key | $(BUILD)/synth.v
+	$(FLOW_ENV) $(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(BUILD)/1_floorplan.log | grep -E "^(floorplan|pins|macro):"
+
+$(BUILD)/2_pdn.odb: $(KEYS)/pdn.key | $(BUILD)/1_floorplan.odb
+	$(FLOW_ENV) $(LAYOUT) flow/pdn.tcl > $(BUILD)/2_pdn.log 2>&1
+
+$(BUILD)/3_scan_swap.odb: $(KEYS)/scan_swap.key | $(BUILD)/2_pdn.odb
+	$(FLOW_ENV) $(LAYOUT) flow/scan_swap.tcl 2>&1 | tee $(BUILD)/3_scan_swap.log | grep -E "^scan swap:"
+
+$(BUILD)/4_global_place.odb: $(KEYS)/global_place.key | $(BUILD)/3_scan_swap.odb
+	$(FLOW_ENV) $(LAYOUT) flow/place_global.tcl > $(BUILD)/4_global_place.log 2>&1
+	@grep -E "^(worst slack|tns)" $(BUILD)/4_global_place.log
+
+$(BUILD)/5_scan_stitch.odb: $(KEYS)/scan_stitch.key | $(BUILD)/4_global_place.odb
+	$(FLOW_ENV) $(LAYOUT) flow/scan_stitch.tcl 2>&1 | tee $(BUILD)/5_scan_stitch.log | grep -E "^scan stitch: [0-9]"
+
+$(BUILD)/6_detail_place.odb: $(KEYS)/detail_place.key | $(BUILD)/5_scan_stitch.odb
+	$(FLOW_ENV) $(LAYOUT) flow/place_detail.tcl > $(BUILD)/6_detail_place.log 2>&1
+	@grep -E "^(worst slack|tns|cells:)" $(BUILD)/6_detail_place.log
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/1_floorplan.odb
+pdn: $(BUILD)/2_pdn.odb
+place: $(BUILD)/6_detail_place.odb
+
+# ---------------------------------------------------------------------------
+# Checks of the flow, run in CI
+
+check-layout: $(BUILD)/6_detail_place.odb
+	FLOW_DB=$< FLOW_SDC=$(SDC) FLOW_REPORT_DIR=$(BUILD) $(LAYOUT) flow/check_layout.tcl 2>&1 | tee $(BUILD)/check_layout.log | grep -E "^(check|FAIL)"
+
+check-floorplan: $(BUILD)/6_detail_place.odb
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(BUILD)/1_floorplan.def \
+	  --placed $(BUILD)/placed.def --lef $(CELL_LEF) $(MACRO_LEF)
+
+# Expect the check to fail on the faults of tests/cases, and on each of them
+check-floorplan-faults: $(BUILD)/6_detail_place.odb
+	FAULT_INPUT=$(BUILD)/placed.def FAULT_OUTPUT=$(BUILD)/faults.def openroad -exit tests/cases/floorplan_faults.tcl > $(BUILD)/faults.log 2>&1
+	@if python3 scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(BUILD)/1_floorplan.def \
+	    --placed $(BUILD)/faults.def --lef $(CELL_LEF) $(MACRO_LEF) > $(BUILD)/faults_check.log 2>&1; then \
+	  echo "check-floorplan-faults: the check passed a layout with faults"; exit 1; fi
+	@for item in macro_orientation register_file_columns phy_pin_order chains_traced; do \
+	  grep -q "^FAIL $$item:" $(BUILD)/faults_check.log || { echo "check-floorplan-faults: $$item was not caught"; exit 1; }; \
+	  echo "check-floorplan-faults: $$item caught"; done
+
+# Expect the layout check to fail on each fault of tests/cases
+check-layout-faults: $(BUILD)/6_detail_place.odb
+	mkdir -p $(BUILD)/layout_faults
+	FAULT_INPUT=$< FAULT_OUTPUT=$(BUILD)/layout_faults.odb $(LAYOUT) tests/cases/layout_faults.tcl > $(BUILD)/layout_faults.log 2>&1
+	@if FLOW_DB=$(BUILD)/layout_faults.odb FLOW_SDC=tests/cases/layout_faults.sdc FLOW_REPORT_DIR=$(BUILD)/layout_faults \
+	    $(LAYOUT) flow/check_layout.tcl > $(BUILD)/layout_faults_check.log 2>&1; then \
+	  echo "check-layout-faults: the check passed a layout with faults"; exit 1; fi
+	@for item in "constraint query" "timing setup has gaps" "lies outside the core" "supply pin"; do \
+	  grep -q "^FAIL: .*$$item" $(BUILD)/layout_faults_check.log || { echo "check-layout-faults: '$$item' was not caught"; exit 1; }; \
+	  echo "check-layout-faults: '$$item' caught"; done
+
+flow-ci: check-layout check-floorplan check-floorplan-faults check-layout-faults congestion
+
+equiv: $(BUILD)/6_detail_place.odb
+	$(EQUIVALENCE) $(BUILD)/equiv $(BUILD)/placed.v $(BUILD)/stages $(RTL_COPY)
+
+early: $(BUILD)/6_detail_place.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/placed.def
+
+# ---------------------------------------------------------------------------
+# Pictures and reports
+
+picture: $(BUILD)/placed.png
+
+$(BUILD)/placed.png: $(BUILD)/6_detail_place.odb
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(BUILD)/placed.def FLOW_IMAGE=$@ openroad -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+congestion: $(BUILD)/6_detail_place.odb
+	FLOW_SDC=$(SDC) FLOW_OUT_DIR=$(BUILD) $(LAYOUT) flow/congestion.tcl 2>&1 | tee $(BUILD)/congestion.log | grep -E "^congestion:"
+
+clean-flow:
+	rm -rf $(BUILD)

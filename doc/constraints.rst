@@ -1,0 +1,112 @@
+Hobby-LL constraints
+====================
+
+The constraints are written in ps and fF and arranged by clock and interface.
+Each mode has one top file, which you give to the timer, and every top file
+sources the common parts from its own folder. The clocks, their periods and
+their uncertainties are described in Hobby-LL clocking, reset and test, and
+they are the same in every mode.
+
+==========================  ===============================================
+File                        Contents
+==========================  ===============================================
+``constraints/func_f.sdc``  mode ``func_f``: link at 1.125 GHz
+``constraints/func_r.sdc``  mode ``func_r``: link at 750 MHz
+``constraints/shift.sdc``   mode ``shift``: scan shift on ``clk_scan``
+``clocks.sdc``              the five clocks and their uncertainties
+``electrical.sdc``          input drivers, output loads and derates
+``phy.sdc``                 PHY flit ports, against the link clock of the mode
+``mesh.sdc``                mesh stop ports, against ``clk_mesh``
+``cfg.sdc``                 register port, against ``clk_cfg``
+``scan.sdc``                scan ports in the functional modes
+``resets.sdc``              the three resets in the functional modes
+``crossings.sdc``           every crossing between clocks in the functional modes
+==========================  ===============================================
+
+The top files read ``/opt/signoff/sdc.tcl`` after the clocks, the case analysis
+and the loads, and take every port delay from ``at_mean_arrival``. Before the
+clock tree is built that gives the clock alone. After it, the delay counts from
+the register nearest the mean arrival of the clock, so you must source the mode
+file again once ``clock_tree_built`` is set.
+
+Modes
+-----
+
+==========  =============  ===========  ===========================================
+Mode        ``test_mode``  ``scan_en``  Other case analysis
+==========  =============  ===========  ===========================================
+``func_f``  0              0            ``u_clk_switch.u_nand_r/B`` at 0
+``func_r``  0              0            ``u_clk_switch.u_nand_f/B`` at 0
+``shift``   1              1            none, since ``test_mode`` holds both
+                                        switch enables low
+==========  =============  ===========  ===========================================
+
+The pin held in each functional mode is the enable input of the NAND gate of
+the link clock that is not in use, so exactly one link clock reaches the link
+tree.
+
+Ports
+-----
+
+=============================  ==========  =============  ==============  ================
+Ports                          Modes       Clock          Input max/min   Output max/min
+                                                          (ps)            (ps)
+=============================  ==========  =============  ==============  ================
+``phy_rx_*``, ``phy_tx_*``     ``func_f``  ``clk_lnk_f``  400.0 / 40      417.8 / -30
+``phy_rx_*``, ``phy_tx_*``     ``func_r``  ``clk_lnk_r``  600.0 / 40      626.7 / -30
+``mesh_*``                     functional  ``clk_mesh``   500 / 0         480 / 0
+``cfg_*``                      functional  ``clk_cfg``    2000 / 0        2000 / 0
+``scan_in*``, ``scan_out*``    every mode  ``clk_scan``   3000 / 0        3000 / 0
+every other port               ``shift``   ``clk_scan``   3000 / 0        3000 / 0
+=============================  ==========  =============  ==============  ================
+
+Every input, the clocks included, is driven by ``BUFx4_ASAP7_75t_R``, and every
+output drives 10 fF. Cells and nets carry a derate of 0.95 early and 1.05 late.
+The three memory macros have only a typical Liberty view, so their cell delays
+carry 0.90 and 1.10 instead.
+
+Exceptions
+----------
+
+Every exception has its reason in a comment right above it. There is no false
+path over a whole clock and no clock group, so every crossing keeps a bound.
+Each crossing and each asynchronous input has a ``set_max_delay
+-ignore_clock_latency`` for setup and a ``set_false_path -hold``, because the
+capture edge has no fixed phase to the launch edge there.
+
+==================================  ==========  ============  ===========================================
+Path                                Modes       Bound (ps)    Reason
+==================================  ==========  ============  ===========================================
+between ``clk_lnk_f`` or            functional  888.9 or      Gray-coded queue pointers, register
+``clk_lnk_r``, ``clk_mesh`` and                 the shorter   handshakes and shadow words, the poisoned
+``clk_cfg``, both ways                          period        line event
+between ``clk_lnk_f`` and           every mode  888.9         the clock switch's enables and its
+``clk_lnk_r``                                                 synchronizers
+from ``clk_scan`` into either      ``shift``   the link      the rate select into the switch's
+link clock, and from ``clk_lnk_r``              period        synchronizers, and the rate in use back
+back                                                          into the scan tree
+from ``rst_lnk_n``, ``rst_mesh_n``  functional  2000.0        asynchronous assertion, synchronized
+and ``rst_cfg_n``                                             release in each domain
+from ``scan_in*``, to               functional  10000.0       ``scan_en`` is low, so the chain ports
+``scan_out*``                                                 carry no data
+==================================  ==========  ============  ===========================================
+
+A crossing bound is the shorter period of its two clocks. That keeps the bits of
+one Gray-coded pointer or handshake word within one capture cycle of each other,
+and the synchronizers deal with metastability. The resets are bounded at two
+mesh periods because a raw reset also holds the port valids and readies low
+through logic, and a reset is always held for many cycles.
+
+Note that ``test_mode`` and ``scan_en`` are held by case analysis in every mode,
+so they carry neither a port delay nor a bound. In ``shift`` the resets are
+timed as ordinary inputs against ``clk_scan``, because the reset synchronizers
+are bypassed in test mode.
+
+Using the constraints
+---------------------
+
+Synthesis reads ``constraints/func_f.sdc``, and the layout flow times every
+stage in ``func_f`` at the slow corner. The timer of the sign-off command reads
+each of the three mode files from the project root. If you run a timer of your
+own, run it from the project root too, or give it the folder of
+``/opt/signoff`` as a place it may read from.
