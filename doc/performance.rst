@@ -43,10 +43,10 @@ Transmit burst
 
 A burst into empty transmit queues runs at one line per two mesh clocks until
 the queues of its class are full. For one class, the transmit header queue
-region holds 10 headers and the staged class queue holds ``STAGE_DEPTH`` (4 as
-built) more, so the header side holds 14 headers before the link takes any. The
-data region holds 16 lines. The header side is the smaller, so a burst of one
-class holds ``C`` = 14 lines, and a burst that mixes DRS and NCB holds 28.
+region holds 10 headers and the staged class queue holds ``STAGE_DEPTH`` (6 as
+built) more, so the header side holds 16 headers before the link takes any. The
+data region holds 16 lines, so a burst of one class holds ``C`` = 16 lines, and
+a burst that mixes DRS and NCB holds 32.
 
 While the burst runs, the link drains one line per ``p`` mesh clocks (3.56 in
 ``func_f`` and 5.33 in ``func_r`` for one class) after a start delay ``d``, which

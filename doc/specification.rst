@@ -14,6 +14,16 @@ Chips 21 (sections Link Layer, Virtual Channels Mapping Function, Interleaving
 of Messages and CRC Protection Properties). The flit format, the retry rules
 and the credit rules below are this block's own.
 
+Size
+----
+
+The block was first estimated at about 50,000 placed instances. Built from
+this specification it synthesizes to 35,155 cells with ``STAGE_DEPTH`` = 4
+and 37,379 cells with 6, and places as about 42,800 and 45,300 instances
+(macros, taps and scan included, before clock trees and repair), as run 04
+in runs/ records them. The largest accepted depth, 6, is the nearest to the estimate, so it is the built value,
+and the planned size is about 45,000 placed instances before the clock trees.
+
 Message classes and headers
 ---------------------------
 
@@ -164,7 +174,7 @@ Staging and the pick
 
 Headers from the mesh stop wait in the transmit header queue, one region for
 each class, and are moved into flop-staged class queues of ``STAGE_DEPTH``
-entries (4 as built) at one header per link clock. In every link clock the
+entries (6 as built) at one header per link clock. In every link clock the
 packer may pick the head header of each class at most once, so an HDR flit
 holds up to three headers of three different classes. A head is eligible when
 all of the following hold:
@@ -190,8 +200,11 @@ data flits then follow in slot order.
 
 When data flits are still owed for an earlier data header, the next flit is a
 data flit, except that an HDR flit is inserted ahead of it when the previous
-flit was a data flit and either an eligible header without a line or a credit
-return is waiting.
+flit was a data flit and either an eligible header without a line or an
+urgent credit return is waiting. A credit return is urgent when the peer holds
+no granted credit of its pool. Other credit returns wait for the next HDR flit
+that carries a header, so that the link is not spent on flits without
+payload.
 
 Staging tokens
 ~~~~~~~~~~~~~~
@@ -303,7 +316,10 @@ flit may be sequenced. The RETRY_REQ is sent once the block is ACTIVE.
 An ACTIVE block that receives a good INIT flit with ``seen`` clear takes it
 as a reset of the peer. It then:
 
-- counts its unacknowledged flits in ERR_LOST and frees them,
+- counts its unacknowledged flits in ERR_LOST and frees them. Flits that
+  were picked but have not yet left the output register are dropped with
+  their headers and counted in ERR_LOST too, because their credits belong to
+  the peer's previous initialization,
 - sets its transmit sequence number, its receive expected number and both
   seeds to their initial values, and its transmit credits to zero,
 - sets every grant that it had made to the peer to zero, since the peer lost
@@ -337,7 +353,11 @@ Transmit data         32 lines    DRS and NCB, 16 lines each
 The credit limits reset to 4 for every VN0 and VN1 pool and 12 for VNA. A
 receive header region then holds the 4 + 4 + 12 = 20 credits that can target
 it, and a receive data region the 20 lines that can target it. Software must
-keep ``VN0 + VN1 + VNA`` at most 21 for every class. Because both ends of a
+keep ``VN0 + VN1 + VNA`` at most 21 for every class. A header's credit is
+released when the mesh stop takes the header, before its line, so the receive
+mesh port delivers no DRS or NCB header while 8 lines are owed for data
+headers already delivered. A receive data region then holds at most
+20 + 8 = 28 of its 32 lines. Because both ends of a
 link are this block, the transmitter also treats a grant that would raise a
 pool above its own limit as a protocol error and clips it.
 
@@ -377,7 +397,12 @@ while ``rst_lnk_n`` and ``rst_cfg_n`` are both asserted. Its reset value
 selects ``clk_lnk_f``.
 
 Every port holds its valid and ready outputs low while the logic behind it is
-in reset. A two-clock queue's logic is in reset while either of its domains
+in reset. They fall as soon as the reset is asserted, without waiting for a
+clock edge, and a transfer takes place only at a clock edge where valid and
+ready are both high. A line is never split at a mesh data port: a line whose
+first beat has transferred is completed by its second beat before any other
+beat, and on the transmit port the second beat of a line whose first beat was
+taken before a link reset is accepted and discarded with the owed lines. A two-clock queue's logic is in reset while either of its domains
 is.
 
 Clock switch
@@ -412,7 +437,7 @@ Address    Name             Access  Contents
 0x08       ERR_CRC          RC      flits received in error
 0x09       ERR_RETRY        RC      RETRY_REQ flits sent
 0x0A       ERR_REPLAY       RC      replays started
-0x0B       ERR_LOST         RC      unacknowledged flits lost at initialization
+0x0B       ERR_LOST         RC      flits lost at a re-initialization    
 0x0C       ERR_POISON       RC      poisoned lines delivered on the receive mesh port
 0x0D       ERR_PROTO        RC      acknowledges, retry requests or grants out of range
 0x10-0x1C  CREDIT_LIMIT     RW      bits 4:0, the limit of pool (address - 0x10)

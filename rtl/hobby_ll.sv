@@ -2,7 +2,7 @@
 module hobby_ll
   import hll_pkg::*;
 #(
-  parameter int STAGE_DEPTH = 4
+  parameter int STAGE_DEPTH = 6
 ) (
   // link clocks and reset
   input  logic                 clk_lnk_f,
