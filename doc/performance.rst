@@ -163,6 +163,13 @@ Figure                 Run          What is counted                             
                                     acknowledges it, with no other transmit traffic
 =====================  ===========  ==================================================  ============  ==========
 
-The line figures sit exactly at their bound when the ports run at one beat per
-mesh clock, so they hold only if the count covers the beats of the burst and
-not the clocks before the first beat.
+A payload flit is an HDR flit that carries at least one header, or a data
+flit. A flit that carries only a credit return or an acknowledge is not
+payload.
+
+The line figures measure the rate of a burst, not its start. Each counts the
+mesh clocks from the edge where the burst's first beat transfers to the edge
+where its last beat transfers, plus one, and divides by the number of lines.
+At one beat per mesh clock the figure is exactly 2.0. The clocks from the
+readies rising to the first beat (about seven on the receive port, from full
+queues) are a start latency, which the testbench prints separately.
