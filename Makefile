@@ -136,3 +136,5 @@ congestion: $(BUILD)/6_detail_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+include make/project.mk

@@ -1,0 +1,19 @@
+# Hobby-LL project targets
+
+CONFIG := signoff/$(TOP).toml
+SIGNOFF_OUT := build/signoff
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: model function ci signoff-function
+
+# Run the protocol models (outside CI)
+model:
+	$(MAKE) -C model
+
+# Judge the RTL and its testbench
+function:
+	signoff run $(CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
+
+# Run every CI step, one after the other, and count them
+ci:
+	bash scripts/run_steps.sh function flow-ci equiv early
