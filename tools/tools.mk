@@ -17,3 +17,10 @@ LAYOUT = taskset -c $(CORES) laypnr -threads 8 -exit
 
 # Prove a netlist against the RTL: WORK_DIR NETLIST STAGES_DIR RTL_FILES..
 EQUIVALENCE = tools/equiv.sh
+
+# Fail at once when a tool of this include is missing
+.PHONY: tool-check
+tool-check:
+	@for tool in gatesyn laypnr eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "tool-check: $$tool is not installed"; exit 1; }; \
+	  echo "tool-check: $$tool found"; done
