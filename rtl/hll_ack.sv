@@ -29,6 +29,7 @@ module hll_ack
   output logic                              peer_reset,
   output logic [2:0]                        control_type,
   output logic                              offer_valid,
+  output logic                              offer_urgent,
   output logic [3:0]                        offer_pool,
   output logic [3:0]                        offer_count
 );
@@ -47,13 +48,16 @@ module hll_ack
   logic [LIMIT_W+1:0] used [NUM_POOLS];
   logic [3:0] room [NUM_POOLS];
   logic [NUM_POOLS-1:0] room_valid;
-  logic [NUM_POOLS-1:0] offer_first;
-  logic [NUM_POOLS-1:0] offer_grant;
-  logic [NUM_POOLS-1:0][NUM_POOLS-1:0] offer_before;
-  logic offer_found;
-  logic [3:0] offer_pool_next;
-  logic [3:0] offer_count_next;
-  logic take_last;
+  logic [NUM_POOLS-1:0] room_urgent;
+  logic [NUM_POOLS-1:0] peer_dry;
+  logic vn_dry;
+  logic [NUM_POOLS-1:0][3:0] room_packed;
+  logic [NUM_POOLS-1:0] taken_last;
+  logic [8:0] stay_offer;
+  logic [8:0] moved_offer;
+  logic [8:0] next_offer;
+  logic next_urgent;
+  logic [NUM_POOLS-1:0] next_onehot;
   logic [NUM_POOLS-1:0] offer_onehot;
 
   // Ignore received flits for RETRY_TIMEOUT clocks after the link reset,
@@ -168,66 +172,100 @@ module hll_ack
     end
   end
 
+  // Find the pools that the peer can no longer send on
+  // A VN pool at zero does not stop the peer while it holds VNA credits, and VNA at zero does not stop it while every VN pool has credits.
+  always_comb begin
+    vn_dry = 1'b0;
+    for (int p = 0; p < POOL_VNA; p++) begin
+      vn_dry = vn_dry | (granted[p] == '0);
+    end
+    for (int p = 0; p < POOL_VNA; p++) begin
+      peer_dry[p] = (granted[p] == '0) & (granted[POOL_VNA] == '0);
+    end
+    peer_dry[POOL_VNA] = (granted[POOL_VNA] == '0) & vn_dry;
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_POOLS; p++) begin
       if (!rst_n) begin
         room[p] <= '0;
         room_valid[p] <= 1'b0;
+        room_urgent[p] <= 1'b0;
       end else if (used[p] >= (LIMIT_W + 2)'(credit_limit[p])) begin
         room[p] <= '0;
         room_valid[p] <= 1'b0;
+        room_urgent[p] <= 1'b0;
       end else if ((LIMIT_W + 2)'(credit_limit[p]) - used[p] > (LIMIT_W + 2)'(15)) begin
         room[p] <= 4'd15;
         room_valid[p] <= 1'b1;
+        room_urgent[p] <= peer_dry[p];
       end else begin
         room[p] <= 4'((LIMIT_W + 2)'(credit_limit[p]) - used[p]);
         room_valid[p] <= 1'b1;
+        room_urgent[p] <= peer_dry[p];
       end
     end
   end
 
-  // Offer the first pool with room at or after the one-hot start
-  always_comb begin
-    for (int c = 0; c < NUM_POOLS; c++) begin
-      for (int j = 0; j < NUM_POOLS; j++) begin
-        offer_before[c][j] = 1'b0;
-        for (int s = 0; s < NUM_POOLS; s++) begin
-          if (offer_first[s] && ((j - s + NUM_POOLS) % NUM_POOLS) < ((c - s + NUM_POOLS) % NUM_POOLS)) begin
-            offer_before[c][j] = 1'b1;
-          end
+  // Offer the pool with the most room, taking the pools that the peer holds
+  // no credit of first, because only those returns may be sent without a
+  // header. A taken pool's room is stale for two clocks, so it is left out of
+  // the offers made in those clocks. The offer for a take in this clock is
+  // chosen late between two candidates.
+  function automatic logic [8:0] best_offer(input logic [NUM_POOLS-1:0] urgent, input logic [NUM_POOLS-1:0] valid,
+                                            input logic [NUM_POOLS-1:0][3:0] count);
+    logic [15:0] request;
+    logic [15:0][8:0] node;
+    logic found;
+    request = {3'b000, (|urgent) ? urgent : valid};
+    for (int i = 0; i < 16; i++) begin
+      node[i] = {request[i], 4'(i), (i < NUM_POOLS) ? count[i % NUM_POOLS] : 4'd0} & {9{request[i]}};
+    end
+    found = |request;
+    for (int width = 8; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        if (node[2 * i][8] && (!node[2 * i + 1][8] || node[2 * i][3:0] >= node[2 * i + 1][3:0])) begin
+          node[i] = node[2 * i];
+        end else begin
+          node[i] = node[2 * i + 1];
         end
       end
-      offer_grant[c] = room_valid[c] & ~|(offer_before[c] & room_valid);
     end
-    offer_found = |room_valid;
-    offer_pool_next = '0;
-    offer_count_next = '0;
-    for (int c = 0; c < NUM_POOLS; c++) begin
-      if (offer_grant[c]) begin
-        offer_pool_next = offer_pool_next | 4'(c);
-        offer_count_next = offer_count_next | room[c];
-      end
+    return {found, node[0][7:0]};
+  endfunction
+
+  always_comb begin
+    for (int p = 0; p < NUM_POOLS; p++) begin
+      room_packed[p] = room[p];
     end
   end
 
-  // The room registers lag the granted counts by a clock, so skip two offers after a take
+  assign stay_offer = best_offer(room_urgent & ~taken_last, room_valid & ~taken_last, room_packed);
+  assign moved_offer = best_offer(room_urgent & ~taken_last & ~offer_onehot, room_valid & ~taken_last & ~offer_onehot, room_packed);
+  assign next_offer = offer_take ? moved_offer : stay_offer;
+  assign next_urgent = |(room_urgent & ~taken_last & ~(offer_take ? offer_onehot : '0));
+
+  always_comb begin
+    for (int p = 0; p < NUM_POOLS; p++) begin
+      next_onehot[p] = next_offer[7:4] == 4'(p);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offer_valid <= 1'b0;
+      offer_urgent <= 1'b0;
       offer_pool <= '0;
       offer_count <= '0;
       offer_onehot <= '0;
-      offer_first <= NUM_POOLS'(1);
-      take_last <= 1'b0;
+      taken_last <= '0;
     end else begin
-      take_last <= offer_take;
-      offer_valid <= offer_found & active & ~peer_reset & ~offer_take & ~take_last;
-      offer_pool <= offer_pool_next;
-      offer_count <= offer_count_next;
-      offer_onehot <= offer_grant;
-      if (offer_take) begin
-        offer_first <= {offer_onehot[NUM_POOLS-2:0], offer_onehot[NUM_POOLS-1]};
-      end
+      offer_valid <= next_offer[8] & active & ~peer_reset;
+      offer_urgent <= next_urgent;
+      offer_pool <= next_offer[7:4];
+      offer_count <= next_offer[3:0];
+      offer_onehot <= next_onehot;
+      taken_last <= offer_take ? offer_onehot : '0;
     end
   end
 

@@ -11,6 +11,8 @@ module hll_mesh_rx
   output logic                          hq_rd_valid,
   output logic [2:0]                    hq_rd_class,
   input  logic [HDR_W-1:0]              hq_rd_data,
+  output logic                          hq_release_valid,
+  output logic [2:0]                    hq_release_class,
 
   // receive data queue
   input  logic [1:0][5:0]               dq_line_count,
@@ -35,8 +37,9 @@ module hll_mesh_rx
   output logic                          ev_poison
 );
 
-  // Three headers per class cover the four-clock refill loop at three quarters of the port rate
-  localparam int HDR_DEPTH = 3;
+  // Four headers per class cover the refill loop at the full port rate
+  localparam int HDR_DEPTH = 4;
+  localparam int HDR_PTR_W = $clog2(HDR_DEPTH);
 
   // Eight owed lines keep each receive data region within its credits plus the lines in flight
   localparam int LIST_DEPTH = 8;
@@ -50,10 +53,10 @@ module hll_mesh_rx
 
   // per-class header buffers
   logic [HDR_W-1:0] hbuf_data [NUM_CLASSES][HDR_DEPTH];
-  logic [1:0] hbuf_rd_ptr [NUM_CLASSES];
-  logic [1:0] hbuf_wr_ptr [NUM_CLASSES];
-  logic [1:0] hbuf_count [NUM_CLASSES];
-  logic [1:0] hbuf_next_ptr [NUM_CLASSES];
+  logic [HDR_PTR_W-1:0] hbuf_rd_ptr [NUM_CLASSES];
+  logic [HDR_PTR_W-1:0] hbuf_wr_ptr [NUM_CLASSES];
+  logic [HDR_PTR_W:0] hbuf_count [NUM_CLASSES];
+  logic [HDR_PTR_W-1:0] hbuf_next_ptr [NUM_CLASSES];
   logic [HDR_W-1:0] hbuf_head [NUM_CLASSES];
   logic [HDR_W-1:0] hbuf_second [NUM_CLASSES];
 
@@ -70,6 +73,7 @@ module hll_mesh_rx
   logic [2:0] out_class;
   logic out_is_data;
   logic [NUM_CLASSES-1:0] ready_seen;
+  logic [NUM_CLASSES-1:0] out_select;
   logic hdr_transfer;
   logic [NUM_CLASSES-1:0] hdr_pop;
   logic data_room;
@@ -91,6 +95,8 @@ module hll_mesh_rx
   logic [LIST_PTR_W-1:0] list_rd_ptr;
   logic [LIST_PTR_W:0] list_count;
   logic [4:0] poison_owed;
+  logic [LIST_PTR_W:0] started;
+  logic line_done;
   logic list_push;
   logic list_pop;
 
@@ -109,7 +115,6 @@ module hll_mesh_rx
   logic line_ready;
   logic start_line;
   logic issue_beat;
-  logic [2:0] flight_lines;
 
   // beat buffer
   logic [BEAT_W-1:0] bbuf_data [BEAT_DEPTH];
@@ -117,24 +122,24 @@ module hll_mesh_rx
   logic bbuf_half [BEAT_DEPTH];
   logic [BEAT_PTR_W-1:0] bbuf_rd_ptr;
   logic [BEAT_PTR_W-1:0] bbuf_wr_ptr;
-  logic [BEAT_PTR_W-1:0] bbuf_last_ptr;
   logic [BEAT_PTR_W:0] bbuf_count;
   logic [BEAT_PTR_W+1:0] beat_slots;
   logic beat_transfer;
   logic beat_capture;
-  logic drop_partial;
+  logic keep_second;
 
   // Hold every valid low while either reset is asserted
   assign live_n = rst_n & queue_rst_n;
 
-  // Refill the class buffers, one queue read per clock
+  // Refill the class buffers, one queue read per clock. The header taken in
+  // this clock is already counted out, so one class can move a header every clock.
   always_comb begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
-      logic [2:0] held;
+      logic [HDR_PTR_W+1:0] held;
       logic requested;
       requested = hq_rd_valid & (hq_rd_class == 3'(c));
-      held = 3'(hbuf_count[c]) + 3'(requested) + 3'(hret_valid & (hret_class == 3'(c)));
-      hread_need[c] = (held < 3'(HDR_DEPTH)) & (hq_count[c] > 5'(requested));
+      held = (HDR_PTR_W + 2)'(hbuf_count[c]) + (HDR_PTR_W + 2)'(requested) + (HDR_PTR_W + 2)'(hret_valid & (hret_class == 3'(c))) - (HDR_PTR_W + 2)'(hdr_pop[c]);
+      hread_need[c] = (held < (HDR_PTR_W + 2)'(HDR_DEPTH)) & (hq_count[c] > 5'(requested));
     end
   end
 
@@ -167,11 +172,29 @@ module hll_mesh_rx
 
   // Take the header transfer on the live ready bit
   assign mesh_rx_hdr_valid = out_valid & live_n;
-  assign hdr_transfer = mesh_rx_hdr_valid & mesh_rx_hdr_ready[out_class];
 
   always_comb begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
-      hdr_pop[c] = hdr_transfer & (out_class == 3'(c));
+      out_select[c] = out_class == 3'(c);
+    end
+  end
+
+  assign hdr_transfer = mesh_rx_hdr_valid & |(mesh_rx_hdr_ready & out_select);
+
+  always_comb begin
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      hdr_pop[c] = hdr_transfer & out_select[c];
+    end
+  end
+
+  // Release each header's queue entry, and so its credit, once the mesh stop has taken it
+  always_ff @(posedge clk) begin
+    if (!live_n) begin
+      hq_release_valid <= 1'b0;
+      hq_release_class <= '0;
+    end else begin
+      hq_release_valid <= hdr_transfer;
+      hq_release_class <= out_class;
     end
   end
 
@@ -188,12 +211,12 @@ module hll_mesh_rx
       end else begin
         if (hret_valid && hret_class == 3'(c)) begin
           hbuf_data[c][hbuf_wr_ptr[c]] <= hq_rd_data;
-          hbuf_wr_ptr[c] <= (hbuf_wr_ptr[c] == 2'(HDR_DEPTH - 1)) ? 2'd0 : hbuf_wr_ptr[c] + 2'd1;
+          hbuf_wr_ptr[c] <= hbuf_wr_ptr[c] + 1'b1;
         end
         if (hdr_pop[c]) begin
           hbuf_rd_ptr[c] <= hbuf_next_ptr[c];
         end
-        hbuf_count[c] <= hbuf_count[c] + 2'(hret_valid && hret_class == 3'(c)) - 2'(hdr_pop[c]);
+        hbuf_count[c] <= hbuf_count[c] + (HDR_PTR_W + 1)'(hret_valid && hret_class == 3'(c)) - (HDR_PTR_W + 1)'(hdr_pop[c]);
       end
     end
   end
@@ -201,7 +224,7 @@ module hll_mesh_rx
   // Read the first and second header of each class
   always_comb begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
-      hbuf_next_ptr[c] = (hbuf_rd_ptr[c] == 2'(HDR_DEPTH - 1)) ? 2'd0 : hbuf_rd_ptr[c] + 2'd1;
+      hbuf_next_ptr[c] = hbuf_rd_ptr[c] + 1'b1;
       hbuf_head[c] = hbuf_data[c][hbuf_rd_ptr[c]];
       hbuf_second[c] = hbuf_data[c][hbuf_next_ptr[c]];
     end
@@ -209,16 +232,16 @@ module hll_mesh_rx
 
   // Admit a data header only while the owed list has room for it
   assign out_is_data = (out_class == CLASS_DRS) | (out_class == CLASS_NCB);
-  assign data_room = (6'(list_count) + 6'(poison_owed) + 6'(out_valid & out_is_data)) < 6'(LIST_DEPTH);
+  assign data_room = (6'(list_count) + 6'(poison_owed) + 6'(started) + 6'(out_valid & out_is_data)) < 6'(LIST_DEPTH);
 
   // Find the next class both for a transfer now and for none, and choose late on the ready bit
   always_comb begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
       logic room;
       room = ((c != int'(CLASS_DRS)) && (c != int'(CLASS_NCB))) || data_room;
-      eligible_stay[c] = ready_seen[c] & (hbuf_count[c] != 2'd0) & room;
+      eligible_stay[c] = ready_seen[c] & (hbuf_count[c] != '0) & room;
       if (out_valid && out_class == 3'(c)) begin
-        eligible_moved[c] = ready_seen[c] & (hbuf_count[c] > 2'd1) & room;
+        eligible_moved[c] = ready_seen[c] & (hbuf_count[c] > (HDR_PTR_W + 1)'(1)) & room;
       end else begin
         eligible_moved[c] = eligible_stay[c];
       end
@@ -281,22 +304,26 @@ module hll_mesh_rx
   // Record each delivered data header
   assign list_push = hdr_transfer & out_is_data;
 
-  // Count the lines that are not whole in the beat buffer when the queue is flushed
-  assign flight_lines = 3'(issue_second) + 3'(drq_valid & drq_half) + 3'(drt_valid & drt_half);
+  // A line is owed from its header's transfer to its second beat's transfer
+  assign line_done = beat_transfer & bbuf_half[bbuf_rd_ptr];
 
-  // Keep the owed lines through a queue reset and turn them into poisoned lines
+  // Keep the owed lines through a queue reset and turn them into poisoned
+  // lines, all but a line whose first beat has already transferred
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       list_wr_ptr <= '0;
       list_rd_ptr <= '0;
       list_count <= '0;
       poison_owed <= '0;
+      started <= '0;
     end else if (!queue_rst_n) begin
       list_wr_ptr <= '0;
       list_rd_ptr <= '0;
       list_count <= '0;
-      poison_owed <= poison_owed + 5'(list_count) + 5'(flight_lines);
+      poison_owed <= poison_owed + 5'(list_count) + 5'(started) - 5'(keep_second);
+      started <= (LIST_PTR_W + 1)'(keep_second);
     end else begin
+      started <= started + (LIST_PTR_W + 1)'(start_line) - (LIST_PTR_W + 1)'(line_done);
       if (list_push) begin
         list_wr_ptr <= list_wr_ptr + 1'b1;
       end
@@ -375,20 +402,20 @@ module hll_mesh_rx
     end
   end
 
-  // Drop a first half whose second half was lost to a queue reset
-  assign bbuf_last_ptr = bbuf_wr_ptr - 1'b1;
-  assign drop_partial = ~queue_rst_n & (bbuf_count != '0) & ~bbuf_half[bbuf_last_ptr];
+  // A queue reset keeps only the second beat of a line whose first beat has
+  // transferred, so the line is not split. Every other beat is dropped and
+  // its line delivered poisoned.
+  assign keep_second = (bbuf_count != '0) & bbuf_half[bbuf_rd_ptr];
   assign beat_capture = drt_valid & live_n;
 
-  // Keep whole lines in the beat buffer through a queue reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bbuf_rd_ptr <= '0;
       bbuf_wr_ptr <= '0;
       bbuf_count <= '0;
-    end else if (drop_partial) begin
-      bbuf_wr_ptr <= bbuf_last_ptr;
-      bbuf_count <= bbuf_count - 1'b1;
+    end else if (!queue_rst_n) begin
+      bbuf_wr_ptr <= bbuf_rd_ptr + BEAT_PTR_W'(keep_second);
+      bbuf_count <= (BEAT_PTR_W + 1)'(keep_second);
     end else begin
       if (beat_capture) begin
         bbuf_wr_ptr <= bbuf_wr_ptr + 1'b1;

@@ -21,7 +21,9 @@ module hll_queue_hdr
   output logic [NUM_CLASSES-1:0][4:0]   rd_count,
   input  logic                          rd_valid,
   input  logic [2:0]                    rd_class,
-  output logic [HDR_W-1:0]              rd_data
+  output logic [HDR_W-1:0]              rd_data,
+  input  logic                          rd_release_valid,
+  input  logic [2:0]                    rd_release_class
 );
 
   localparam int ADDR_W = $clog2(ENTRIES);
@@ -47,11 +49,13 @@ module hll_queue_hdr
   // read side state
   logic [ADDR_W-1:0] rd_ptr [NUM_CLASSES];
   logic [COUNT_W-1:0] rd_bin [NUM_CLASSES];
-  logic [NUM_CLASSES-1:0][COUNT_W-1:0] rd_gray;
+  logic [COUNT_W-1:0] rel_bin [NUM_CLASSES];
+  logic [NUM_CLASSES-1:0][COUNT_W-1:0] rel_gray;
   logic [NUM_CLASSES-1:0][COUNT_W-1:0] wr_gray_seen;
   logic [COUNT_W-1:0] wr_bin_seen [NUM_CLASSES];
   logic [COUNT_W-1:0] rd_held [NUM_CLASSES];
   logic [NUM_CLASSES-1:0] read_hit;
+  logic [NUM_CLASSES-1:0] release_hit;
   logic [ADDR_W-1:0] mem_rd_addr;
   logic mem_rd_en;
 
@@ -65,6 +69,7 @@ module hll_queue_hdr
     for (int c = 0; c < NUM_CLASSES; c++) begin
       write_hit[c] = wr_valid & (wr_class == 3'(c));
       read_hit[c] = rd_valid & (rd_class == 3'(c));
+      release_hit[c] = rd_release_valid & (rd_release_class == 3'(c));
     end
   end
 
@@ -170,11 +175,24 @@ module hll_queue_hdr
       if (!rd_rst_n) begin
         rd_ptr[c] <= ADDR_W'(c * REGION);
         rd_bin[c] <= '0;
-        rd_gray[c] <= '0;
       end else if (read_hit[c]) begin
         rd_ptr[c] <= (rd_ptr[c] == ADDR_W'(c * REGION + REGION - 1)) ? ADDR_W'(c * REGION) : rd_ptr[c] + 1'b1;
         rd_bin[c] <= rd_bin[c] + 1'b1;
-        rd_gray[c] <= (rd_bin[c] + 1'b1) ^ ((rd_bin[c] + 1'b1) >> 1);
+      end
+    end
+  end
+
+  // Free an entry only when the reader releases it. The receive side
+  // releases a header when the mesh stop takes it, not when it is read ahead,
+  // because the freed reports return the header's credit to the peer.
+  always_ff @(posedge rd_clk) begin
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      if (!rd_rst_n) begin
+        rel_bin[c] <= '0;
+        rel_gray[c] <= '0;
+      end else if (release_hit[c]) begin
+        rel_bin[c] <= rel_bin[c] + 1'b1;
+        rel_gray[c] <= (rel_bin[c] + 1'b1) ^ ((rel_bin[c] + 1'b1) >> 1);
       end
     end
   end
@@ -208,7 +226,7 @@ module hll_queue_hdr
   ) u_rd_gray_sync (
     .clk   (wr_clk),
     .rst_n (wr_rst_n),
-    .d     (rd_gray),
+    .d     (rel_gray),
     .q     (rd_gray_seen)
   );
 

@@ -66,7 +66,7 @@ module hll_regs
   localparam int CNT_POISON = 4;
   localparam int CNT_PROTO = 5;
   localparam int NUM_COUNTERS = 6;
-  localparam int SNAP_W = 5 * 16 + 3;
+  localparam int SNAP_W = 5 * 16;
 
   // register port
   logic access;
@@ -134,6 +134,7 @@ module hll_regs
 
   // status
   logic rate_seen;
+  logic [2:0] status_seen;
 
   // Acknowledge one access per request, four-phase
   assign access = cfg_req & ~cfg_ack;
@@ -361,7 +362,7 @@ module hll_regs
       snap_data <= '0;
     end else if (snap_toggle == snap_ack_seen) begin
       snap_toggle <= ~snap_toggle;
-      snap_data <= {st_replay, st_retry_wait, st_active, count_proto, count_lost, count_replay, count_retry, count_crc};
+      snap_data <= {count_proto, count_lost, count_replay, count_retry, count_crc};
     end
   end
 
@@ -476,13 +477,23 @@ module hll_regs
     .q     (rate_seen)
   );
 
+  // Synchronize the status bits one by one, since each is a level on its own
+  hll_sync #(
+    .WIDTH (3)
+  ) u_status_sync (
+    .clk   (clk_cfg),
+    .rst_n (cfg_rst_n),
+    .d     ({st_replay, st_retry_wait, st_active}),
+    .q     (status_seen)
+  );
+
   // Select the read data
   always_comb begin
     read_value = '0;
     case (cfg_addr)
       REG_ID: read_value = ID_VALUE;
       REG_CTRL: read_value = {31'd0, rate_sel};
-      REG_STATUS: read_value = {28'd0, rate_seen, snap_copy[SNAP_W-1], snap_copy[SNAP_W-2], snap_copy[SNAP_W-3]};
+      REG_STATUS: read_value = {28'd0, rate_seen, status_seen};
       REG_RETRY_TIMEOUT: read_value = {22'd0, timeout_reg};
       REG_ERR_CRC: read_value = {16'd0, snap_copy[15:0]};
       REG_ERR_RETRY: read_value = {16'd0, snap_copy[31:16]};

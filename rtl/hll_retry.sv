@@ -27,6 +27,7 @@ module hll_retry
   // final stage
   input  logic [FLIT_W-1:0]    final_flit,
   input  logic                 final_seq,
+  input  logic [2:0]           pipe_seq,
 
   // replay reads into the output register
   output logic                 replay_valid,
@@ -224,7 +225,7 @@ module hll_retry
     end else begin
       ev_replay <= active & rx_retry_req_valid & request_ok;
       ev_lost_valid <= clear;
-      ev_lost_count <= {1'b0, sent_span};
+      ev_lost_count <= 9'(sent_span) + 9'(pipe_seq);
       ev_proto <= active & ((rx_ack_valid & ~ack_ok) | (rx_retry_req_valid & ~request_ok));
     end
   end

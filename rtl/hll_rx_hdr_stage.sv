@@ -48,8 +48,14 @@ module hll_rx_hdr_stage
       for (int e = 0; e < RX_STAGE_DEPTH; e++) begin
         logic [PTR_W-1:0] offset;
         offset = PTR_W'(e) - write_ptr;
-        if (push_valid && offset < PTR_W'(push_count)) begin
-          entry[e] <= push_headers[offset[1:0]];
+        if (push_valid && offset == PTR_W'(0) && push_count != 2'd0) begin
+          entry[e] <= push_headers[0];
+        end
+        if (push_valid && offset == PTR_W'(1) && push_count > 2'd1) begin
+          entry[e] <= push_headers[1];
+        end
+        if (push_valid && offset == PTR_W'(2) && push_count == 2'd3) begin
+          entry[e] <= push_headers[2];
         end
       end
     end

@@ -16,6 +16,7 @@ module hll_tx_crc
   // final stage
   output logic [FLIT_W-1:0]    out_flit,
   output logic                 out_seq,
+  output logic                 term_pending,
   output logic [1:0]           out_headers,
   output logic                 out_retry_req
 );
@@ -94,6 +95,7 @@ module hll_tx_crc
 
   assign out_flit = {crc, term_payload};
   assign out_seq = term_seq & active;
+  assign term_pending = term_seq;
   assign out_headers = term_headers;
   assign out_retry_req = term_retry_req;
 

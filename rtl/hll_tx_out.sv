@@ -41,6 +41,7 @@ module hll_tx_out
   logic [1:0] header_count;
   logic [FLIT_W-1:0] next_flit;
   logic replay_take;
+  logic valid_q;
 
   // Slots fill from slot 0, so slot_valid is already a count in thermometer form
   assign replay_is_hdr = replay_flit[F_KIND] & (replay_flit[F_TYPE_HI:F_TYPE_LO] == TYPE_HDR);
@@ -89,14 +90,16 @@ module hll_tx_out
     end
   end
 
-  // Drive the PHY straight from flops
+  // Drive the PHY from flops, with the valid dropped as soon as the reset asserts
+  assign phy_tx_valid = valid_q & rst_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phy_tx_valid <= 1'b0;
+      valid_q <= 1'b0;
       phy_tx_flit <= '0;
       ev_retry_sent <= 1'b0;
     end else begin
-      phy_tx_valid <= 1'b1;
+      valid_q <= 1'b1;
       phy_tx_flit <= next_flit;
       ev_retry_sent <= active & ~replay_take & new_retry_req;
     end

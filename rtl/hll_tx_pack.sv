@@ -29,6 +29,7 @@ module hll_tx_pack
 
   // credit return
   input  logic                              offer_valid,
+  input  logic                              offer_urgent,
   input  logic [3:0]                        offer_pool,
   input  logic [3:0]                        offer_count,
   output logic                              offer_take,
@@ -53,6 +54,7 @@ module hll_tx_pack
   // assembled flit
   output logic [PAYLOAD_W-1:0]              out_payload,
   output logic                              out_seq,
+  output logic [1:0]                        pipe_seq,
   output logic [1:0]                        out_headers,
   output logic                              out_retry_req
 );
@@ -232,8 +234,10 @@ module hll_tx_pack
 
   assign head_pop = pick;
 
-  // Decide the slot: an HDR flit, a data flit or an empty slot for a control flit
-  assign offer_take = hdr_ok & offer_valid;
+  // Decide the slot: an HDR flit, a data flit or an empty slot for a control flit.
+  // Between data flits a credit return rides with headers, and has a flit of
+  // its own only when urgent.
+  assign offer_take = hdr_ok & offer_valid & (~owed | offer_urgent | headers[0]);
   assign hdr_slot = headers[0] | offer_take;
   assign data_slot = seq_ok & owed & ~hdr_slot;
   assign seq_issue = hdr_slot | data_slot;
@@ -524,6 +528,9 @@ module hll_tx_pack
       payload = {1'b1, control_type, 3'b000, 4'd0, 1'b1, ack, 12'd0, 128'd0, control_field};
     end
   end
+
+  // Count the sequenced flits between the pick and the CRC stage
+  assign pipe_seq = 2'(select_hdr | select_data) + 2'(asm_hdr | asm_data) + 2'(out_seq);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

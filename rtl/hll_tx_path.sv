@@ -88,6 +88,7 @@ module hll_tx_path
 
   // credit return
   logic offer_valid;
+  logic offer_urgent;
   logic [3:0] offer_pool;
   logic [3:0] offer_count;
   logic offer_take;
@@ -108,6 +109,9 @@ module hll_tx_path
   logic asm_seq;
   logic [1:0] asm_headers;
   logic asm_retry_req;
+  logic [1:0] asm_pipe_seq;
+  logic term_pending;
+  logic [2:0] pipe_seq;
 
   // final flit
   logic [FLIT_W-1:0] final_flit;
@@ -144,6 +148,7 @@ module hll_tx_path
     .peer_reset          (peer_reset),
     .control_type        (control_type),
     .offer_valid         (offer_valid),
+    .offer_urgent        (offer_urgent),
     .offer_pool          (offer_pool),
     .offer_count         (offer_count)
   );
@@ -204,6 +209,7 @@ module hll_tx_path
     .replay_end       (replay_end),
     .retry_bubble     (rx_retry_send),
     .offer_valid      (offer_valid),
+    .offer_urgent     (offer_urgent),
     .offer_pool       (offer_pool),
     .offer_count      (offer_count),
     .offer_take       (offer_take),
@@ -220,6 +226,7 @@ module hll_tx_path
     .td_pop_class     (td_pop_class),
     .out_payload      (asm_payload),
     .out_seq          (asm_seq),
+    .pipe_seq         (asm_pipe_seq),
     .out_headers      (asm_headers),
     .out_retry_req    (asm_retry_req)
   );
@@ -236,9 +243,13 @@ module hll_tx_path
     .in_retry_req      (asm_retry_req),
     .out_flit          (final_flit),
     .out_seq           (final_seq),
+    .term_pending      (term_pending),
     .out_headers       (final_headers),
     .out_retry_req     (final_retry_req)
   );
+
+  // Flits picked but not yet written to the retry buffer are lost at a peer reset too
+  assign pipe_seq = 3'(asm_pipe_seq) + 3'(term_pending);
 
   // sequence numbers, retry buffer and replay
   hll_retry u_retry (
@@ -261,6 +272,7 @@ module hll_tx_path
     .asm_retry_req      (asm_retry_req),
     .final_flit         (final_flit),
     .final_seq          (final_seq),
+    .pipe_seq           (pipe_seq),
     .replay_valid       (replay_valid),
     .replay_flit        (replay_flit),
     .replay_miss        (replay_miss),

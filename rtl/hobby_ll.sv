@@ -200,6 +200,8 @@ module hobby_ll
   logic rxq_rd_valid;
   logic [2:0] rxq_rd_class;
   logic [HDR_W-1:0] rxq_rd_data;
+  logic rxq_release_valid;
+  logic [2:0] rxq_release_class;
 
   // receive data queue
   logic rxd_wr_valid;
@@ -345,7 +347,9 @@ module hobby_ll
     .rd_count    (rxq_rd_count),
     .rd_valid    (rxq_rd_valid),
     .rd_class    (rxq_rd_class),
-    .rd_data     (rxq_rd_data)
+    .rd_data     (rxq_rd_data),
+    .rd_release_valid (rxq_release_valid),
+    .rd_release_class (rxq_release_class)
   );
 
   hll_queue_data #(
@@ -390,7 +394,9 @@ module hobby_ll
     .rd_count    (txq_rd_count),
     .rd_valid    (txq_rd_valid),
     .rd_class    (txq_rd_class),
-    .rd_data     (txq_rd_data)
+    .rd_data     (txq_rd_data),
+    .rd_release_valid (txq_rd_valid),
+    .rd_release_class (txq_rd_class)
   );
 
   hll_queue_data #(
@@ -426,6 +432,8 @@ module hobby_ll
     .hq_rd_valid      (rxq_rd_valid),
     .hq_rd_class      (rxq_rd_class),
     .hq_rd_data       (rxq_rd_data),
+    .hq_release_valid (rxq_release_valid),
+    .hq_release_class (rxq_release_class),
     .dq_line_count    (rxd_rd_line_count),
     .dq_rd_valid      (rxd_rd_valid),
     .dq_rd_class      (rxd_rd_class),
