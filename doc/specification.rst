@@ -201,10 +201,14 @@ data flits then follow in slot order.
 When data flits are still owed for an earlier data header, the next flit is a
 data flit, except that an HDR flit is inserted ahead of it when the previous
 flit was a data flit and either an eligible header without a line or an
-urgent credit return is waiting. A credit return is urgent when the peer holds
-no granted credit of its pool. Other credit returns wait for the next HDR flit
-that carries a header, so that the link is not spent on flits without
-payload.
+urgent credit return is waiting. A credit return of a VN0 or VN1 pool is
+urgent when the peer holds no granted credit of that pool and none of VNA, and
+a VNA return is urgent when the peer holds no VNA credit and no credit of at
+least one VN pool, because only then can the peer be stopped. Other credit
+returns wait for the next HDR flit that carries a header, so that the link is
+not spent on flits without payload. When no data flit is owed and nothing else
+is due, a waiting credit return goes out in an HDR flit of its own in place of
+a NULL flit.
 
 Staging tokens
 ~~~~~~~~~~~~~~
