@@ -108,6 +108,7 @@ package hll_peer_pkg;
     longint grant_only = 0;
     longint far_null = 0;
     longint far_grant_only = 0;
+    longint early_returns = 0;
     longint far_control = 0;
 
     // acknowledge latency probes
@@ -194,8 +195,9 @@ package hll_peer_pkg;
       return seal(16'hFFFF, control_payload(TYPE_NULL, 1'b1, ack_value(), '0));
     endfunction
 
-    // credit return candidate, rotating over pools
-    function bit find_grant(output int pool, output int count);
+    // credit return candidate, rotating over pools, or only a pool of which the far end holds
+    // no granted credit when urgent is set
+    function bit find_grant(output int pool, output int count, input bit urgent = 1'b0);
       int p;
       int free;
       pool = -1;
@@ -203,7 +205,7 @@ package hll_peer_pkg;
       for (int i = 0; i < POOLS; i++) begin
         p = (grant_next + i) % POOLS;
         free = limit_local[p] - held[p] - granted[p];
-        if (!hold_grant[p] && free > 0) begin
+        if (!hold_grant[p] && free > 0 && (!urgent || granted[p] == 0)) begin
           pool = p;
           count = free > 15 ? 15 : free;
           return 1'b1;
@@ -387,6 +389,16 @@ package hll_peer_pkg;
       if (!(valid_slots inside {3'b000, 3'b100, 3'b110, 3'b111}))
         violation($sformatf("filled slots %b out of order", valid_slots));
       if (count == 0 && payload[151:148] == 0) violation("sent a header flit with no header and no credit");
+
+      // a return alone between data flits only for a pool of which this end holds no credit
+      // Report the first only, so that the other checks of a run still show.
+      if (count == 0 && receive_lines.size() > 0 && payload[151:148] != 0 && int'(payload[155:152]) < POOLS &&
+          credits[payload[155:152]] > 0 && !lenient) begin
+        if (early_returns == 0)
+          violation($sformatf("inserted a credit return alone for pool %0d between data flits while %0d of its credits were held",
+                              payload[155:152], credits[payload[155:152]]));
+        early_returns++;
+      end
       for (int i = 0; i < count; i++) begin
         value = slot_header(payload, i);
         cls = header_class(value);
@@ -627,6 +639,8 @@ package hll_peer_pkg;
       int serial;
       int grant_pool;
       int grant_count;
+      int urgent_pool;
+      int urgent_count;
       bit grant;
       bit urgent;
       bit lines_owed;
@@ -678,16 +692,8 @@ package hll_peer_pkg;
       end else begin
         serials.delete();
         grant = find_grant(grant_pool, grant_count);
+        urgent = find_grant(urgent_pool, urgent_count, 1'b1);
         lines_owed = send_lines.size() > 0;
-        if (inject_bad_grant >= 0) begin
-          grant = 1'b1;
-          grant_pool = inject_bad_grant;
-          grant_count = 1;
-        end
-        // A credit return interrupts a line only when the far end has no credit left for
-        // that class, own pool and VNA alike. Otherwise it rides the next header flit.
-        urgent = grant && grant_count >= limit_local[grant_pool] &&
-                 limit_local[VNA] - held[VNA] - granted[VNA] >= limit_local[VNA];
         if (lines_owed && !(last_was_data && (plain_header_ready() || urgent))) begin
           serial = send_lines[0];
           payload = data_payload(model.poison[send_direction][serial],
@@ -702,6 +708,20 @@ package hll_peer_pkg;
           sent_sequenced = 1'b1;
         end else begin
           count = pick(slots, serials, lines_owed);
+
+          // Between data flits only an urgent return goes out, and any other waits for a
+          // flit that carries a header.
+          if (lines_owed && urgent) begin
+            grant_pool = urgent_pool;
+            grant_count = urgent_count;
+          end else if (lines_owed && count == 0) begin
+            grant = 1'b0;
+          end
+          if (inject_bad_grant >= 0) begin
+            grant = 1'b1;
+            grant_pool = inject_bad_grant;
+            grant_count = 1;
+          end
           if (count > 0 || grant) begin
             if (inject_bad_grant >= 0) inject_bad_grant = -1;
             else if (grant) begin

@@ -114,6 +114,35 @@ package hll_ref_model_pkg;
       return count;
     endfunction
 
+    // the oldest entered messages of each class that the link has not seen
+    function int mark_lossy_unsent(int direction, int per_class);
+      int count = 0;
+      int marked[CLASSES];
+      int cls;
+      foreach (marked[c]) marked[c] = 0;
+      for (int s = first_open[direction]; s < state[direction].size(); s++) begin
+        cls = header_class(header[direction][s]);
+        if (state[direction][s] == ENTERED && !on_link[direction][s] && !lossy[direction][s] &&
+            marked[cls] < per_class) begin
+          lossy[direction][s] = 1'b1;
+          marked[cls]++;
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    function int lost_unseen(int direction);
+      int count = 0;
+      for (int s = 0; s < state[direction].size(); s++)
+        if (state[direction][s] == LOST && !on_link[direction][s]) begin
+          note($sformatf("%s: %s header %0d entered at %0t lost off the link", direction_name[direction],
+                         class_name(header_class(header[direction][s])), s, enter_time[direction][s]));
+          count++;
+        end
+      return count;
+    endfunction
+
     function void advance(int direction);
       while (first_open[direction] < state[direction].size() &&
              state[direction][first_open[direction]] inside {DONE, LOST})

@@ -243,6 +243,7 @@ module hobby_ll_tb;
   longint tx_headers = 0;
   longint tx_beats = 0;
   longint tx_first_header = -1;
+  longint tx_first_beat = -1;
   longint tx_last_beat = -1;
 
   // receive side
@@ -255,6 +256,7 @@ module hobby_ll_tb;
   longint rx_headers = 0;
   longint rx_lines = 0;
   longint rx_first_header = -1;
+  longint rx_first_beat = -1;
   longint rx_last_beat = -1;
   bit tx_beat_pending = 1'b0;
   bit rx_beat_pending = 1'b0;
@@ -286,6 +288,30 @@ module hobby_ll_tb;
     rx_poison = 1'b0;
     void'(model.forget_lines(1));
   endtask
+
+  // Lines owed at a link reset arrive poisoned and zero. The line whose first beat moved
+  // before the reset may end with its own second beat or a poisoned zero one.
+  int owed_at_reset[$];
+  int cut_line = -1;
+
+  function automatic void check_owed_line(line_t value, bit poisoned_line);
+    int serial;
+    if (model.line_queue[1].size() == 0) return;
+    serial = model.line_queue[1][0];
+    if (serial == cut_line) begin
+      cut_line = -1;
+      if (poisoned_line && value[511:256] != '0)
+        fail($sformatf("line of header %0d cut by the link reset ends with a poisoned beat that is not zero", serial));
+      else if (poisoned_line) note($sformatf("line of header %0d cut by the link reset completed poisoned", serial));
+      else note($sformatf("line of header %0d cut by the link reset completed with its data", serial));
+    end else if (owed_at_reset.size() > 0 && serial == owed_at_reset[0]) begin
+      void'(owed_at_reset.pop_front());
+      if (!poisoned_line)
+        fail($sformatf("line of header %0d owed at the link reset delivered unpoisoned", serial));
+      else if (value != '0)
+        fail($sformatf("line of header %0d owed at the link reset delivered poisoned with data", serial));
+    end
+  endfunction
 
   always @(negedge clk_mesh) begin : mesh_stop
     int candidates[$];
@@ -362,12 +388,21 @@ module hobby_ll_tb;
            $isunknown(mesh_tx_data_ready)))
         fail("mesh port valid or ready unknown");
 
-      // transfers the next rising edge will make
+      // transfers the next rising edge is expected to make
       tx_beat_pending = tx_data_on && mesh_tx_data_ready === 1'b1;
       rx_beat_pending = mesh_rx_data_valid === 1'b1 && mesh_rx_data_ready === 1'b1;
+    end
+  end
 
+  // A reset can drop a valid or ready between the falling edge and the rising edge, so
+  // every transfer is decided from the port values at the rising edge itself.
+  always @(posedge clk_mesh) begin : mesh_transfers
+    int cls;
+    int serial;
+    if (model != null) begin
       // transmit transfers
-      if (tx_header_on && mesh_tx_hdr_ready[header_class(mesh_tx_hdr)] === 1'b1) begin
+      if (tx_header_on && mesh_tx_hdr_valid === 1'b1 &&
+          mesh_tx_hdr_ready[header_class(mesh_tx_hdr)] === 1'b1) begin
         serial = tx_header_serial;
         cls = header_class(mesh_tx_hdr);
         void'(tx_pending[cls].pop_front());
@@ -381,8 +416,9 @@ module hobby_ll_tb;
         tx_headers++;
         if (tx_first_header < 0) tx_first_header = mesh_clock;
       end
-      if (tx_data_on && mesh_tx_data_ready === 1'b1) begin
+      if (tx_data_on && mesh_tx_data_valid === 1'b1 && mesh_tx_data_ready === 1'b1) begin
         tx_beats++;
+        if (tx_first_beat < 0) tx_first_beat = mesh_clock;
         tx_last_beat = mesh_clock;
         tx_beat++;
         if (tx_beat == 2) begin
@@ -403,6 +439,7 @@ module hobby_ll_tb;
         end
       end
       if (mesh_rx_data_valid === 1'b1 && mesh_rx_data_ready === 1'b1) begin
+        if (rx_first_beat < 0) rx_first_beat = mesh_clock;
         if (rx_beat == 0) begin
           rx_line[255:0] = mesh_rx_data;
           rx_poison = mesh_rx_data_poison;
@@ -413,6 +450,7 @@ module hobby_ll_tb;
           if (mesh_rx_data_poison !== rx_poison &&
               !(model.line_queue[1].size() > 0 && model.lossy[1][model.line_queue[1][0]]))
             fail("mesh_rx_data_poison differs between the beats of a line");
+          check_owed_line(rx_line, rx_poison | mesh_rx_data_poison);
           model.line_out(1, rx_line, rx_poison | mesh_rx_data_poison);
           rx_beat = 0;
           rx_lines++;
@@ -547,8 +585,15 @@ module hobby_ll_tb;
     else note("traffic drained");
   endtask
 
-  // after a drain every credit comes back to the peer
+  // After a drain every credit comes back to the peer. A pool left without a credit makes
+  // its return urgent, and the other returns go out with the headers of a HOM stream.
   task automatic check_credit_closure();
+    link_clocks(300);
+    for (int p = 0; p < POOLS; p++)
+      if (peer.credits[p] == 0 && peer.limit_far[p] > 0)
+        fail($sformatf("pool %0d holds no credit at the peer after the drain", p));
+    for (int i = 0; i < 2 * POOLS; i++) void'(mesh_message(0, 1'(i % 2)));
+    drain();
     link_clocks(300);
     for (int p = 0; p < POOLS; p++)
       if (peer.credits[p] != peer.limit_far[p])
@@ -558,10 +603,14 @@ module hobby_ll_tb;
 
   task automatic finish_traffic();
     drain();
+    if (rx_beat != 0) fail("half a line left on the receive mesh port");
     check_credit_closure();
     model.finish();
     note($sformatf("peer saw %0d errors, sent %0d retry requests and %0d replays, far end sent %0d replays",
                    peer.errors_seen, peer.retries_sent, peer.replays_sent, peer.far_replays));
+    if (peer.early_returns > 0)
+      note($sformatf("block inserted %0d credit returns alone between data flits that were not urgent",
+                     peer.early_returns));
   endtask
 
   function automatic void start_traffic();
@@ -609,23 +658,30 @@ module hobby_ll_tb;
     finish_traffic();
   endtask
 
+  // mesh clocks per line from the first beat's edge to the last beat's edge, both counted
+  function automatic real line_clocks(longint first_beat, longint last_beat, int lines);
+    return real'(last_beat - first_beat + 1) / real'(lines);
+  endfunction
+
   task automatic run_burst();
     int lines;
-    real per_line;
+    longint readies_up;
     for (int p = 0; p < POOLS; p++) peer.hold_grant[p] = 1'b1;
     bring_up();
 
-    // transmit burst into empty queues with nothing draining
-    note("transmit burst of 16 lines, DRS and NCB in turn");
+    // transmit burst of one class into empty queues with nothing draining
+    note("transmit burst of 16 DRS lines");
     mesh_clocks(5);
     tx_first_header = -1;
+    tx_first_beat = -1;
     tx_last_beat = -1;
-    for (int i = 0; i < 16; i++) void'(mesh_message((i % 2 == 1) ? 5 : 3, 1'(i / 2 % 2)));
+    tx_beats = 0;
+    for (int i = 0; i < 16; i++) void'(mesh_message(3, 1'(i % 2)));
     mesh_clocks(100);
     lines = int'(tx_beats / 2);
     if (lines != 16) fail($sformatf("only %0d of 16 lines taken with the link stalled", lines));
-    per_line = real'(tx_last_beat - tx_first_header) / 16.0;
-    $display("FIGURE mesh_tx_line_clk %0.2f", per_line);
+    $display("FIGURE mesh_tx_line_clk %0.2f", line_clocks(tx_first_beat, tx_last_beat, 16));
+    $display("FIGURE mesh_tx_start_clk %0d", tx_first_beat - tx_first_header);
     for (int p = 0; p < POOLS; p++) peer.hold_grant[p] = 1'b0;
     drain();
 
@@ -638,14 +694,19 @@ module hobby_ll_tb;
     if (!peer.idle()) fail("peer could not send the receive burst");
     @(negedge clk_mesh);
     rx_first_header = -1;
+    rx_first_beat = -1;
     rx_last_beat = -1;
     rx_lines = 0;
     for (int c = 0; c < CLASSES; c++) rx_hold[c] = 1'b0;
     rx_hold_data = 1'b0;
+
+    // the readies driven at this falling edge are high at the next rising edge
+    readies_up = mesh_clock + 1;
     mesh_clocks(120);
     if (rx_lines != 20) fail($sformatf("only %0d of 20 lines delivered", rx_lines));
-    per_line = real'(rx_last_beat - rx_first_header) / 20.0;
-    $display("FIGURE mesh_rx_line_clk %0.2f", per_line);
+    $display("FIGURE mesh_rx_line_clk %0.2f", line_clocks(rx_first_beat, rx_last_beat, 20));
+    $display("FIGURE mesh_rx_start_clk %0d", rx_first_beat - readies_up);
+    $display("FIGURE mesh_rx_header_to_beat_clk %0d", rx_first_beat - rx_first_header);
     finish_traffic();
   endtask
 
@@ -744,32 +805,42 @@ module hobby_ll_tb;
     join
   endtask
 
-  // a mesh clock whose next edge moves a beat on both data ports
-  task automatic wait_beat_transfers();
+  // the valid and ready outputs behind a reset fall as it asserts
+  task automatic check_quiet_now(bit link, string what);
+    #(1ps);
+    if (mesh_rx_hdr_valid !== 1'b0 || mesh_rx_data_valid !== 1'b0 || mesh_tx_hdr_ready !== 6'd0 ||
+        mesh_tx_data_ready !== 1'b0)
+      fail($sformatf("mesh port valid or ready still high 1 ps after %s asserts", what));
+    if (link && phy_tx_valid !== 1'b0) fail($sformatf("phy_tx_valid still high 1 ps after %s asserts", what));
+  endtask
+
+  // a mesh clock whose next edge would move the first or second beat of a line on both data ports
+  task automatic wait_beat_transfers(int beat);
     int count = 0;
+    bit found;
     do begin
       @(negedge clk_mesh);
       #(2ps);
       count++;
-    end while (!(tx_beat_pending && rx_beat_pending) && count < 400);
-    if (count >= 400) note("no clock with beats on both data ports, the reset goes in anyway");
+      found = tx_beat_pending && rx_beat_pending && tx_beat == beat && rx_beat == beat;
+    end while (!found && count < 2000);
+    if (!found) abort_run($sformatf("no mesh clock with beat %0d of a line on both data ports", beat));
   endtask
 
-  task automatic run_reset_link();
+  // Assert rst_lnk_n 2 ps after a falling edge that drove a beat on each mesh data port. The
+  // mesh domain stays up, so the valids and readies fall at once and neither beat moves.
+  task automatic link_reset_in_traffic(int beat);
     int marked;
-    tx_data_delay = 6;
-    rx_idle = 20;
-    bring_up();
-    start_traffic();
-    link_clocks(700 + $urandom_range(50));
-
-    // Assert the reset just before an edge that moves a beat on each mesh data port. The mesh
-    // domain is not reset, so the block must honour both transfers.
-    wait_beat_transfers();
-    note("rst_lnk_n asserted with a beat moving on each mesh data port");
+    wait_beat_transfers(beat);
+    note($sformatf("rst_lnk_n asserted with beat %0d of a line presented on each mesh data port", beat));
     rst_lnk_n = 1'b0;
+    owed_at_reset = model.line_queue[1];
+    cut_line = -1;
+    if (rx_beat == 1) cut_line = owed_at_reset.pop_front();
     marked = model.mark_lossy_open(0) + model.mark_lossy_open(1);
-    note($sformatf("%0d messages in flight may be removed", marked));
+    note($sformatf("%0d messages in flight may be removed, %0d receive lines owed", marked,
+                   owed_at_reset.size() + (cut_line >= 0 ? 1 : 0)));
+    check_quiet_now(1'b1, "rst_lnk_n");
     link_clocks(20);
     @(negedge clk_cfg);
     rst_lnk_n = 1'b1;
@@ -777,6 +848,22 @@ module hobby_ll_tb;
     access_after_reset();
     wait_active();
     link_clocks(1500);
+    if (cut_line >= 0) fail($sformatf("line of header %0d cut by the link reset never completed", cut_line));
+    if (owed_at_reset.size() > 0)
+      fail($sformatf("%0d lines owed at the link reset never delivered", owed_at_reset.size()));
+  endtask
+
+  task automatic run_reset_link();
+    tx_data_delay = 6;
+    rx_idle = 20;
+    bring_up();
+    start_traffic();
+    link_clocks(700 + $urandom_range(50));
+    link_reset_in_traffic(0);
+    note($sformatf("peer counted %0d flits lost", peer.lost_total));
+
+    // again with the first beats through, so each port owes the second beat of a line
+    link_reset_in_traffic(1);
     note($sformatf("peer counted %0d flits lost", peer.lost_total));
     finish_traffic();
   endtask
@@ -796,6 +883,7 @@ module hobby_ll_tb;
     model.lossy_window[1] = 1'b1;
     marked = model.mark_lossy_open(0) + model.mark_lossy_open(1);
     note($sformatf("%0d messages in flight may be removed", marked));
+    check_quiet_now(1'b0, "rst_mesh_n");
     mesh_clocks(20);
     @(negedge clk_cfg);
     rst_mesh_n = 1'b1;
@@ -855,6 +943,7 @@ module hobby_ll_tb;
     rst_lnk_n = 1'b0;
     void'(model.mark_lossy_open(0));
     void'(model.mark_lossy_open(1));
+    check_quiet_now(1'b1, "rst_lnk_n");
     link_clocks(20);
     rst_lnk_n = 1'b1;
     note("rst_lnk_n released");
@@ -1143,10 +1232,17 @@ module hobby_ll_tb;
     finish_traffic();
   endtask
 
+  // Flits that the block had picked but not yet sent when the peer re-initializes. The
+  // transmit path is budgeted at three link clocks from the pick to the pins plus one clock
+  // held for a flit committed to the output, so at most four such flits are inside it.
+  localparam int TX_PIPELINE_FLITS = 4;
+
   task automatic run_peer_init();
     logic [31:0] value;
     longint ack_at_init;
-    longint lost_expected;
+    longint lost_low;
+    int unsent;
+    int unseen_lost;
     peer_weights = '{30, 10, 10, 20, 10, 20};
     bring_up();
     start_traffic();
@@ -1158,17 +1254,29 @@ module hobby_ll_tb;
                                                                   model.held_count(1, VNA)));
     ack_at_init = peer.ack_sent_last;
     void'(model.mark_lossy_on_link(0));
+    unsent = model.mark_lossy_unsent(0, TX_PIPELINE_FLITS);
+    note($sformatf("%0d messages taken on the mesh port and not yet on the link may be dropped", unsent));
     peer.reinitialize();
     wait_active();
     link_clocks(600);
-    lost_expected = peer.far_sequenced_before_init - ack_at_init;
+
+    // ERR_LOST counts the unacknowledged flits and the few still inside the block
+    lost_low = peer.far_sequenced_before_init - ack_at_init;
     check_free_grants = 1'b0;
     rx_hold[0] = 1'b0;
     cfg_read(ADDR_ERR_LOST, value);
-    if (value != 32'(lost_expected)) fail($sformatf("ERR_LOST is %0d, expected %0d", value, lost_expected));
-    else note($sformatf("ERR_LOST %0d", value));
+    if (longint'(value) < lost_low || longint'(value) > lost_low + longint'(TX_PIPELINE_FLITS))
+      fail($sformatf("ERR_LOST is %0d, expected %0d to %0d", value, lost_low, lost_low + longint'(TX_PIPELINE_FLITS)));
+    else note($sformatf("ERR_LOST %0d with %0d flits unacknowledged", value, lost_low));
     link_clocks(600);
     finish_traffic();
+
+    // every message lost off the link rode one of the dropped flits, at most three a flit
+    unseen_lost = model.lost_unseen(0);
+    if (longint'(unseen_lost) > 3 * (longint'(value) - lost_low))
+      fail($sformatf("%0d messages lost that never reached the link, more than %0d dropped flits can hold",
+                     unseen_lost, longint'(value) - lost_low));
+    else note($sformatf("%0d messages lost that never reached the link", unseen_lost));
   endtask
 
   task automatic run_window();
