@@ -131,14 +131,14 @@ module hll_mesh_rx
   // Hold every valid low while either reset is asserted
   assign live_n = rst_n & queue_rst_n;
 
-  // Refill the class buffers, one queue read per clock. The header taken in
-  // this clock is already counted out, so one class can move a header every clock.
+  // Refill the class buffers, one queue read per clock
+  // The header taken in this clock is not counted out, because the ready bit arrives late from the mesh stop.
   always_comb begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
       logic [HDR_PTR_W+1:0] held;
       logic requested;
       requested = hq_rd_valid & (hq_rd_class == 3'(c));
-      held = (HDR_PTR_W + 2)'(hbuf_count[c]) + (HDR_PTR_W + 2)'(requested) + (HDR_PTR_W + 2)'(hret_valid & (hret_class == 3'(c))) - (HDR_PTR_W + 2)'(hdr_pop[c]);
+      held = (HDR_PTR_W + 2)'(hbuf_count[c]) + (HDR_PTR_W + 2)'(requested) + (HDR_PTR_W + 2)'(hret_valid & (hret_class == 3'(c)));
       hread_need[c] = (held < (HDR_PTR_W + 2)'(HDR_DEPTH)) & (hq_count[c] > 5'(requested));
     end
   end
