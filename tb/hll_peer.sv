@@ -35,6 +35,7 @@ package hll_peer_pkg;
     int inject_bad_grant = -1;
     bit zero_poison_check = 1;
     bit poison_change_ok = 0;
+    bit check_picks = 0;
 
     // messages waiting to be sent, by class
     int send_queue[QUEUE_SLOTS][$];
@@ -78,6 +79,7 @@ package hll_peer_pkg;
     longint ack_sent_settled = 0;
     bit range_valid = 0;
     longint replay_done_clock = -100;
+    longint own_replay_done = -100;
     logic [7:0] range_first;
     logic [7:0] range_end;
     int receive_lines[$];
@@ -89,6 +91,14 @@ package hll_peer_pkg;
     int held_pools[QUEUE_SLOTS][$];
     int granted[POOLS];
     int far_tokens = 0;
+    bit far_last_data = 0;
+    bit far_previous_data = 0;
+    int urgent_clocks[POOLS];
+    bit returned[POOLS];
+    int credit_history[PICK_LAG][POOLS];
+    bit far_waiting = 0;
+    longint far_waiting_clock = 0;
+    bit picks_started = 0;
 
     // statistics
     longint clock = 0;
@@ -109,7 +119,29 @@ package hll_peer_pkg;
     longint far_null = 0;
     longint far_grant_only = 0;
     longint early_returns = 0;
+    longint late_returns = 0;
     longint far_control = 0;
+    longint inserted[POOLS];
+    longint short_picks = 0;
+
+    // why this end sent no payload, and how long its pools waited for a return
+    longint idle_no_message = 0;
+    longint idle_no_credit = 0;
+    longint idle_no_room = 0;
+    longint idle_dry[POOLS];
+    longint dry_since[POOLS];
+    longint dry_episodes[POOLS];
+    longint dry_clocks[POOLS];
+    longint dry_longest[POOLS];
+    longint own_inserted[POOLS];
+
+    // The block's view of the pools trails this end's by the crossing of a freed header from
+    // the mesh domain, its registered room and its transmit pipeline.
+    localparam int URGENT_SETTLE = 24;
+
+    // The block decides a flit up to four link clocks before it reaches the pins: three from
+    // the pick and one for a flit committed to the output.
+    localparam int PICK_LAG = 5;
 
     // acknowledge latency probes
     bit probe = 0;
@@ -127,6 +159,7 @@ package hll_peer_pkg;
         limit_local[p] = (p == VNA) ? 12 : 4;
         limit_far[p] = (p == VNA) ? 12 : 4;
       end
+      clear_accounting();
     endfunction
 
     function void report(string message);
@@ -195,8 +228,16 @@ package hll_peer_pkg;
       return seal(16'hFFFF, control_payload(TYPE_NULL, 1'b1, ack_value(), '0));
     endfunction
 
-    // credit return candidate, rotating over pools, or only a pool of which the far end holds
-    // no granted credit when urgent is set
+    // A return of a VN pool is urgent when the far end holds no credit of it and none of VNA.
+    // A VNA return is urgent when the far end holds no VNA credit and lacks some VN pool.
+    function bit return_urgent(int pool, ref int held_by_far[POOLS]);
+      if (pool != VNA) return held_by_far[pool] == 0 && held_by_far[VNA] == 0;
+      if (held_by_far[VNA] != 0) return 1'b0;
+      for (int p = 0; p < VNA; p++) if (held_by_far[p] == 0) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // credit return candidate, rotating over pools, or only an urgent one when urgent is set
     function bit find_grant(output int pool, output int count, input bit urgent = 1'b0);
       int p;
       int free;
@@ -205,7 +246,7 @@ package hll_peer_pkg;
       for (int i = 0; i < POOLS; i++) begin
         p = (grant_next + i) % POOLS;
         free = limit_local[p] - held[p] - granted[p];
-        if (!hold_grant[p] && free > 0 && (!urgent || granted[p] == 0)) begin
+        if (!hold_grant[p] && free > 0 && (!urgent || return_urgent(p, granted))) begin
           pool = p;
           count = free > 15 ? 15 : free;
           return 1'b1;
@@ -390,14 +431,16 @@ package hll_peer_pkg;
         violation($sformatf("filled slots %b out of order", valid_slots));
       if (count == 0 && payload[151:148] == 0) violation("sent a header flit with no header and no credit");
 
-      // a return alone between data flits only for a pool of which this end holds no credit
+      // a return alone between data flits only when urgent
       // Report the first only, so that the other checks of a run still show.
-      if (count == 0 && receive_lines.size() > 0 && payload[151:148] != 0 && int'(payload[155:152]) < POOLS &&
-          credits[payload[155:152]] > 0 && !lenient) begin
-        if (early_returns == 0)
-          violation($sformatf("inserted a credit return alone for pool %0d between data flits while %0d of its credits were held",
-                              payload[155:152], credits[payload[155:152]]));
-        early_returns++;
+      if (count == 0 && receive_lines.size() > 0 && payload[151:148] != 0 && int'(payload[155:152]) < POOLS) begin
+        inserted[payload[155:152]]++;
+        if (!lenient && !urgent_lately(int'(payload[155:152]))) begin
+          if (early_returns == 0)
+            violation($sformatf("inserted a credit return alone for pool %0d between data flits while this end held %0d of its credits and %0d of VNA",
+                                payload[155:152], credits[payload[155:152]], credits[VNA]));
+          early_returns++;
+        end
       end
       for (int i = 0; i < count; i++) begin
         value = slot_header(payload, i);
@@ -435,6 +478,7 @@ package hll_peer_pkg;
         pool = int'(payload[155:152]);
         if (pool >= POOLS) violation($sformatf("returned credits to pool %0d", pool));
         else begin
+          returned[pool] = 1'b1;
           credits[pool] += int'(payload[151:148]);
           if (credits[pool] > limit_far[pool]) begin
             violation($sformatf("raised pool %0d to %0d credits, above its limit %0d", pool, credits[pool],
@@ -447,12 +491,17 @@ package hll_peer_pkg;
 
     function void accept_data_flit(payload_t payload);
       chunk_t chunk = payload[170:0];
+      int serial;
       if (payload[173:171] != 0) violation("set the zero bits of a data flit");
       if (receive_chunk == 2 && chunk[170]) violation("set chunk bit 170 of a third data flit");
       if (receive_chunk > 0 && payload[174] != receive_poison && !lenient && !poison_change_ok)
         violation("changed the poison bit within a line");
       if (payload[174] && zero_poison_check && chunk != 0) violation("sent a poisoned data flit with data");
       receive_poison |= payload[174];
+      serial = receive_lines.size() > 0 ? receive_lines[0] : -1;
+      if (serial >= 0 && !payload[174] && !model.poison[receive_direction][serial] &&
+          chunk != line_chunk(model.line[receive_direction][serial], receive_chunk))
+        violation($sformatf("sent chunk %0d of the line of header %0d with wrong data", receive_chunk, serial));
       case (receive_chunk)
         0: receive_line[170:0] = chunk;
         1: receive_line[341:171] = chunk;
@@ -467,6 +516,103 @@ package hll_peer_pkg;
       end
     endfunction
 
+    // headers of this end that the far end holds or has in flight, by pool
+    function void pools_in_use(ref int count[POOLS]);
+      foreach (count[p]) count[p] = 0;
+      for (int s = model.first_open[send_direction]; s < model.state[send_direction].size(); s++)
+        if (model.state[send_direction][s] == ENTERED) count[header_pool(model.header[send_direction][s])]++;
+    endfunction
+
+    // Count the clocks for which a return of each pool has been urgent with room at the far end,
+    // from the last return of that pool. The room is judged from this end, so it counts lost
+    // headers as held and errs low.
+    function void track_urgency();
+      int in_use[POOLS];
+      bit calm;
+      for (int k = PICK_LAG - 1; k > 0; k--) credit_history[k] = credit_history[k - 1];
+      foreach (credits[p]) credit_history[0][p] = credits[p];
+
+      // The far end drops this end's flits while it waits for a replay, so its view of the
+      // pools stands still until the replay ends.
+      if (lenient) begin
+        far_waiting = 1'b1;
+        far_waiting_clock = clock;
+      end
+      calm = enable && active && !lenient && !retry_wait && !range_valid && !replaying && !replay_start_pending &&
+             !(far_waiting && clock - far_waiting_clock < 400) && clock - replay_done_clock > longint'(URGENT_SETTLE) &&
+             clock - own_replay_done > longint'(URGENT_SETTLE);
+      pools_in_use(in_use);
+      for (int p = 0; p < POOLS; p++) begin
+        if (calm && !returned[p] && limit_far[p] - credits[p] - in_use[p] > 0 && return_urgent(p, credits))
+          urgent_clocks[p]++;
+        else urgent_clocks[p] = 0;
+        returned[p] = 1'b0;
+      end
+    endfunction
+
+    // urgent by the credits that this end held in any of the last clocks, while the flit was picked
+    function bit urgent_lately(int pool);
+      int held_then[POOLS];
+      if (return_urgent(pool, credits)) return 1'b1;
+      for (int k = 0; k < PICK_LAG; k++) begin
+        foreach (held_then[p]) held_then[p] = credit_history[k][p];
+        if (return_urgent(pool, held_then)) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // A data flit after a data flit must give way to a return that has long been urgent.
+    function void check_urgent_returns();
+      if (!far_previous_data) return;
+      for (int p = 0; p < POOLS; p++)
+        if (urgent_clocks[p] > URGENT_SETTLE) begin
+          if (late_returns == 0)
+            violation($sformatf("sent a data flit after a data flit while a return to pool %0d had been urgent for %0d clocks",
+                                p, urgent_clocks[p]));
+          late_returns++;
+          return;
+        end
+    endfunction
+
+    // Headers that the far end could place in its next flit: heads with an own credit, others
+    // on VNA as far as it lasts, limited by three slots and the staging room.
+    function int pick_limit();
+      int own_count = 0;
+      int vna_count = 0;
+      int head[CLASSES];
+      int cls;
+      int own;
+      int limit;
+      foreach (head[c]) head[c] = -1;
+      for (int s = model.first_open[receive_direction]; s < model.state[receive_direction].size(); s++) begin
+        cls = header_class(model.header[receive_direction][s]);
+        if (model.state[receive_direction][s] == ENTERED && !model.on_link[receive_direction][s] && head[cls] < 0)
+          head[cls] = s;
+      end
+      for (int c = 0; c < CLASSES; c++)
+        if (head[c] >= 0) begin
+          own = (model.header[receive_direction][head[c]][44] ? CLASSES : 0) + c;
+          if (granted[own] > 0) own_count++;
+          else vna_count++;
+        end
+      if (vna_count > granted[VNA]) vna_count = granted[VNA];
+      limit = own_count + vna_count;
+      if (limit > 3) limit = 3;
+      if (limit > STAGING - (far_tokens > 0 ? far_tokens - 1 : 0)) limit = STAGING - (far_tokens > 0 ? far_tokens - 1 : 0);
+      return limit;
+    endfunction
+
+    // While armed, from the first header flit on, every flit carries as many headers as allowed.
+    function void check_pick_count(int count);
+      int limit = pick_limit();
+      if (count > 0) picks_started = 1'b1;
+      if (!picks_started || count >= limit) return;
+      if (short_picks == 0)
+        violation($sformatf("sent %0d headers in a flit that could carry %0d (%0d staging tokens)", count, limit,
+                            far_tokens));
+      short_picks++;
+    endfunction
+
     // watch the far end's flit as sent, before the channel
     function void watch(bit valid, flit_t flit);
       payload_t payload = flit[175:0];
@@ -474,12 +620,15 @@ package hll_peer_pkg;
       header_t value;
       int latency;
       if (valid) count = slot_count(payload);
+      if (check_picks && valid) check_pick_count(count);
       far_tokens = (far_tokens > 0 ? far_tokens - 1 : 0) + count;
       if (far_tokens > STAGING) begin
         if (!lenient) violation($sformatf("sent headers past the staging room (%0d tokens)", far_tokens));
         far_tokens = STAGING;
       end
       if (!valid) return;
+      far_previous_data = far_last_data;
+      far_last_data = !payload[175];
       if (is_payload_flit(payload)) payload_seen++;
       else if (payload[174:172] == TYPE_NULL) far_null++;
       else if (payload[174:172] == TYPE_HDR) far_grant_only++;
@@ -618,6 +767,7 @@ package hll_peer_pkg;
         stage_fill += slot_count(payload);
         accept_header_flit(payload);
       end else begin
+        check_urgent_returns();
         accept_data_flit(payload);
       end
       rx_expected++;
@@ -667,13 +817,21 @@ package hll_peer_pkg;
         replay_start_pending = 1'b0;
         replaying = replay_first != replay_end;
         replay_pointer = replay_first;
+        if (!replaying) begin
+          far_waiting = 1'b0;
+          own_replay_done = clock;
+        end
         replays_sent++;
       end else if (replaying) begin
         flit = retry_buffer[replay_pointer];
         count = slot_count(flit[175:0]);
         if (token_room(count)) begin
           replay_pointer++;
-          if (replay_pointer == replay_end) replaying = 1'b0;
+          if (replay_pointer == replay_end) begin
+            replaying = 1'b0;
+            far_waiting = 1'b0;
+            own_replay_done = clock;
+          end
         end else begin
           count = 0;
           flit = null_flit();
@@ -732,7 +890,10 @@ package hll_peer_pkg;
               grant_count = 0;
             end
             ack_sent();
-            if (count == 0) grant_only++;
+            if (count == 0) begin
+              grant_only++;
+              account_idle(lines_owed, grant_pool);
+            end
             payload = header_payload(slots, count, ack_value(), grant_pool, grant_count);
             foreach (serials[i])
               if (carries_line(header_class(model.header[send_direction][serials[i]])))
@@ -742,6 +903,7 @@ package hll_peer_pkg;
           end else begin
             flit = null_flit();
             null_idle++;
+            account_idle(1'b0, 0);
           end
         end
         if (sent_sequenced) begin
@@ -759,7 +921,70 @@ package hll_peer_pkg;
 
       tokens = (tokens > 0 ? tokens - 1 : 0) + count;
       if (is_payload_flit(flit[175:0])) payload_sent++;
-      if (corrupt_now(corrupt_out, flit[175:0])) flit = flip(flit);
+      if (corrupt_now(corrupt_out, flit[175:0])) begin
+        flit = flip(flit);
+        far_waiting = 1'b1;
+        far_waiting_clock = clock;
+      end
+    endfunction
+
+    // episodes in which this end held no credit of a pool while a message waited for it
+    function void track_dry_pools();
+      bit wanted[POOLS];
+      int own;
+      foreach (wanted[p]) wanted[p] = 1'b0;
+      for (int c = 0; c < CLASSES; c++)
+        if (send_queue[c].size() > 0) begin
+          own = (model.header[send_direction][send_queue[c][0]][44] ? CLASSES : 0) + c;
+          if (credits[own] == 0) begin
+            wanted[own] = 1'b1;
+            wanted[VNA] = 1'b1;
+          end
+        end
+      for (int p = 0; p < POOLS; p++) begin
+        if (active && credits[p] == 0 && wanted[p]) begin
+          if (dry_since[p] < 0) dry_since[p] = clock;
+        end else if (dry_since[p] >= 0) begin
+          dry_episodes[p]++;
+          dry_clocks[p] += clock - dry_since[p];
+          if (clock - dry_since[p] > dry_longest[p]) dry_longest[p] = clock - dry_since[p];
+          dry_since[p] = -1;
+        end
+      end
+    endfunction
+
+    function void clear_accounting();
+      idle_no_message = 0;
+      idle_no_credit = 0;
+      idle_no_room = 0;
+      foreach (idle_dry[p]) begin
+        idle_dry[p] = 0;
+        dry_since[p] = -1;
+        dry_episodes[p] = 0;
+        dry_clocks[p] = 0;
+        dry_longest[p] = 0;
+        inserted[p] = 0;
+        own_inserted[p] = 0;
+      end
+    endfunction
+
+    // why this end sent a flit without payload while not replaying
+    function void account_idle(bit lines_owed, int grant_pool);
+      int own;
+      if (lines_owed) begin
+        own_inserted[grant_pool]++;
+      end else if (queued_messages() == 0) begin
+        idle_no_message++;
+      end else if (!token_room(1)) begin
+        idle_no_room++;
+      end else begin
+        idle_no_credit++;
+        for (int c = 0; c < CLASSES; c++)
+          if (send_queue[c].size() > 0) begin
+            own = (model.header[send_direction][send_queue[c][0]][44] ? CLASSES : 0) + c;
+            if (!credit_for(c, own / CLASSES)) idle_dry[own]++;
+          end
+      end
     endfunction
 
     // one link clock
@@ -771,6 +996,8 @@ package hll_peer_pkg;
       // acknowledges that the far end has surely taken
       ack_history.push_back(ack_sent_max);
       if (ack_history.size() > 32) ack_sent_settled = ack_history.pop_front();
+      track_urgency();
+      track_dry_pools();
       if (enable) watch(far_valid, far_flit);
       if (far_valid && enable && corrupt_now(corrupt_in, far_flit[175:0])) begin
         received = flip(far_flit);

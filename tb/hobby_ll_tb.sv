@@ -169,12 +169,28 @@ module hobby_ll_tb;
 
   bit over_granted[POOLS];
 
+  // The runs keep RETRY_TIMEOUT at 100 or more whenever the link reset is released, so the
+  // block's flits are judged over the first 96 link clocks of its quiet period.
+  localparam int QUIET_CHECK_CLOCKS = 96;
+  int link_release_clocks = 0;
+  bit quiet_reported = 1'b0;
+
   always @(negedge peer_clk) begin : peer_side
     bit valid;
     flit_t flit;
     int pool;
     int held;
     link_clock++;
+
+    // INIT flits with seen clear only, through the quiet period after rst_lnk_n
+    if (!rst_lnk_n) link_release_clocks = 0;
+    else link_release_clocks++;
+    if (rst_lnk_n && link_release_clocks <= QUIET_CHECK_CLOCKS && phy_tx_valid === 1'b1 && !quiet_reported &&
+        !(phy_tx_flit[175:172] == {1'b1, TYPE_INIT} && phy_tx_flit[0] == 1'b0)) begin
+      quiet_reported = 1'b1;
+      fail($sformatf("block sent type %0d, seen %0d, %0d link clocks after rst_lnk_n was released",
+                     phy_tx_flit[174:172], phy_tx_flit[0], link_release_clocks));
+    end
     if (peer != null) begin
       peer.step(phy_tx_valid === 1'b1, phy_tx_flit, valid, flit);
       phy_rx_valid = valid;
@@ -223,6 +239,7 @@ module hobby_ll_tb;
   longint mesh_clock = 0;
   int mesh_reset_clocks = 0;
   int queue_reset_clocks = 0;
+  int queue_release_clocks = 1000;
   bit mesh_stop_follows_reset = 1'b1;
 
   // transmit side
@@ -352,9 +369,12 @@ module hobby_ll_tb;
         if (!tx_data_on && tx_lines.size() > 0)
           if (mesh_clock >= tx_line_time[0] && $urandom_range(99) >= tx_data_idle) tx_data_on = 1'b1;
 
-        // receive readies from own room
-        for (int c = 0; c < CLASSES; c++) mesh_rx_hdr_ready[c] = !rx_hold[c] && $urandom_range(99) >= rx_idle;
-        mesh_rx_data_ready = !rx_hold_data && $urandom_range(99) >= rx_idle;
+        // receive readies from own room, and always high just after a reset of the queues
+        if (queue_reset_clocks > 0) queue_release_clocks = 0;
+        else if (queue_release_clocks < 1000) queue_release_clocks++;
+        for (int c = 0; c < CLASSES; c++)
+          mesh_rx_hdr_ready[c] = !rx_hold[c] && ($urandom_range(99) >= rx_idle || queue_release_clocks < 40);
+        mesh_rx_data_ready = !rx_hold_data && ($urandom_range(99) >= rx_idle || queue_release_clocks < 40);
       end
 
       // drive
@@ -638,6 +658,7 @@ module hobby_ll_tb;
     sent0 = peer.payload_sent;
     lines_tx0 = model.lines_done[0];
     lines_rx0 = model.lines_done[1];
+    peer.clear_accounting();
     time0 = $realtime;
     for (int i = 0; i < 3; i++) begin
       link_clocks(1000);
@@ -655,7 +676,23 @@ module hobby_ll_tb;
                    peer.far_null - null0, peer.far_grant_only - grant0, peer.far_control - control0));
     note($sformatf("peer overhead: %0d NULL flits with nothing to send, %0d with the window full, %0d in replays, %0d credit returns alone",
                    peer.null_idle, peer.null_window, peer.null_replay, peer.grant_only));
+    report_peer_accounting();
     finish_traffic();
+  endtask
+
+  // the peer's flits without payload in the window, and its pools that ran dry
+  task automatic report_peer_accounting();
+    longint urgent_total = 0;
+    foreach (peer.own_inserted[p]) urgent_total += peer.own_inserted[p];
+    note($sformatf("peer flits without payload: %0d urgent returns between data flits, %0d with no message, %0d with no credit, %0d with no staging room",
+                   urgent_total, peer.idle_no_message, peer.idle_no_credit, peer.idle_no_room));
+    for (int p = 0; p < POOLS; p++) begin
+      if (peer.own_inserted[p] > 0 || peer.idle_dry[p] > 0 || peer.dry_episodes[p] > 0)
+        note($sformatf("peer pool %0d: %0d urgent returns, %0d idle clocks blocked, dry %0d times for %0d clocks, longest %0d",
+                       p, peer.own_inserted[p], peer.idle_dry[p], peer.dry_episodes[p], peer.dry_clocks[p],
+                       peer.dry_longest[p]));
+      if (peer.inserted[p] > 0) note($sformatf("block inserted %0d returns to pool %0d", peer.inserted[p], p));
+    end
   endtask
 
   // mesh clocks per line from the first beat's edge to the last beat's edge, both counted
@@ -853,6 +890,33 @@ module hobby_ll_tb;
       fail($sformatf("%0d lines owed at the link reset never delivered", owed_at_reset.size()));
   endtask
 
+  // Assert rst_lnk_n once the peer has taken the first data flit of one of the block's lines.
+  // The lines that the block sends after the reset are checked chunk by chunk.
+  task automatic link_reset_mid_line();
+    int count = 0;
+    while (!(peer.receive_chunk == 1 && peer.active) && count < 2000) begin
+      link_clocks(1);
+      count++;
+    end
+    if (peer.receive_chunk != 1) abort_run("the block sent no line to cut");
+    note("rst_lnk_n asserted in the middle of a line on the link");
+    rst_lnk_n = 1'b0;
+    owed_at_reset = model.line_queue[1];
+    cut_line = -1;
+    if (rx_beat == 1) cut_line = owed_at_reset.pop_front();
+    void'(model.mark_lossy_open(0));
+    void'(model.mark_lossy_open(1));
+    check_quiet_now(1'b1, "rst_lnk_n");
+    link_clocks(20);
+    rst_lnk_n = 1'b1;
+    note("rst_lnk_n released");
+    wait_active();
+    link_clocks(1500);
+    if (cut_line >= 0) fail($sformatf("line of header %0d cut by the link reset never completed", cut_line));
+    if (owed_at_reset.size() > 0)
+      fail($sformatf("%0d lines owed at the link reset never delivered", owed_at_reset.size()));
+  endtask
+
   task automatic run_reset_link();
     tx_data_delay = 6;
     rx_idle = 20;
@@ -865,6 +929,9 @@ module hobby_ll_tb;
     // again with the first beats through, so each port owes the second beat of a line
     link_reset_in_traffic(1);
     note($sformatf("peer counted %0d flits lost", peer.lost_total));
+
+    // and once in the middle of a line that the block sends on the link
+    link_reset_mid_line();
     finish_traffic();
   endtask
 
@@ -969,6 +1036,7 @@ module hobby_ll_tb;
     int own_left;
     for (int p = 0; p < POOLS; p++) peer.hold_grant[p] = 1'b1;
     bring_up();
+    staging_bursts();
 
     // exhaust each VN0 and VN1 pool with four grants
     for (int p = 0; p < 2 * CLASSES; p++) begin
@@ -1058,7 +1126,110 @@ module hobby_ll_tb;
     link_clocks(1200);
     delivered_between(1, first, last, 24, "NCB with DRS held at the mesh port");
     rx_hold[3] = 1'b0;
+    drain();
+    urgent_returns();
+    poison_per_line();
     finish_traffic();
+  endtask
+
+  // Headers of four classes offered with no credit. NCS must stop at 16, the 10 of its
+  // region and STAGE_DEPTH in its stage. VNA is then granted three times, 12 at a time after
+  // the staging FIFO drains, and the flits must carry as many headers as the heads, the
+  // credits and the tokens allow, starting 3, 3, 3, 2 and 1.
+  task automatic staging_bursts();
+    int first;
+    int last;
+    int counts[CLASSES] = '{5, 5, 6, 0, 20, 0};
+    int taken;
+    note("headers of four classes into the stalled link, then three-header flits back to back");
+    first = -1;
+    for (int c = 0; c < CLASSES; c++)
+      for (int i = 0; i < counts[c]; i++) begin
+        last = mesh_message(c, 1'(i % 2));
+        if (first < 0) first = last;
+      end
+    mesh_clocks(150);
+    taken = 0;
+    for (int s = first; s <= last; s++)
+      if (header_class(model.header[0][s]) == 4 && model.state[0][s] != CREATED) taken++;
+    if (taken != 16) fail($sformatf("the block took %0d NCS headers with the link stalled, expected 16", taken));
+    else note("the block took 16 NCS headers with the link stalled");
+
+    peer.check_picks = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      peer.picks_started = 1'b0;
+      peer.hold_grant[VNA] = 1'b0;
+      while (peer.granted[VNA] == 0) link_clocks(1);
+      peer.hold_grant[VNA] = 1'b1;
+      link_clocks(80);
+      delivered_between(0, first, last, 12 * (round + 1), $sformatf("headers after VNA grant %0d", round + 1));
+    end
+    peer.check_picks = 1'b0;
+    if (peer.granted[VNA] != 0) fail($sformatf("the block kept %0d VNA credits", peer.granted[VNA]));
+    if (peer.short_picks > 0) note($sformatf("%0d flits carried fewer headers than allowed", peer.short_picks));
+  endtask
+
+  // Messages of one class from the peer held at the receive mesh port until the peer has no
+  // credit of their pools, while the block streams lines, then taken again. Returns the
+  // number of returns to the pool that the block inserted between data flits.
+  task automatic dry_while_streaming(int cls, bit vn, int pool, output longint inserted);
+    rx_hold[cls] = 1'b1;
+    for (int i = 0; i < 40; i++) void'(peer.add_message(cls, vn));
+    for (int i = 0; i < 40; i++) begin
+      void'(mesh_message(3, 1'(i % 2)));
+      void'(mesh_message(5, 1'(i % 2)));
+    end
+    link_clocks(120);
+    if (peer.credits[pool] != 0 || peer.credits[VNA] != 0)
+      fail($sformatf("the peer still holds %0d credits of pool %0d and %0d of VNA", peer.credits[pool], pool,
+                     peer.credits[VNA]));
+    inserted = peer.inserted[pool];
+    rx_hold[cls] = 1'b0;
+    link_clocks(300);
+    inserted = peer.inserted[pool] - inserted;
+    drain();
+  endtask
+
+  // HOM on VN0 dries pool 0 and VNA, so both returns are urgent. NDR on VN1 with a limit of
+  // 0 for pool 8 dries VNA alone, and a VNA return is then urgent because pool 8 is empty.
+  task automatic urgent_returns();
+    longint inserted;
+    note("pool 0 and VNA run dry at the peer while the block streams lines");
+    dry_while_streaming(0, 1'b0, 0, inserted);
+    note($sformatf("block inserted %0d returns to pool 0 between data flits", inserted));
+    if (inserted == 0) fail("the block inserted no urgent return to pool 0 between data flits");
+
+    note("VNA runs dry at the peer with pool 8 at a limit of 0");
+    cfg_write_reg(ADDR_CREDIT_LIMIT + 8'd8, 32'd0);
+    for (int i = 0; i < 4; i++) void'(peer.add_message(2, 1'b1));
+    drain();
+    link_clocks(100);
+    peer.limit_far[8] = 0;
+    dry_while_streaming(2, 1'b1, VNA, inserted);
+    note($sformatf("block inserted %0d returns to VNA between data flits", inserted));
+    if (inserted == 0) fail("the block inserted no urgent return to VNA between data flits");
+    cfg_write_reg(ADDR_CREDIT_LIMIT + 8'd8, 32'd4);
+    peer.limit_far[8] = 4;
+  endtask
+
+  // poisoned and clean lines of each data class back to back, counted in ERR_POISON
+  task automatic poison_per_line();
+    bit pattern[16] = '{1, 0, 0, 1, 1, 1, 0, 1, 0, 0, 0, 1, 1, 0, 1, 0};
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    int poisoned = 0;
+    note("poisoned and clean lines alternate");
+    cfg_read(ADDR_ERR_POISON, count_before);
+    for (int i = 0; i < 16; i++) begin
+      void'(peer.add_message((i / 2 % 2 == 0) ? 3 : 5, 1'(i % 2), pattern[i]));
+      void'(peer.add_message((i / 2 % 2 == 0) ? 5 : 3, 1'(i / 4 % 2), pattern[15 - i]));
+      poisoned += int'(pattern[i]) + int'(pattern[15 - i]);
+    end
+    drain();
+    cfg_clocks(20);
+    cfg_read(ADDR_ERR_POISON, count_after);
+    if (count_after - count_before != 32'(poisoned))
+      fail($sformatf("ERR_POISON rose by %0d for %0d poisoned lines", count_after - count_before, poisoned));
   endtask
 
   task automatic change_rate(bit rate);
