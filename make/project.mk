@@ -17,3 +17,5 @@ function:
 # Run every CI step, one after the other, and count them
 ci:
 	bash scripts/run_steps.sh function flow-ci equiv early
+
+include make/checks.mk

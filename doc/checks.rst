@@ -1,0 +1,246 @@
+Hobby-LL own checks
+===================
+
+The sign-off command judges timing, layout, function and equivalence, but some
+targets of the specification and of Hobby-LL clocking, reset and test lie
+outside it. Five short checks of the project's own cover them: the clock trees,
+the SLVT share, the scan chains in simulation, unknown control outputs after
+reset, and the clock switch under traffic. Each check prints its progress and
+one line per item that starts with ``PASS``, ``FAIL`` or ``INFO``, and exits
+non-zero on a miss. A missing input, an unread report, a simulator that stops
+without a verdict or a time-out is a miss too.
+
+Each check has a fault case that it must fail on. The inputs of the fault cases
+are kept in ``tests/cases/``, and the fault targets pass only when the check
+fails for the expected reason.
+
+Running the checks
+------------------
+
+You run every check with ``make checks`` and every fault case with ``make
+check-faults``, from the project root. The checks take the newest layout in
+``build/hobby_ll`` (``final.def``, or the last routed or clock-tree stage
+before it), the final netlist ``final.v`` (``placed.v`` until it exists) and
+the synthesized netlist ``synth.v``. Their
+own files go to ``build/checks``. The simulations and the timer sessions run on
+the four cores given by ``CHECK_CORES``.
+
+======================================  ==================================================
+Variable                                Meaning
+======================================  ==================================================
+``CHECK_DEF``                           layout that the clock check reads
+``CHECK_SPEF``                          its parasitics, with ``%CORNER%`` for SS or FF.
+                                        By default those of the full sign-off run.
+``CHECK_EXTRACT``                       1 to extract parasitics when there is no SPEF
+``CHECK_NETLIST``                       netlist for the SLVT share and the scan check
+``CHECK_SYNTH``                         synthesized netlist for the four-state check
+``CHECK_CORES``                         cores that the checks are pinned to
+======================================  ==================================================
+
+Clock trees
+-----------
+
+The specification limits the insertion delay of the link tree to 380 ps from
+either source pin, and that of the mesh tree to 350 ps. Skew must stay under
+80 ps in each domain in every mode. ``scripts/check_clocks.tcl`` reads the
+layout in OpenROAD at one corner, reads the constraints of one mode with
+``clock_tree_built`` set and propagates the clocks. It then walks each tree
+from the gate that starts it (the output NAND of ``u_clk_switch``,
+``u_mesh_clk_mux`` and ``u_cfg_clk_mux``) through buffers, inverters and clock
+gates down to the register, latch and macro clock pins.
+
+At every sink it takes the late arrival of the rising edge of the mode's clock,
+as the clock itself propagates it. A pin's arrival property cannot be used,
+because the switch's enable flops start on the falling edge of the link clock
+and their paths into the tree would count as clock arrivals. The insertion
+delay of a tree is its latest sink, and its skew is the latest less the
+earliest.
+
+=========  ===============================  ================  ==========
+Tree       Clock in ``func_f``, ``func_r``  Insertion limit   Skew limit
+=========  ===============================  ================  ==========
+link       ``clk_lnk_f``, ``clk_lnk_r``     380 ps            80 ps
+mesh       ``clk_mesh``                     350 ps            80 ps
+register   ``clk_cfg``                      none              80 ps
+=========  ===============================  ================  ==========
+
+In ``shift`` every tree runs on ``clk_scan``, and its insertion delay is
+reported for information only. The check also counts the buffers that stand
+alone in front of each macro data input, that is, a chain of buffers each of
+which drives only the next one. The floorplan expects about one hold buffer
+per input. No limit applies to this count, and buffers that repair added for
+slew are counted as well, so it is an upper bound on the hold buffers.
+
+``make check-clock-trees`` runs the six sessions of three modes and two
+corners, slow (SS Liberty) and fast (FF Liberty). The macros have a typical
+view only, which is read at both corners. Without a SPEF and with
+``CHECK_EXTRACT`` set to 1, the check extracts the routed wires with the
+platform's rule file. The vias then keep the rule file's resistance, and the
+insertion delays come out about 40% lower than with the sign-off parasitics,
+so take such figures as a first look only. A SPEF older than the layout fails
+the check.
+
+The fault case ``tests/cases/clock_faults.tcl`` puts eight buffers in series in
+front of the clock pin of one link register. ``make check-clock-trees-faults``
+expects the check to fail on the link skew in ``func_f`` at the slow corner. On
+the final layout below it did, with a link skew of 225.1 ps.
+
+Results on the final layout of the work tree after commit c7b203e
+(``final.def``, with the parasitics of the full sign-off run), in ps:
+
+==============================  ============  ============  ============
+Figure                          ``func_f``    ``func_r``    ``shift``
+==============================  ============  ============  ============
+link insertion, slow            288.6         290.6         306.2
+link insertion, fast            181.6         183.4         193.7
+mesh insertion, slow            212.3         212.3         251.4
+mesh insertion, fast            133.7         133.7         156.7
+register insertion, slow        147.6         147.6         187.9
+register insertion, fast        91.0          91.0          114.0
+link skew, slow / fast          33.5 / 25.9   33.5 / 25.9   33.5 / 25.9
+mesh skew, slow / fast          20.8 / 15.1   20.8 / 15.1   20.8 / 15.1
+register skew, slow / fast      6.2 / 4.9     6.2 / 4.9     6.2 / 4.9
+==============================  ============  ============  ============
+
+Every limit is met. The trees hold 5,952 link sinks, 3,334 mesh sinks and 319
+register sinks. There are 1,120 lone buffers in front of 470 of the 1,652 macro
+data inputs, 0.68 per input, so the hold buffers gather on fewer inputs than
+the floorplan expects.
+
+SLVT share
+----------
+
+SLVT cells must stay at or below 32% of all cells. ``scripts/check_slvt.py``
+reads the final netlist and sorts every instance by the threshold in its cell
+name. Tap, filler and decap cells are left out, and the macros are counted
+apart. An instance of any other cell fails the check, so that a netlist of
+another kit or a parse that went wrong can never pass. The command is ``make
+check-slvt``.
+
+On the final netlist of the work tree after commit c7b203e the share is 4.86%
+(2,391 SLVT, 3,742 LVT and 43,099 RVT cells of 49,232). The fault case
+``tests/cases/slvt_heavy.v`` is a netlist of half SLVT, and ``make
+check-slvt-faults`` expects the check to fail on it.
+
+Scan shift
+----------
+
+The 16 scan chains must each carry a pattern from ``scan_in[i]`` to
+``scan_out[i]``, and their lengths must lie within 10% of each other.
+``scripts/check_scan.py`` simulates the final netlist in four states with the
+kit's cell models, without their timing, and with the project's macro models.
+The kit models RVT cells only, so the script writes the same models under the
+LVT and SLVT names into the build folder. The testbench
+``tests/scan/hobby_ll_scan_tb.sv`` holds ``test_mode`` and ``scan_en`` at 1,
+keeps the functional clocks low and clocks every tree from ``clk_scan`` at
+100 MHz.
+
+The testbench first shifts in zeros for 1.25 times the mean chain length, so
+that no unknown is left. It then shifts a one followed by random bits, twice
+that length in all, and samples every ``scan_out`` just before each rising
+edge. A chain's length is the number of shifts until its output first changes,
+and every later output bit must equal the pattern bit of that many shifts
+earlier. ASAP7's scan flops have only a QN output, so a chain of odd length
+inverts, and the testbench takes the polarity from the output after the zero
+fill. The check fails on an unknown, on a chain that shows no pattern, on a
+wrong bit, on lengths more than 10% apart, and when the lengths do not add up
+to the scan flops of the netlist. The command is ``make check-scan``.
+
+On the final netlist of the work tree after commit c7b203e, the 16 chains are
+575 or 576 flops long (a spread of 0.2%), they hold all 9,210 scan flops, and
+every pattern bit came out right. The fault case
+``tests/cases/scan_faults.py`` ties the scan input of one flop low, which cuts
+one chain, and ``make check-scan-faults`` expects the check to fail.
+
+The simulation has no delays, so it shows the connections and polarity of the
+chains and not their hold timing. Hold in ``shift``, between the trees and at
+the lockup latches, is left to the sign-off timing.
+
+Control outputs after reset
+---------------------------
+
+No control output of ``hobby_ll`` may be unknown after reset. These are
+``phy_tx_valid``, ``mesh_rx_hdr_valid``, ``mesh_rx_data_valid``,
+``mesh_rx_data_poison``, the six bits of ``mesh_tx_hdr_ready``,
+``mesh_tx_data_ready`` and ``cfg_ack``. ``scripts/check_xprop.py`` runs the
+testbench ``tests/xprop/hobby_ll_xprop_tb.sv`` in the four-state simulator,
+once on the RTL with the macro models and the kit cell models of
+``tb/cells``, and once on the synthesized netlist with the kit's cell models.
+Every register and memory starts unknown.
+
+The testbench holds the three resets for 20 register clocks with every clock
+running, and starts sampling the outputs every 50 ps from the fourth register
+clock before the release. The block's transmit flits are looped back to its
+receive port, so the link initializes against itself. After the release the
+testbench reads and writes three registers and sends one message of each
+class, with a line for DRS and NCB, which come back on the receive mesh port.
+Any unknown sample of a control output fails the check. The command is ``make
+check-xprop``.
+
+On the RTL of commit c7b203e and on its synthesized netlist, the twelve outputs
+were sampled 13,936 times each and never unknown, and the six messages with
+their two lines came back. The fault case ``tests/cases/xprop_faults.py``
+removes the reset of the poison flags of the receive beat buffer from a copy
+of the RTL, and ``make check-xprop-faults`` expects the check to find
+``mesh_rx_data_poison`` unknown.
+
+Clock switch
+------------
+
+The specification requires that no pulse at the output of the link clock
+switch is shorter than the shorter high and low phase of the two link clocks.
+Hobby-LL clocking, reset and test, section Checks, sets the limit for this test
+at 40% of the fast period, 355.6 ps. Flits lost while the clock changes are recovered by retry,
+so traffic must resume without loss. ``scripts/check_switch.py`` runs the
+testbench ``tests/switch/hobby_ll_switch_tb.sv`` on the RTL in the four-state
+simulator and writes ``results.txt`` beside its log in
+``build/checks/switch``.
+
+The testbench connects two blocks back to back on common link clocks, with a
+mesh stop and a register master at each end. Both mesh stops send random
+messages of every class, with a line for each DRS and NCB header, for as long
+as the switching goes on. Before each switch the testbench stretches the next
+low phase of each link clock by a random time up to its period, which moves
+the phase of the two clocks against each other and against the other clocks.
+It then writes CTRL at both ends through the register port, the two writes up
+to three register clocks apart, and waits 200 to 1,500 mesh clocks. Both ends
+must then report the selected rate in STATUS.
+
+The testbench measures every high and low phase at the output of
+``u_clk_switch`` in both blocks from the release of reset. At the end it stops
+sending, waits for every message to arrive, and checks that each header
+arrived exactly once and in order within its class, that each line followed
+its header with equal data and no poison, and that both ends are ACTIVE. The
+command is ``make check-switch``, with 200 switches and seed 1.
+
+================================  ===================  ===================
+Figure, 200 switches, seed 1      End 0                End 1
+================================  ===================  ===================
+shortest high phase               444.4 ps             444.4 ps
+shortest low phase                444.4 ps             444.4 ps
+phases under 355.6 ps             0                    0
+messages sent and delivered       108,229              107,959
+lines delivered                   36,179               36,328
+flits in error, replays           151, 164             151, 163
+================================  ===================  ===================
+
+This was run on the RTL of commit c7b203e. The messages are those sent from
+each end, delivered at the other end. The fault case
+``tests/cases/switch_faults.py`` moves the two enable flops of a copy of the
+switch to the rising edge, and ``make check-switch-faults`` expects the check
+to find high phases of 0 ps.
+
+The cells of the switch have no delay in this simulation, so a glitch that
+only the cells' own delays could make is not seen. The phases are moved only
+by stretching a low phase, because the clock sources never shorten a pulse.
+
+Known weaknesses
+----------------
+
+- The hold-buffer count has no limit and includes buffers that were added for
+  slew.
+- The clock check with extracted parasitics runs low, and only the sign-off
+  parasitics give figures to compare with the limits.
+- The scan and switch simulations have no delays.
+- The four-state check loops the block back to itself, so it sees no peer with
+  another state, and it sends only six messages.
