@@ -17,5 +17,7 @@ block, and how its sizes and margins were derived.
    clocking
    performance
    floorplan
+   constraints
+   checks
    protocol_models
    design_review
