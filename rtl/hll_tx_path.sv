@@ -282,7 +282,14 @@ module hll_tx_path
     .ev_proto           (retry_proto)
   );
 
-  assign st_replay = replay_busy;
+  // Register the replay status, so that its synchronizer sees one flop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      st_replay <= 1'b0;
+    end else begin
+      st_replay <= replay_busy;
+    end
+  end
   assign ev_proto = credit_proto | retry_proto;
 
   // output register and staging tokens
