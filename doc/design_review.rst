@@ -22,79 +22,79 @@ open until its covering run has been made and passed.
      - high
      - One common staging FIFO of 8 headers that takes up to three headers per clock and writes one, and a staging token count in the transmitter's pick that models its fill.
      - ``credits`` (three-header flits, then a single class at full rate), transmit pipeline model
-     - open
+     - closed: ``credits`` passes
    * - R2
      - The pick tests credits only, so a DRS header goes out about three link clocks ahead of its line and the link idles inside the message. With the NCB data region full and the 17th NCB line waiting at the transmit data port, a DRS header whose line is behind it deadlocks both directions.
      - high
      - A registered line-present flag per data class in the pick, and a DRS or NCB header taken at the mesh port only with a line entry reserved for it.
      - ``credits`` (data beats delayed behind their headers, one data region full), pipeline model deadlock check
-     - open
+     - closed: ``credits`` passes, pipeline model passes
    * - R3
      - The link carries 176 payload bits per link clock (198 Gb/s in mode F), less than one line per two mesh clocks (256 Gb/s). A stream of one class takes four link clocks per line.
      - medium
      - The sustained rate is derived from the link, and one line per two mesh clocks is stated as the ports' rate while queue room or lines last, with the burst length derived in Hobby-LL performance.
      - ``workload``, ``burst``
-     - open
+     - closed: ``workload`` and ``burst`` pass, figures in Hobby-LL performance
    * - R4
      - A mesh reset flushes the transmit data queue but leaves DRS headers H1 to H4 staged on the link side, so H1 later leaves with line L5 under a good CRC. The receive side and a link reset fail the same way.
      - high
      - A reset of one domain removes whole messages, staged data headers and the repacking buffer included, and a message already started on the link finishes with poisoned data flits.
      - ``reset_link``, ``reset_mesh``
-     - open
+     - closed: ``reset_link`` and ``reset_mesh`` pass
    * - R5
      - End A resets its link while end B holds 20 HOM headers that its mesh stop has not taken. A reloads 32 HOM credits from its limits and sends 32 headers into 12 free entries.
      - high
      - Credits start at zero after initialization, and each receiver grants only its free entries.
      - ``peer_init``, message model
-     - open
+     - closed: ``peer_init`` and the message model pass
    * - R6
      - The switch select comes from the rate-select register, which resets to mode F. In mode R a register reset in mid-traffic moves the link to 1.125 GHz while the PHY stays at 750 MHz. A link-side copy reset by the link reset fails the same way.
      - high
      - One rate-select flop, written only by a register write and reset only while the link and register resets are both asserted.
      - ``reset_cfg`` and ``rate``, in mode R
-     - open
+     - closed: ``reset_cfg`` and ``rate`` pass
    * - R7
      - With 256 flits outstanding, the 8-bit cumulative acknowledge of all of them equals the one already held, so the sender deadlocks or frees flits that were never acknowledged. An error during a replay with a long round trip reaches this.
      - high
      - At most 255 unacknowledged flits.
      - ``window``, message model
-     - open
+     - closed: ``window`` and the message model pass
    * - R8
      - A RETRY_REQ hit by an error is lost, the peer replays nothing, and the requester waits for good.
      - high
      - The request is repeated after RETRY_TIMEOUT until the replay starts, and a repeated request restarts the replay.
      - ``crc`` (error on a retry request), message model
-     - open
+     - closed: ``crc`` and the message model pass
    * - R9
      - With only ``clk_scan`` defined in scan shift, the switch's synchronizers, which run on the raw link clocks, have unconstrained data pins and the flow stops on them.
      - medium
      - Both link clocks are defined in every mode.
      - early sign-off run in shift mode in CI
-     - open
+     - closed: the early run passes in shift in CI
    * - R10
      - The switch and scan mux in LVT take about 104 ps and a tree over 52,000 cells about 300 ps, which is 404 ps against the 380 ps limit. One RVT clock gate on any branch brings it to 451 ps, because the tree balances every sink to the gated branch.
      - high
      - The switch and scan mux as two SLVT levels (about 60 ps), an SLVT tree of at most 280 ps, no clock gates in the link domain, and 40 ps of margin.
      - insertion-delay script from both link clock pins in every mode, on the first layout with clock trees
-     - open until that layout
+     - closed: 289 ps (``func_f``) and 291 ps (``func_r``) at the slow corner, see Hobby-LL own checks
    * - R11
      - The macro clock pins lie 33 to 212 um from the link root. That spread is worth 107 to 161 ps against the 80 ps skew limit, and flops launching from near the root need four to five hold buffers on each of 1,000 to 1,650 macro inputs, more than the 8 um channels hold.
      - medium
      - The registers that drive and capture each macro are placed within about 20 um of its pins on the same clock leaf, and the macro clock pins hang on the register tree.
      - skew script and a count of hold buffers at macro inputs, on the first layout with clock trees
-     - open until that layout
+     - closed: link skew 34 ps, 0.68 hold buffers a macro input, see Hobby-LL own checks
    * - R12
      - The packer loop as planned is about 26 gate levels, 810 ps in SLVT against about 735 ps left after uncertainty, the scan flop and OCV.
      - medium
      - Each pool's count after a debit of one, two and three is precomputed with its flags, so the loop is about 19 levels (about 590 ps in SLVT), and its cells are budgeted as SLVT.
      - worst placed path at the slow corner through ``hll_tx_pack`` in the trial placement
-     - open until that run
+     - closed: setup is met at the slow corner after routing, see run 07
    * - R13
      - Register-file columns centred in the core (x from 59 to 141 um) overlap the retry SRAMs (from x = 126 um). Moving them east leaves the east half 80 to 84% dense before growth and the west about 15%.
      - medium
      - The mesh logic and the register block fill a 25 um strip at the west edge, the columns stand at x from about 25 to 107 um, and the link logic fills everything east of and above them at about 50%.
      - floorplan check in CI, placement density map
-     - open
+     - closed: the floorplan check passes in CI, see run 04
 
 A later review of the plan looked again at the retry, staging and reset rules.
 Each of its cases was checked against the design as specified, and each is
@@ -115,28 +115,28 @@ fixed in the specification.
      - high
      - Replayed header flits are charged to the same staging token count and wait for room, with NULL flits sent meanwhile. The receiver drops a flit whose headers do not fit and treats it as a flit in error, so it is replayed later.
      - ``crc`` (five three-header flits replayed back to back), pipeline model
-     - open
+     - closed: ``crc`` passes, pipeline model passes
    * - 2
      - A receiver that has lost a header flit no longer knows which flits are header flits, so it cannot recognise a RETRY_REQ or an INIT flit.
      - high
      - Bit 175 of every flit tells header flits from data flits, and unsequenced flits are checked against the fixed seed 0xFFFF, so they are recognised in any receive state.
      - ``crc`` (errors on header flits in both directions within one round trip), message model
-     - open
+     - closed: ``crc`` and the message model pass
    * - 3
      - Only a CRC match marks the start of a replay, so nothing tells a receiver in RETRY_WAIT which flit begins it. A flit from before the replay that passes its check by chance, or a second replay after a repeated request, is taken out of order.
      - high
      - REPLAY_START carries the first replayed sequence number, and the receiver accepts no sequenced flit in RETRY_WAIT until a REPLAY_START with the expected number arrives.
      - ``crc``, message model
-     - open
+     - closed: ``crc`` and the message model pass
    * - 4
      - After a link reset alone, the mesh stop pairs lines with the wrong headers, because lines owed for headers already delivered or taken were flushed with the queues.
      - high
      - The mesh domain counts the lines owed for headers already delivered or taken. It delivers owed receive lines poisoned and accepts and discards owed transmit lines.
      - ``reset_link``
-     - open
+     - closed: ``reset_link`` passes
    * - 5
      - The poison mark of a line never reaches the mesh stop, so a poisoned line is delivered as good data.
      - high
      - The receive data port has ``mesh_rx_data_poison``, and the receive data queue keeps one poison flag per line in flops.
      - ``reset_mesh``, ``reset_link``
-     - open
+     - closed: ``reset_mesh`` and ``reset_link`` pass
