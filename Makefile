@@ -16,15 +16,20 @@ RTL := rtl/hll_pkg.sv rtl/$(TOP).sv $(sort $(filter-out rtl/hll_pkg.sv,$(wildcar
 SDC := constraints/func_f.sdc
 SDC_PARTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
+BACKEND_COMMON := $(FLOW_COMMON) flow/settings_backend.tcl flow/scenes.tcl
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEF := $(foreach flavour,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 MACRO_LEF := $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_LEF)/$(macro).lef)
 export FLOW_HOME STAGE_DEPTH
 
 KEYS := $(BUILD)/keys
-FLOW_ENV = FLOW_NETLIST=$(BUILD)/synth.v FLOW_SDC=$(SDC) FLOW_OUT_DIR=$(BUILD)
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_LIMITS := signoff/$(TOP).limits.toml
+ECO_SPEF = $(ECO_SIGNOFF)/parasitics/SS.spef
+GDS_ALLOW_EMPTY := fakeram_.*|fakeregfile_.*
+FLOW_ENV = FLOW_NETLIST=$(BUILD)/synth.v FLOW_SDC=$(SDC) FLOW_SDC_DIR=constraints FLOW_OUT_DIR=$(BUILD)
 
-.PHONY: synth floorplan pdn place flow-ci check-layout check-layout-faults check-floorplan check-floorplan-faults equiv early picture congestion clean-flow
+.PHONY: synth floorplan pdn place cts route eco fill gds views final-picture signoff-full flow-ci check-layout check-layout-faults check-floorplan check-floorplan-faults equiv early picture congestion clean-flow
 
 # ---------------------------------------------------------------------------
 # Layout flow through detailed placement
@@ -47,6 +52,13 @@ $(eval $(call content_key,scan_swap,$(KEYS)/pdn.key,flow/scan_swap.tcl))
 $(eval $(call content_key,global_place,$(KEYS)/scan_swap.key,flow/place_global.tcl))
 $(eval $(call content_key,scan_stitch,$(KEYS)/global_place.key,flow/scan_stitch.tcl))
 $(eval $(call content_key,detail_place,$(KEYS)/scan_stitch.key,flow/place_detail.tcl))
+$(eval $(call content_key,cts,$(KEYS)/detail_place.key,flow/cts.tcl flow/count_cells.tcl $(BACKEND_COMMON) $(SDC_PARTS)))
+$(eval $(call content_key,route,$(KEYS)/cts.key,flow/route.tcl flow/route_detail.tcl))
+$(eval $(call content_key,eco_parasitics,$(KEYS)/route.key,$(SIGNOFF_CONFIG) $(SIGNOFF_LIMITS)))
+$(eval $(call content_key,eco,$(KEYS)/eco_parasitics.key,flow/eco.tcl flow/route_detail.tcl))
+$(eval $(call content_key,fill,$(KEYS)/eco.key,flow/fill.tcl))
+$(eval $(call content_key,gds,$(KEYS)/fill.key,scripts/def_to_gds.py,$(GDS_ALLOW_EMPTY)))
+$(eval $(call content_key,views,$(KEYS)/fill.key,flow/views.tcl flow/timing_view.tcl flow/load_corner.tcl scripts/pin_order.py))
 
 # Keep a copy of the RTL as synthesized, which the equivalence check proves the layout against
 RTL_COPY := $(addprefix $(BUILD)/rtl/,$(notdir $(RTL)))
@@ -79,10 +91,68 @@ $(BUILD)/6_detail_place.odb: $(KEYS)/detail_place.key | $(BUILD)/5_scan_stitch.o
 	$(FLOW_ENV) $(LAYOUT) flow/place_detail.tcl > $(BUILD)/6_detail_place.log 2>&1
 	@grep -E "^(worst slack|tns|cells:)" $(BUILD)/6_detail_place.log
 
+# ---------------------------------------------------------------------------
+# Back end from the clock trees to the hand-off views
+
+$(BUILD)/7_cts.odb: $(KEYS)/cts.key | $(BUILD)/6_detail_place.odb
+	$(FLOW_ENV) $(LAYOUT) flow/cts.tcl > $(BUILD)/7_cts.log 2>&1
+	@grep -E "^(clock tree:|worst slack|tns|cells:)" $(BUILD)/7_cts.log
+
+$(BUILD)/8_route.odb: $(KEYS)/route.key | $(BUILD)/7_cts.odb
+	$(FLOW_ENV) $(LAYOUT) flow/route.tcl > $(BUILD)/8_route.log 2>&1
+	@grep -E "^(route:|worst slack|tns|cells:)" $(BUILD)/8_route.log
+
+# Time the routed layout with the sign-off command's own parasitics, which the ECO then reads.
+# The run fails on whatever the ECO is there to mend, so only its parasitics decide here.
+ECO_SIGNOFF := $(BUILD)/eco_signoff
+$(ECO_SIGNOFF)/report.json: $(KEYS)/eco_parasitics.key | $(BUILD)/8_route.odb
+	mkdir -p $(ECO_SIGNOFF)
+	sed -e 's|^def *=.*|def = "$(BUILD)/8_route.def"|' -e '/^gds *=/d' $(SIGNOFF_CONFIG) > $(BUILD)/eco_signoff.toml
+	signoff run $(BUILD)/eco_signoff.toml --only slack,electrical --out $(ECO_SIGNOFF) > $(BUILD)/eco_signoff.log 2>&1 || true
+	@tail -1 $(BUILD)/eco_signoff.log
+	@test -f $(ECO_SPEF) || { echo "eco: the sign-off run wrote no parasitics"; rm -f $@; exit 1; }
+
+$(BUILD)/9_eco.odb: $(KEYS)/eco.key | $(ECO_SIGNOFF)/report.json
+	$(FLOW_ENV) FLOW_SPEF=$(ECO_SPEF) FLOW_SIGNOFF_DIR=$(ECO_SIGNOFF) $(LAYOUT) flow/eco.tcl > $(BUILD)/9_eco.log 2>&1
+	@grep -E "^(eco:|worst slack|tns|cells:)" $(BUILD)/9_eco.log
+
+$(BUILD)/10_fill.odb: $(KEYS)/fill.key | $(BUILD)/9_eco.odb
+	$(FLOW_ENV) $(LAYOUT) flow/fill.tcl > $(BUILD)/10_fill.log 2>&1
+	@grep -E "^fill:" $(BUILD)/10_fill.log
+
+# Stream the final DEF with the cells' layouts; the memories have none and stay black boxes
+$(BUILD)/final.gds: $(KEYS)/gds.key | $(BUILD)/10_fill.odb
+	$(PYTHON_EXE) scripts/def_to_gds.py --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(CELL_LEF) $(MACRO_LEF) \
+	  --gds $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(TOP) --def $(BUILD)/final.def --out $@ 2>&1 | tee $(BUILD)/gds.log
+
+# Views for the top: abstract, parasitics, constraints, a Liberty view per mode and corner, netlist and pin orders
+VIEWS := $(BUILD)/views
+VIEW_SDC := $(BUILD)/views/sdc_undriven
+
+$(VIEWS)/$(TOP).lef: $(KEYS)/views.key | $(BUILD)/10_fill.odb
+	mkdir -p $(VIEW_SDC)
+	$(FLOW_ENV) FLOW_VIEW_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl > $(BUILD)/views.log 2>&1
+	for file in $(SDC_PARTS); do grep -v '^ *set_driving_cell' $$file > $(VIEW_SDC)/$$(basename $$file); done
+	for mode in func_f func_r shift; do for corner in SS FF; do \
+	  $(FLOW_ENV) FLOW_VIEW_DIR=$(VIEWS) FLOW_VIEW_SDC_DIR=$(VIEW_SDC) FLOW_MODE=$$mode FLOW_CORNER=$$corner \
+	    $(LAYOUT) flow/timing_view.tcl > $(VIEWS)/$${mode}_$$corner.log 2>&1 || exit 1; \
+	  grep "^views:" $(VIEWS)/$${mode}_$$corner.log; done; done
+	cp $(BUILD)/final.v $(VIEWS)/$(TOP).v
+	python3 scripts/pin_order.py --def $(BUILD)/final.def --ports 'phy_*' 'clk_lnk_*' rst_lnk_n > $(VIEWS)/pins_phy.txt
+	python3 scripts/pin_order.py --def $(BUILD)/final.def --ports 'mesh_*' clk_mesh rst_mesh_n > $(VIEWS)/pins_mesh.txt
+
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/1_floorplan.odb
 pdn: $(BUILD)/2_pdn.odb
 place: $(BUILD)/6_detail_place.odb
+cts: $(BUILD)/7_cts.odb
+route: $(BUILD)/8_route.odb
+eco: $(BUILD)/9_eco.odb
+fill: $(BUILD)/10_fill.odb
+gds: $(BUILD)/final.gds
+views: $(VIEWS)/$(TOP).lef
 
 # ---------------------------------------------------------------------------
 # Checks of the flow, run in CI
@@ -120,6 +190,10 @@ flow-ci: check-layout check-floorplan check-floorplan-faults check-layout-faults
 equiv: $(BUILD)/6_detail_place.odb
 	$(EQUIVALENCE) $(BUILD)/equiv $(BUILD)/placed.v $(BUILD)/stages $(RTL_COPY)
 
+# Run every sign-off check on the final layout, in all three modes at both corners
+signoff-full: $(BUILD)/final.gds $(VIEWS)/$(TOP).lef
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+
 early: $(BUILD)/6_detail_place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/placed.def
 
@@ -127,6 +201,10 @@ early: $(BUILD)/6_detail_place.odb
 # Pictures and reports
 
 picture: $(BUILD)/placed.png
+final-picture: $(BUILD)/final.png
+
+$(BUILD)/final.png: $(BUILD)/final.gds
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(BUILD)/final.def FLOW_IMAGE=$@ openroad -exit flow/picture_final.tcl > $(BUILD)/final_picture.log 2>&1
 
 $(BUILD)/placed.png: $(BUILD)/6_detail_place.odb
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(BUILD)/placed.def FLOW_IMAGE=$@ openroad -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1

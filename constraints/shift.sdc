@@ -34,6 +34,10 @@ set_false_path -hold -from [get_clocks clk_scan] -to [get_clocks clk_lnk_r]
 set_max_delay -ignore_clock_latency -from [get_clocks clk_lnk_r] -to [get_clocks clk_scan] 1333.3
 # Waive hold on the rate in use into the scan tree
 set_false_path -hold -from [get_clocks clk_lnk_r] -to [get_clocks clk_scan]
+# The link and register resets clear the switch's flops asynchronously, and in shift they
+# arrive with the tester's input delay of 3000 ps. Bound them at that delay and one fast
+# link period, in place of the scan-to-link bounds above, which leave no room for it.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_lnk_n rst_cfg_n}] -to [get_clocks {clk_lnk_f clk_lnk_r}] 3888.9
 # Bound the switch's enables between the two link clocks
 set_max_delay -ignore_clock_latency -from [get_clocks clk_lnk_f] -to [get_clocks clk_lnk_r] 888.9
 # Waive hold on the fast-to-slow enable

@@ -25,13 +25,13 @@ the width to whole sites of 0.054 um. The die adds a margin of 2.16 um (eight
 rows) on every side, so the core corner lies on both the row and the site grid.
 
 =========================================  ====================
-Figure (``STAGE_DEPTH`` = 4)               Value
+Figure (``STAGE_DEPTH`` = 6, run 08)       Value
 =========================================  ====================
-Standard cells after synthesis             5,084.7 um2
+Standard cells after synthesis             5,667.0 um2
 Macros (3 x 702.2 + 5 x 280.9 + 5 x 234.1) 4,681.6 um2
-Core, 359 rows of 3,588 sites              193.752 x 96.930 um
+Core, 369 rows of 3,699 sites              199.746 x 99.630 um
 Starting utilization                       52.00%
-Die                                        198.072 x 101.250 um
+Die                                        204.066 x 103.950 um
 =========================================  ====================
 
 The floorplan follows the netlist, so it resizes itself as the RTL changes. The
@@ -74,6 +74,22 @@ of ``u_tx_path``, never by a list of instance names, and they are placed in
 orientation R0, which keeps the pins of every macro on its west edge, facing
 its channel. A keep-out of 1 um around every macro removes the rows there, so
 no standard cell touches a macro and the power rails stop short of it.
+
+Every macro pin is an M4 stub 0.024 um wide at the west edge, on a multiple of
+0.048 um from the macro's origin, and the macro's own M4 supply bars start
+0.048 um inside it. Two rules follow from that, and ``flow/macros.tcl`` applies
+both:
+
+- Each macro's y is a multiple of 0.048 um, so that every pin lies on an M4
+  track. The transmit banks are raised and the retry SRAMs lowered to the next
+  such place, by at most 0.048 um. Off the tracks, no pin has an access point
+  and detailed routing stops.
+- Each macro's x is a site whose number is 3 more than a multiple of 8, which
+  puts the pins 0.018 um from the nearest M5 track and 0.015 um from the
+  nearest M3 track. Where an M5 track runs through the pins, the router drops
+  vias onto them that clash with the supply bars, and it left about 700
+  violations at the two columns placed so (run 06). The columns move by at most
+  four sites, 0.216 um, from their planned places.
 
 Pins
 ----
@@ -143,6 +159,10 @@ Stage                    What it does
 ``5_scan_stitch``        16 chains by location, with lockup latches
 ``6_detail_place``       repair of slew and fanout, which buffers ``scan_en``,
                          then legalization and the timing report
+``7_cts``                clock trees, then repair in every mode at SS and FF
+``8_route``              global and detailed routing
+``9_eco``                timing ECO on the sign-off command's parasitics
+``10_fill``              fill cells, the final DEF and netlists
 =======================  =====================================================
 
 The stitching groups the scan flops by the gate that starts their clock tree,
@@ -155,6 +175,122 @@ constant that the RTL drives there. Synchronizers never enter a chain, so no
 chain ends on a synchronizer's first stage. The flow knows a synchronizer by
 its instance name, so every instance of ``hll_sync`` and ``hll_reset_sync`` must
 be named ``u_*sync*``. The flops of ``u_clk_switch`` stay out of the chains too.
+
+Clock trees
+-----------
+
+The stage ``7_cts`` builds three trees on the placed design, each from the gate
+that merges its clocks. Every mode uses the same trees.
+
+=========  ==============================  ==========================================
+Tree       Root                            Clock in ``func_f``, ``func_r``, ``shift``
+=========  ==============================  ==========================================
+link       ``u_clk_switch.u_nand_out``     ``clk_lnk_f``, ``clk_lnk_r``, ``clk_scan``
+mesh       ``u_mesh_clk_mux.u_nand_out``   ``clk_mesh``, ``clk_mesh``, ``clk_scan``
+register   ``u_cfg_clk_mux.u_nand_out``    ``clk_cfg``, ``clk_cfg``, ``clk_scan``
+=========  ==============================  ==========================================
+
+The trees are built of SLVT buffers (``BUFx4`` to ``BUFx16f``, with
+``BUFx16f`` at the root) under a skew bound of 40 ps, and clock wires are
+estimated on M5 while the tree is built. The settings are in
+``flow/settings_backend.tcl``.
+
+The memory clock pins are taken off their nets before the trees are built, so
+that no separate macro tree is made, and each is then hung on the nearest leaf
+of its own tree that has no memory pin yet. A leaf's latency matches that of
+the registers around it, so the macro is clocked with them. Two memory pins on
+one leaf slowed its edge past the sign-off limit of 60 ps at TT (run 07). A
+register file has its write clock on the tree of the writing domain and its
+read clock on the tree of the reading domain.
+
+Before the trees are built, every input and output port gets a buffer of its
+own, because the sign-off command wants a buffer between each port that
+switches and the logic. ``clk_scan`` is a clock and is passed by here, so the
+ECO gives it its buffer.
+
+The few flops that ``clk_lnk_f`` and ``clk_lnk_r`` clock ahead of the switch
+(the switch's synchronizers and enables) get one ``BUFx4_ASAP7_75t_SL`` each,
+so that every clock has a tree.
+
+Once the trees stand, ``clock_tree_built`` is set and the constraints of all
+three modes are read again, so that the port delays count from the registers'
+mean clock arrival. The stage then repairs slew and capacitance (which also
+gives ``scan_en`` a buffer tree), setup, and hold with a margin of 15 ps, in six
+scenes at once: each mode at SS and at FF. The kit has a single set of RC
+values, so the fast scenes use the same wires as the slow ones. Hold between
+the trees in ``shift`` is closed in the ``shift`` scene at FF.
+
+Routing
+-------
+
+``8_route`` routes signals on M2 to M7 and clocks on M4 to M7, with M7 on top.
+The global route must end with no overflow, or the stage stops. Setup, hold
+and limits are repaired once more on the global routes, the changed nets are
+routed globally again, and then in detail. Detailed routing is called up to
+three times, each call going on from the wires of the last, while violations
+remain, because the router often leaves a few dozen at the memory pins after
+one call and clears them in the next (run 08). The stage prints the count of
+violations after each call, and the report is
+``build/hobby_ll/8_route_drc.rpt``. ASAP7 has no antenna rules, so no antenna
+repair is made.
+
+Timing ECO
+----------
+
+The ECO works on the sign-off command's own parasitics. Make first runs the
+sign-off command's ``slack`` and ``electrical`` checks on ``8_route.def``, from a
+copy of the sign-off configuration in ``build/hobby_ll/eco_signoff.toml``, and
+``9_eco`` then reads the SS parasitics that the run extracted for every scene.
+It buffers ``clk_scan``, repairs limits, setup, and hold with a margin of 5 ps,
+and sizes up to ``BUFx6f`` every buffer that drives a pin over its slew limit in
+the sign-off run's reports. The last step catches nets that case analysis holds
+in every mode, such as the buffered ``test_mode``, which the layout tool does
+not time. The ECO then legalizes the new and resized cells, takes the wires off
+every net whose pins changed, and routes those nets again globally and in
+detail. ``9_eco.odb`` is the final routed database.
+
+Fill and GDS
+------------
+
+``10_fill`` fills every gap in the rows with ``FILLER`` and ``FILLERxp5`` cells of
+all three thresholds, since a gap beside an SLVT cell needs an SLVT filler, and
+keeps the taps. Decap cells are not used, because their metal can break
+spacing to wires that are already routed. The stage then looks for a gap left
+in any row and stops if it finds one. It writes ``final.def``, which the
+sign-off command reads, and the netlists ``final.v`` and ``final.pg.v``.
+
+``scripts/def_to_gds.py`` streams ``final.def`` into ``final.gds`` with KLayout
+and the layer map of the platform's technology file, reads the LEFs by their
+full paths, and merges the layouts of the standard cells. The memories have no
+layout in the platform, so they stand as black boxes, and any other cell
+without a layout stops the merge.
+
+Hand-off views
+--------------
+
+``make views`` writes the views that a parent level needs into
+``build/hobby_ll/views``.
+
+====================================  ==============================================
+File                                  Contents
+====================================  ==============================================
+``hobby_ll.lef``                      abstract, every layer in use blocked
+``hobby_ll.spef``                     parasitics of the final layout
+``hobby_ll_MODE.sdc``                 constraints of each mode behind the trees
+``hobby_ll_MODE_SS.lib``,             timing view of each mode at each corner
+``hobby_ll_MODE_FF.lib``
+``hobby_ll.v``                        netlist
+``pins_phy.txt``, ``pins_mesh.txt``   pin, edge, layer and position of the PHY and
+                                      mesh ports, from ``final.def``
+====================================  ==============================================
+
+Each timing view is written in a session of its own with only its corner's
+libraries loaded. With both loaded, the fast view would take the slow corner's
+clock-to-output delays and hide hold misses at the parent. The views are timed
+from copies of the constraints without their ``set_driving_cell`` lines,
+because the driving cell of the clock ports would count into every arc.
+
+``make final-picture`` draws ``build/hobby_ll/final.png`` from the final DEF.
 
 Checks
 ------
@@ -179,3 +315,6 @@ any miss:
 its column, swaps two PHY pins and cuts a chain, with the script in
 ``tests/cases/floorplan_faults.tcl``, and expects the check to fail on each
 fault.
+
+The insertion delay and skew of the trees are measured by ``make
+check-clock-trees``, which Hobby-LL own checks describes.

@@ -17,8 +17,31 @@ proc find_macros {block master_name pattern} {
   return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
 }
 
-proc snap {value grid} {
-  return [expr {round($value / $grid) * $grid}]
+# Put every memory's M4 pins on the M4 tracks (0.012 + n * 0.048 um). The pins sit at
+# multiples of 0.048 from the macro's origin, so its y must be a multiple of 0.048 too, or
+# the router finds no access point on any of them.
+set pin_track_pitch 0.048
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+# Put every macro's x on a site whose number is 3 more than a multiple of 8. Its pins then lie
+# 0.018 um from the nearest M5 track and 0.015 um from the nearest M3 track. Where an M5
+# track runs through the pins, the router drops vias onto them that clash with the macro's
+# M4 supply bars 0.048 um inside its edge, and leaves hundreds of violations there.
+proc snap_pin_column {value} {
+  global site_width
+  set site [expr {round($value / $site_width)}]
+  set offset [expr {(3 - $site) % 8}]
+  if {$offset > 4} {
+    incr offset -8
+  }
+  return [expr {($site + $offset) * $site_width}]
 }
 
 proc place_fixed {inst x y} {
@@ -41,9 +64,9 @@ if {[llength $receive_banks] != $column_count || [llength $transmit_banks] != $c
 set receive_master [[lindex $receive_banks 0] getMaster]
 set bank_width [expr {double([$receive_master getWidth]) / $dbu}]
 set receive_height [expr {double([$receive_master getHeight]) / $dbu}]
-set transmit_y [expr {$core_y + ceil(($receive_height + $column_stack_gap) / $row_height) * $row_height}]
+set transmit_y [snap_up [expr {$core_y + ceil(($receive_height + $column_stack_gap) / $row_height) * $row_height}] $pin_track_pitch]
 for {set column 0} {$column < $column_count} {incr column} {
-  set x [snap [expr {$core_x + $column_start + $column_channel + $column * ($column_channel + $bank_width)}] $site_width]
+  set x [snap_pin_column [expr {$core_x + $column_start + $column_channel + $column * ($column_channel + $bank_width)}]]
   place_fixed [lindex $receive_banks $column] $x $core_y
   place_fixed [lindex $transmit_banks $column] $x $transmit_y
 }
@@ -53,10 +76,10 @@ set columns_east [expr {$x + $bank_width}]
 set retry_master [[lindex $retry_banks 0] getMaster]
 set retry_width [expr {double([$retry_master getWidth]) / $dbu}]
 set retry_height [expr {double([$retry_master getHeight]) / $dbu}]
-set retry_y [expr {$core_y + floor(($core_top - $north_band - $retry_height - $core_y) / $row_height) * $row_height}]
+set retry_y [snap_down [expr {$core_y + floor(($core_top - $north_band - $retry_height - $core_y) / $row_height) * $row_height}] $pin_track_pitch]
 set x [expr {$columns_east + $retry_clearance}]
 foreach inst $retry_banks {
-  set x [snap $x $site_width]
+  set x [snap_pin_column $x]
   place_fixed $inst $x $retry_y
   set x [expr {$x + $retry_width + $retry_channel}]
 }

@@ -7,3 +7,12 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,synth_cell_area_um2,time,no
 04_stage_depth_4,detailed placement,25.1,0.0,1.3,0 after global routing,,5088.2,2026-12-20 06:26,42822 placed instances
 04_stage_depth_5,detailed placement,-10.2,,1.0,,,5227.8,2026-12-20 06:26,43872 placed instances
 04_stage_depth_6,detailed placement,21.1,0.0,-6.2,,,5392.8,2026-12-20 06:27,45323 placed instances; nearest to 50000
+05_clock_trees_first,clock trees,-2490.6,-13563.3,15.0,,,,2026-12-20 06:56,shift bound of the scan clock took the resets into the switch; bound of their own added to constraints/shift.sdc
+05_clock_trees_votes,clock trees,-58.5,-205.5,14.8,,,,2026-12-20 07:02,memory clock pins on the leaf of most of their registers; up to 116 um away; 6851 hold buffers
+05_clock_trees_nearest,clock trees,-89.8,-290.0,15.0,,,,2026-12-20 07:10,memory clock pins on the nearest leaf; 5172 hold buffers; slack from the RTL of the hour (mesh_rx_hdr_ready to u_mesh_rx)
+06_routing_off_track,detailed routing,-72.1,-214.0,15.0,0 after global routing,stopped,,2026-12-20 07:12,DRT-0073: 1232 memory pins on no M4 track
+06_routing_columns,detailed routing,-67.7,-209.6,10.2,0 after global routing,744,,2026-12-20 07:19,memory pins on an M5 track at columns 1 and 2; slack from the sign-off slack check
+06_routing_keepout,detailed routing,-77.7,-265.3,15.0,0 after global routing,691,5685.5,2026-12-20 07:29,3 um blockage west of the macros; no gain; dropped
+06_routing_clean,GDS,13.6,0.0,5.5,0 after global routing,0,5694.6,2026-12-20 07:51,macro x rule and port buffers; 0 router violations; slack from the sign-off slack check on the routed DEF
+07_first_signoff,full sign-off,13.4,0.0,5.5,0 after global routing,0,5694.6,2026-12-20 08:32,24 of 29 checks pass; clocks (2 clock pins at 72 ps at TT) and electrical (test_mode buffer) fail on the layout; structure crossings record on the configuration
+08_second_layout,slack electrical clocks,31.2,0.0,7.9,0 after global routing,0,5667.0,2026-12-20 09:38,three detailed routing calls (37 18 0); one memory clock pin a leaf; clock-pin slew 58.9 ps at TT; slack electrical clocks pass

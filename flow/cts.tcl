@@ -1,0 +1,164 @@
+# Hobby-LL clock trees
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/settings_backend.tcl
+source $flow_dir/load.tcl
+source $flow_dir/count_cells.tcl
+read_db $::env(FLOW_OUT_DIR)/6_detail_place.odb
+source $flow_dir/scenes.tcl
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*DFFHQx4* *DFFLQx4* *ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+
+set block [ord::get_db_block]
+set out $::env(FLOW_OUT_DIR)
+
+# Return the instance that drives a net, or "" for a port or an undriven net
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF|DLL|DHL|ASYNC)} [[$inst getMaster] getName]]
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+}
+
+# Follow a clock net back through buffers to the gate that starts its tree
+proc tree_root {net} {
+  while {1} {
+    set inst [driver_inst $net]
+    if {$inst eq "" || ![is_buffer $inst]} {
+      return $inst
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+}
+
+# Put a buffer on every input and output port, clocks aside
+buffer_ports -inputs -outputs
+detailed_placement
+
+# Take the memory clock pins off their nets, so that no separate macro tree is built
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin $macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend macro_pins [list $iterm [driver_inst [$iterm getNet]]]
+    $iterm disconnect
+  }
+}
+puts "clock tree: [llength $macro_pins] memory clock pins taken off"
+
+# Build the link, mesh and register trees from the clock switch and the two muxes
+set root_nets {}
+foreach root $clock_roots {
+  set inst [$block findInst $root]
+  if {$inst eq "NULL"} {
+    error "clock tree: no root $root"
+  }
+  lappend root_nets [[$inst findITerm Y] getNet]
+}
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [lmap net $root_nets {$net getName}] \
+  -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+
+# Hang each memory clock pin on the nearest leaf of its own tree, whose latency matches the
+# registers'. Each leaf takes one memory pin at most: two on one leaf slowed the clock edge at
+# its registers to 72 ps at TT, over the sign-off limit of 60 ps.
+set leaves {}
+foreach net [$block getNets] {
+  set driver [driver_inst $net]
+  if {$driver eq "" || ![string match clkbuf_leaf* [$driver getName]]} {
+    continue
+  }
+  dict lappend leaves [tree_root $net] $net
+}
+set taken {}
+foreach entry $macro_pins {
+  lassign $entry iterm root
+  set inst [$iterm getInst]
+  if {![dict exists $leaves $root]} {
+    error "clock tree: no leaf of the tree of [$root getName] for [$inst getName]"
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set leaf ""
+  foreach net [dict get $leaves $root] {
+    if {[lsearch -exact $taken $net] >= 0} {
+      continue
+    }
+    lassign [[driver_inst $net] getLocation] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double([$block getDbUnitsPerMicron])}]
+    if {$leaf eq "" || $distance < $nearest} {
+      set leaf $net
+      set nearest $distance
+    }
+  }
+  $iterm connect $leaf
+  lappend taken $leaf
+  puts [format "clock tree: %s/%s on %s, %.1f um from its driver" \
+    [$inst getName] [[$iterm getMTerm] getName] [$leaf getName] $nearest]
+}
+
+# Give the few registers that the link clocks reach ahead of the switch a buffer of their own
+foreach port {clk_lnk_f clk_lnk_r} {
+  set loads {}
+  foreach iterm [[$block findNet $port] getITerms] {
+    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  if {[llength $loads]} {
+    insert_buffer -buffer_cell $small_clock_buffer -load_pins [get_pins $loads] -buffer_name ${port}_leaf -net_name ${port}_leaf
+  }
+}
+
+# Time the ports from the built trees and repair at both corners in every mode
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+
+repair_design -case_ports
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Report every scene
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+report_clock_latency > $out/7_clock_latency.txt
+report_clock_skew >> $out/7_clock_latency.txt
+report_clock_skew -hold >> $out/7_clock_latency.txt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} > $out/7_timing_paths.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} >> $out/7_timing_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/7_limits.txt
+
+count_cells "clock trees"
+
+write_db $out/7_cts.odb
+write_def $out/7_cts.def

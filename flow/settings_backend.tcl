@@ -1,0 +1,17 @@
+# Hobby-LL settings after placement
+
+# Timing
+set timing_modes {func_f func_r shift}
+set hold_margin 15
+
+# Hold margin of the ECO, which times on the sign-off parasitics and needs less in hand
+set eco_hold_margin 5
+
+# Clock trees
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_wire_layer M5
+set clock_max_skew 40
+set clock_roots {u_clk_switch.u_nand_out u_mesh_clk_mux.u_nand_out u_cfg_clk_mux.u_nand_out}
+set macro_clock_pins {clk wclk rclk}
+set small_clock_buffer BUFx4_ASAP7_75t_SL
