@@ -19,3 +19,9 @@ ci:
 	bash scripts/run_steps.sh function flow-ci equiv early
 
 include make/checks.mk
+
+# Rebuild the layout to GDS and the hand-off views, then judge it all
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory gds views final-picture
+	bash scripts/run_steps.sh signoff-full checks check-faults
