@@ -73,19 +73,25 @@ from = ["rst_lnk_n", "rst_mesh_n", "rst_cfg_n"]
 modes = ["func_f", "func_r"]
 reason = "a reset synchronizer's output asserts at once and drives synchronous resets; a flop that sees it mid-cycle is reset again at each following edge while the reset is held for at least four clocks of its domain, and the release is synchronous"
 
-# Gray counts and handshakes
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.clear_ack", "u_regs.clear_toggle", "u_regs.poison_clear_ack", "u_regs.poison_clear_toggle", "u_regs.poison_snap_ack", "u_regs.poison_snap_toggle", "u_regs.shadow_ack", "u_regs.shadow_req", "u_regs.snap_ack", "u_regs.snap_toggle", "u_rx_data_queue.wr_gray", "u_rx_hdr_queue.rel_gray", "u_rx_hdr_queue.wr_gray", "u_tx_data_queue.rd_gray", "u_tx_data_queue.wr_gray", "u_tx_hdr_queue.wr_gray", "u_tx_hdr_queue.rel_gray", "u_rx_path.u_front.rx_retry_wait", "u_tx_path.u_ack.active", "u_tx_path.st_replay", "u_clk_switch.en_r_q"]
-reason = "queue counts cross in Gray code and the register handshakes as toggles, each bit through its own two-flop synchronizer; the status bits are levels"
-
 # The clock switch's cross-coupled enables
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.rate_sel", "u_clk_switch.en_f_q"]
+from = ["u_regs.rate_sel", "u_clk_switch.en_f_q", "u_clk_switch.en_r_q"]
 to = ["u_clk_switch.u_sync_f.sync_stage1", "u_clk_switch.u_sync_r.sync_stage1"]
 gated_by = ["u_regs.rate_sel", "u_clk_switch.en_f_q", "u_clk_switch.en_r_q"]
 reason = "each side of the glitch-free switch synchronizes the rate select, gated by the other side's enable, before it starts its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_switch.en_r_q"]
+to = ["u_regs.u_rate_sync.sync_stage1"]
+reason = "the rate in use is a level, read in the register domain through two flops"
+
+# Gray counts and handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.clear_ack", "u_regs.clear_toggle", "u_regs.poison_clear_ack", "u_regs.poison_clear_toggle", "u_regs.poison_snap_ack", "u_regs.poison_snap_toggle", "u_regs.shadow_ack", "u_regs.shadow_req", "u_regs.snap_ack", "u_regs.snap_toggle", "u_rx_data_queue.wr_gray", "u_rx_hdr_queue.rel_gray", "u_rx_hdr_queue.wr_gray", "u_tx_data_queue.rd_gray", "u_tx_data_queue.wr_gray", "u_tx_hdr_queue.wr_gray", "u_tx_hdr_queue.rel_gray", "u_rx_path.u_front.rx_retry_wait", "u_tx_path.u_ack.active", "u_tx_path.st_replay"]
+reason = "queue counts cross in Gray code and the register handshakes as toggles, each bit through its own two-flop synchronizer; the status bits are levels"
 
 # Data held stable while its request crosses
 [[crossing]]
