@@ -143,22 +143,24 @@ Measured figures
 ----------------
 
 The testbench prints these figures, and the specification's bounds apply.
+The measured values are those of the sign-off command's bench check on the
+RTL of commit 670e85a.
 
 =====================  ===========  ==================================================  ============  ==========
 Figure                 Run          What is counted                                     Bound         Measured
 =====================  ===========  ==================================================  ============  ==========
-``tx_flit_pct``        workload     link clocks with a payload flit sent, over at       at least      pending
+``tx_flit_pct``        workload     link clocks with a payload flit sent, over at       at least      100.00
                                     least 2,000 steady-state link clocks                99.5
-``rx_flit_pct``        workload     link clocks on which the peer model sent a          at least      pending
+``rx_flit_pct``        workload     link clocks on which the peer model sent a          at least      100.00
                                     payload flit, as the block's credits and            99.5
                                     acknowledges allowed, over the same window
-``mesh_tx_line_clk``   burst        mesh clocks per line accepted on the transmit       at most 2.0   pending
+``mesh_tx_line_clk``   burst        mesh clocks per line accepted on the transmit       at most 2.0   2.00
                                     mesh port, over a burst of at least 16 lines
                                     into empty queues
-``mesh_rx_line_clk``   burst        mesh clocks per line delivered on the receive       at most 2.0   pending
+``mesh_rx_line_clk``   burst        mesh clocks per line delivered on the receive       at most 2.0   2.00
                                     mesh port, over a burst of at least 16 lines
                                     from full queues
-``ack_latency_clk``    ack          largest number of link clocks from a flit on the    at most 8     pending
+``ack_latency_clk``    ack          largest number of link clocks from a flit on the    at most 8     5
                                     receive pins to the first transmitted flit that
                                     acknowledges it, with no other transmit traffic
 =====================  ===========  ==================================================  ============  ==========
