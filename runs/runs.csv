@@ -16,3 +16,4 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,synth_cell_area_um2,time,no
 06_routing_clean,GDS,13.6,0.0,5.5,0 after global routing,0,5694.6,2026-12-20 07:51,macro x rule and port buffers; 0 router violations; slack from the sign-off slack check on the routed DEF
 07_first_signoff,full sign-off,13.4,0.0,5.5,0 after global routing,0,5694.6,2026-12-20 08:32,24 of 29 checks pass; clocks (2 clock pins at 72 ps at TT) and electrical (test_mode buffer) fail on the layout; structure crossings record on the configuration
 08_second_layout,slack electrical clocks,31.2,0.0,7.9,0 after global routing,0,5667.0,2026-12-20 09:38,three detailed routing calls (37 18 0); one memory clock pin a leaf; clock-pin slew 58.9 ps at TT; slack electrical clocks pass
+09_final_signoff,full sign-off,31.2,0.0,7.9,0 after global routing,0,5667.0,2026-12-20 10:20,27 checks pass; crossings failed on a configuration entry since corrected (--only crossings passes); own checks pass

@@ -1,0 +1,25 @@
+name,figure,value
+hobby_ll,bench_ack_latency_clk,5
+hobby_ll,bench_mesh_rx_header_to_beat_clk,5
+hobby_ll,bench_mesh_rx_line_clk,2
+hobby_ll,bench_mesh_rx_start_clk,7
+hobby_ll,bench_mesh_tx_line_clk,2
+hobby_ll,bench_mesh_tx_start_clk,1
+hobby_ll,bench_rx_flit_pct,100
+hobby_ll,bench_rx_line_rate_gbps,153.18
+hobby_ll,bench_tx_flit_pct,100
+hobby_ll,bench_tx_line_rate_gbps,150.29
+hobby_ll,bench_window_ns,2664
+hobby_ll,cell_area_um2,7112.93
+hobby_ll,core_area_um2,19900.7
+hobby_ll,die_area_um2,21212.7
+hobby_ll,excepted_endpoints,34352
+hobby_ll,exceptions,51
+hobby_ll,hold_slack_ns,0.007859
+hobby_ll,max_delays_ns,19.1111
+hobby_ll,period_ns,0.8889
+hobby_ll,power_mw,116.525
+hobby_ll,setup_slack_ns,0.031193
+hobby_ll,synth_cells,39402
+hobby_ll,timed_endpoints,61036
+hobby_ll,wire_length_um,374614
