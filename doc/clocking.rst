@@ -146,10 +146,12 @@ The mesh tree's insertion delay must stay under the specification's limit of
 350 ps. Skew must stay under 80 ps in each domain in every mode. The registers
 that drive and capture each macro are placed within about 20 um of its pins on
 the same clock leaf as its clock pin, which keeps the skew at the macros small
-and hold repair near one buffer per macro input. Clock gates
-(``ICGx1_ASAP7_75t_R``, with test enable on ``scan_en``) are used only in the
-register block and on the mesh domain's wide data registers, where the 350 ps
-budget allows them.
+and hold repair near one buffer per macro input. The plan allows clock gates
+(``ICGx1_ASAP7_75t_R``, with test enable on ``scan_en``, behind the ``hll_icg``
+wrapper) in the register block and on the mesh domain's wide data registers,
+where the 350 ps budget allows them. The design as built uses load enables
+there too, because writes to gated register groups were lost in RTL
+simulation and the cause was not found, so the gates stay out until it is.
 
 SLVT cells must stay at or below the specification's limit of 32% of all cells.
 They are used in the clock switch and scan muxes, the link tree and the packer's
