@@ -112,3 +112,8 @@ max = 2.0
 [[goal]]
 figure = "bench_ack_latency_clk"
 max = 8
+
+# Outline at the starting utilization of 52%, fixed at RTL freeze (199.75 x 99.63 um core)
+[[goal]]
+figure = "die_area_um2"
+max = 21300
