@@ -9,3 +9,10 @@ SIMULATE_4STATE = taskset -c $(CHECK_CORES) poppy sim --threads 4 --build-thread
 
 # Take a netlist with the kit's cell models, without their timing
 SIMULATE_NETLIST = $(SIMULATE_4STATE) -nospecify
+
+# Take a netlist with SDF delays; the check fills in {delays} (min or max), {scope}, {sdf} and {violations}.
+# Notifiers rest so that a synchronizer's first stage does not go unknown, and every violation is still reported.
+SIMULATE_TIMED = $(SIMULATE_4STATE) +no_notifier -sdf {delays}:{scope}={sdf} -tchk_report {violations}
+
+# Write delays from a layout, on the check cores
+CHECK_DELAYS = taskset -c $(CHECK_CORES) laypnr -threads 1 -exit
