@@ -12,6 +12,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*DFFHQx4* *DFFLQx4* *ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set out $::env(FLOW_OUT_DIR)
 
@@ -80,11 +81,13 @@ foreach root $clock_roots {
 }
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [lmap net $root_nets {$net getName}] \
-  -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+  -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  -max_sink_slew $clock_max_sink_slew
 
-# Hang each memory clock pin on the nearest leaf of its own tree, whose latency matches the
-# registers'. Each leaf takes one memory pin at most: two on one leaf slowed the clock edge at
-# its registers to 72 ps at TT, over the sign-off limit of 60 ps.
+# Give each memory clock pin a buffer of its own, fed from the tree two levels above the
+# nearest leaf. The memory is then clocked about 20 ps earlier than from a leaf, close to the
+# arrival at the registers that write it, so that its 50 ps input hold needs a hold buffer on
+# few inputs. Hung on a leaf, a memory pin needed two on most and slowed that leaf's edge.
 set leaves {}
 foreach net [$block getNets] {
   set driver [driver_inst $net]
@@ -93,7 +96,8 @@ foreach net [$block getNets] {
   }
   dict lappend leaves [tree_root $net] $net
 }
-set taken {}
+set macro_buffer_master [$db findMaster $macro_clock_buffer]
+set count 0
 foreach entry $macro_pins {
   lassign $entry iterm root
   set inst [$iterm getInst]
@@ -103,9 +107,6 @@ foreach entry $macro_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set leaf ""
   foreach net [dict get $leaves $root] {
-    if {[lsearch -exact $taken $net] >= 0} {
-      continue
-    }
     lassign [[driver_inst $net] getLocation] x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double([$block getDbUnitsPerMicron])}]
     if {$leaf eq "" || $distance < $nearest} {
@@ -113,11 +114,33 @@ foreach entry $macro_pins {
       set nearest $distance
     }
   }
-  $iterm connect $leaf
-  lappend taken $leaf
-  puts [format "clock tree: %s/%s on %s, %.1f um from its driver" \
-    [$inst getName] [[$iterm getMTerm] getName] [$leaf getName] $nearest]
+  set feed [[[driver_inst [[[driver_inst $leaf] findITerm A] getNet]] findITerm A] getNet]
+  if {[driver_inst $feed] eq ""} {
+    error "clock tree: no buffer two levels above [$leaf getName]"
+  }
+
+  # Place the buffer just outside the memory's pin edge
+  incr count
+  set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$count]
+  set macro_box [$inst getBBox]
+  set gap [expr {2 * [$block getDbUnitsPerMicron]}]
+  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set buffer_x [expr {[$macro_box xMin] - $gap - [$macro_buffer_master getWidth]}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + $gap}]
+  }
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_macro_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts [format "clock tree: %s/%s on %s, fed from %s, nearest leaf %.1f um away" \
+    [$inst getName] [[$iterm getMTerm] getName] [$buffer getName] [$feed getName] $nearest]
 }
+global_connect
+detailed_placement
 
 # Give the few registers that the link clocks reach ahead of the switch a buffer of their own
 foreach port {clk_lnk_f clk_lnk_r} {

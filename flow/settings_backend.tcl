@@ -15,3 +15,8 @@ set clock_max_skew 40
 set clock_roots {u_clk_switch.u_nand_out u_mesh_clk_mux.u_nand_out u_cfg_clk_mux.u_nand_out}
 set macro_clock_pins {clk wclk rclk}
 set small_clock_buffer BUFx4_ASAP7_75t_SL
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+
+# Aim the clock pins at 54 ps, 10% inside the 60 ps limit at TT. The tree is built at SS,
+# where the same edge is slower, so the margin at TT is larger still.
+set clock_max_sink_slew 54
