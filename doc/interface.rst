@@ -218,6 +218,14 @@ saturate, and a write of any value clears them. A read of a counter or of
 STATUS returns a copy kept in the register domain, which follows the link
 domain (the mesh domain for ERR_POISON) within about ten clocks of either
 domain.
+ERR_POISON counts in the mesh domain, so a mesh reset clears it, while the
+counters of the link domain are cleared only when the link and register
+resets are both asserted.
+
+A write to any CREDIT_LIMIT register or to RETRY_TIMEOUT sends every one of
+them to the link domain's shadow copies together. After a register reset
+alone, the first such write therefore also replaces the kept shadows with the
+registers' reset values, unless you write every limit again first.
 
 CTRL bit 0 is the rate-select flop itself. It is written only by a register
 write and is reset only while ``rst_lnk_n`` and ``rst_cfg_n`` are both

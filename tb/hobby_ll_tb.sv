@@ -175,6 +175,10 @@ module hobby_ll_tb;
   int link_release_clocks = 0;
   bit quiet_reported = 1'b0;
 
+  // link clocks between the block's retry requests
+  longint retry_request_clock = -1;
+  int retry_intervals[$];
+
   always @(negedge peer_clk) begin : peer_side
     bit valid;
     flit_t flit;
@@ -190,6 +194,10 @@ module hobby_ll_tb;
       quiet_reported = 1'b1;
       fail($sformatf("block sent type %0d, seen %0d, %0d link clocks after rst_lnk_n was released",
                      phy_tx_flit[174:172], phy_tx_flit[0], link_release_clocks));
+    end
+    if (phy_tx_valid === 1'b1 && phy_tx_flit[175:172] == {1'b1, TYPE_RETRY_REQ}) begin
+      if (retry_request_clock >= 0) retry_intervals.push_back(int'(link_clock - retry_request_clock));
+      retry_request_clock = link_clock;
     end
     if (peer != null) begin
       peer.step(phy_tx_valid === 1'b1, phy_tx_flit, valid, flit);
@@ -251,6 +259,7 @@ module hobby_ll_tb;
   int tx_header_serial;
   bit tx_data_on = 1'b0;
   bit tx_blind = 1'b0;
+  int tx_blind_class = -1;
   int tx_data_delay = 0;
   int tx_header_idle = 0;
   int tx_data_idle = 0;
@@ -277,6 +286,12 @@ module hobby_ll_tb;
   longint rx_last_beat = -1;
   bit tx_beat_pending = 1'b0;
   bit rx_beat_pending = 1'b0;
+
+  // the first line taken on the transmit mesh port after a release of rst_mesh_n
+  longint release_mesh_clock = -1;
+  int release_serial = -1;
+  longint release_header_clock = -1;
+  longint release_line_clock = -1;
 
   function automatic int tx_queued();
     int count = 0;
@@ -360,6 +375,7 @@ module hobby_ll_tb;
             if (tx_pending[c].size() > 0 && (mesh_tx_hdr_ready[c] === 1'b1 || tx_blind)) candidates.push_back(c);
           if (candidates.size() > 0 && $urandom_range(99) >= tx_header_idle) begin
             cls = candidates[$urandom_range(candidates.size() - 1)];
+            if (tx_blind && tx_blind_class >= 0 && tx_pending[tx_blind_class].size() > 0) cls = tx_blind_class;
             tx_header_serial = tx_pending[cls][0];
             tx_header_on = 1'b1;
           end
@@ -427,6 +443,10 @@ module hobby_ll_tb;
         cls = header_class(mesh_tx_hdr);
         void'(tx_pending[cls].pop_front());
         model.enter(0, serial);
+        if (release_mesh_clock >= 0 && release_serial < 0 && carries_line(cls)) begin
+          release_serial = serial;
+          release_header_clock = mesh_clock;
+        end
         if (carries_line(cls)) begin
           tx_lines.push_back(serial);
           tx_line_time.push_back(mesh_clock + 1 + longint'(tx_data_delay));
@@ -442,6 +462,7 @@ module hobby_ll_tb;
         tx_last_beat = mesh_clock;
         tx_beat++;
         if (tx_beat == 2) begin
+          if (tx_lines[0] == release_serial) release_line_clock = mesh_clock;
           void'(tx_lines.pop_front());
           void'(tx_line_time.pop_front());
           tx_beat = 0;
@@ -529,6 +550,46 @@ module hobby_ll_tb;
     logic [31:0] value;
     cfg_read(addr, value);
     if (value !== expected) fail($sformatf("%s: register %h reads %h, expected %h", what, addr, value, expected));
+  endtask
+
+  // Accesses back to back. Call these at the falling edge where the previous access ended, so
+  // that cfg_req rises in the clock after cfg_ack fell.
+  task automatic cfg_write_now(logic [7:0] addr, logic [31:0] wdata);
+    logic [31:0] ignored;
+    cfg_access(1'b1, addr, wdata, ignored, 1'b1);
+  endtask
+
+  task automatic cfg_expect_now(logic [7:0] addr, logic [31:0] expected, string what);
+    logic [31:0] value;
+    cfg_access(1'b0, addr, '0, value, 1'b1);
+    if (value !== expected) fail($sformatf("%s: register %h reads %h, expected %h", what, addr, value, expected));
+  endtask
+
+  // resets by name
+  localparam int LINK_RESET = 0;
+  localparam int MESH_RESET = 1;
+  localparam int CFG_RESET = 2;
+  string reset_names[3] = '{"rst_lnk_n", "rst_mesh_n", "rst_cfg_n"};
+
+  function automatic void drive_reset(int which, bit level);
+    case (which)
+      LINK_RESET: rst_lnk_n = level;
+      MESH_RESET: rst_mesh_n = level;
+      default: rst_cfg_n = level;
+    endcase
+  endfunction
+
+  // Release a reset on a falling edge of clk_cfg and write in the same clock, then read the
+  // register back at once.
+  task automatic write_after_release(int which, logic [7:0] addr, logic [31:0] wdata, logic [31:0] expected,
+                                     bit read_back = 1'b1);
+    @(negedge clk_cfg);
+    drive_reset(which, 1'b0);
+    cfg_clocks(12);
+    drive_reset(which, 1'b1);
+    note($sformatf("%s released, register %h written in the same clock", reset_names[which], addr));
+    cfg_write_now(addr, wdata);
+    if (read_back) cfg_expect_now(addr, expected, $sformatf("first write after %s", reset_names[which]));
   endtask
 
   // ---------------------------------------------------------------------
@@ -827,8 +888,9 @@ module hobby_ll_tb;
     if (peer.far_replays < 8) fail($sformatf("block made only %0d replays", peer.far_replays));
   endtask
 
-  // a header on the mesh port and a register read in the first clock after a reset
-  task automatic access_after_reset();
+  // A header on the mesh port and a register write in the first clock after a reset, then the
+  // register and ID read back to back
+  task automatic access_after_reset(logic [7:0] addr, logic [31:0] wdata);
     logic [31:0] value;
     fork
       begin
@@ -836,8 +898,10 @@ module hobby_ll_tb;
         if (tx_queued() == 0) void'(mesh_message(0, 1'b0));
       end
       begin
+        cfg_write_now(addr, wdata);
+        cfg_expect_now(addr, wdata, "write in the first clock after the reset");
         cfg_access(1'b0, ADDR_ID, '0, value, 1'b1);
-        if (value !== ID_VALUE) fail($sformatf("ID reads %h in the first access after the reset", value));
+        if (value !== ID_VALUE) fail($sformatf("ID reads %h in the third access after the reset", value));
       end
     join
   endtask
@@ -866,7 +930,9 @@ module hobby_ll_tb;
 
   // Assert rst_lnk_n 2 ps after a falling edge that drove a beat on each mesh data port. The
   // mesh domain stays up, so the valids and readies fall at once and neither beat moves.
-  task automatic link_reset_in_traffic(int beat);
+  // Both ends start from zero credits after the link reset, so the new limit holds from the
+  // first grant.
+  task automatic link_reset_in_traffic(int beat, int pool, int limit);
     int marked;
     wait_beat_transfers(beat);
     note($sformatf("rst_lnk_n asserted with beat %0d of a line presented on each mesh data port", beat));
@@ -881,8 +947,10 @@ module hobby_ll_tb;
     link_clocks(20);
     @(negedge clk_cfg);
     rst_lnk_n = 1'b1;
-    note("rst_lnk_n released");
-    access_after_reset();
+    note($sformatf("rst_lnk_n released, limit of pool %0d written to %0d", pool, limit));
+    peer.limit_far[pool] = limit;
+    peer.limit_local[pool] = limit;
+    access_after_reset(ADDR_CREDIT_LIMIT + 8'(pool), 32'(limit));
     wait_active();
     link_clocks(1500);
     if (cut_line >= 0) fail($sformatf("line of header %0d cut by the link reset never completed", cut_line));
@@ -923,11 +991,11 @@ module hobby_ll_tb;
     bring_up();
     start_traffic();
     link_clocks(700 + $urandom_range(50));
-    link_reset_in_traffic(0);
+    link_reset_in_traffic(0, 3, 3);
     note($sformatf("peer counted %0d flits lost", peer.lost_total));
 
     // again with the first beats through, so each port owes the second beat of a line
-    link_reset_in_traffic(1);
+    link_reset_in_traffic(1, VNA, 10);
     note($sformatf("peer counted %0d flits lost", peer.lost_total));
 
     // and once in the middle of a line that the block sends on the link
@@ -937,6 +1005,7 @@ module hobby_ll_tb;
 
   task automatic run_reset_mesh();
     int marked;
+    longint lines_before;
     tx_data_delay = 6;
     rx_idle = 20;
     bring_up();
@@ -952,23 +1021,65 @@ module hobby_ll_tb;
     note($sformatf("%0d messages in flight may be removed", marked));
     check_quiet_now(1'b0, "rst_mesh_n");
     mesh_clocks(20);
+
+    // A DRS header is presented from the first clock after the release and its line as soon as
+    // it is owed. The mesh port takes nothing while its queues are in reset, so every message
+    // taken after the release must arrive.
+    tx_data_delay = 0;
+    tx_blind_class = 3;
+    if (tx_pending[3].size() == 0) void'(mesh_message(3, 1'b0));
     @(negedge clk_cfg);
     rst_mesh_n = 1'b1;
-    note("rst_mesh_n released");
-    access_after_reset();
-    link_clocks(30);
+    release_mesh_clock = mesh_clock;
     model.lossy_window[0] = 1'b0;
+    note("rst_mesh_n released, VNA limit written to 9");
+    peer.limit_local[VNA] = 9;
+    access_after_reset(ADDR_CREDIT_LIMIT + 8'(VNA), 32'd9);
+    link_clocks(30);
     model.lossy_window[1] = 1'b0;
     marked = model.mark_lossy_open(1);
     note($sformatf("%0d more peer messages sent during the reset may be removed", marked));
+    lines_before = model.lines_done[1];
+
+    // Lower the peer's view of the block's VNA limit once the shadow has surely taken the
+    // write, because a return granted under the old limit may still be on its way.
+    cfg_clocks(10);
+    peer.limit_far[VNA] = 9;
+    check_release_line();
+    tx_data_delay = 6;
+    tx_blind_class = -1;
+    mesh_clocks(300);
+    if (model.lines_done[1] == lines_before) fail("no line reached the receive mesh port after the mesh reset");
+    else note($sformatf("%0d lines delivered on the receive mesh port in the 300 mesh clocks after the window",
+                        model.lines_done[1] - lines_before));
     link_clocks(1500);
     peer.poison_change_ok = 1'b0;
     finish_traffic();
+    if (model.state[0][release_serial] != DONE || model.lossy[0][release_serial])
+      fail($sformatf("line of header %0d, taken first after the mesh reset, did not arrive", release_serial));
+  endtask
+
+  // the first line taken on the transmit mesh port after the release, and when
+  task automatic check_release_line();
+    int count = 0;
+    while (release_line_clock < 0 && count < 200) begin
+      mesh_clocks(1);
+      count++;
+    end
+    if (release_serial < 0) abort_run("no DRS header taken after the mesh reset");
+    if (release_line_clock < 0) abort_run($sformatf("line of header %0d not taken after the mesh reset", release_serial));
+    note($sformatf("DRS header %0d taken %0d mesh clocks after the release of rst_mesh_n, its line %0d clocks later",
+                   release_serial, release_header_clock - release_mesh_clock, release_line_clock - release_header_clock));
+    if (release_header_clock - release_mesh_clock > 6)
+      fail($sformatf("first header taken %0d mesh clocks after the release of rst_mesh_n",
+                     release_header_clock - release_mesh_clock));
   endtask
 
   task automatic run_reset_cfg();
     logic [31:0] value;
     int errors_before;
+    int polls;
+    longint lines_before;
     cfg_write_reg(ADDR_CTRL, 32'd1);
     peer_follow(1'b1);
     cfg_write_reg(ADDR_CREDIT_LIMIT, 32'd2);
@@ -1020,6 +1131,31 @@ module hobby_ll_tb;
     cfg_expect(ADDR_STATUS, 32'h9, "link active at rate R after the link reset");
     if (peer.errors_seen != errors_before)
       fail($sformatf("peer saw %0d errors after the link reset, so the rate moved", peer.errors_seen - errors_before));
+
+    // register reset again, then back to mode F by a write in the first clock
+    note("rst_cfg_n asserted in mode R");
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b0;
+    cfg_clocks(20);
+    peer.lenient = 1'b1;
+    rst_cfg_n = 1'b1;
+    note("rst_cfg_n released, CTRL written to 0 in the same clock");
+    cfg_write_now(ADDR_CTRL, 32'd0);
+    fork
+      peer_follow(1'b0);
+      cfg_expect_now(ADDR_CTRL, 32'd0, "CTRL written in the first clock after the register reset");
+    join
+    polls = 0;
+    do begin
+      cfg_read(ADDR_STATUS, value);
+      polls++;
+    end while (value[3] !== 1'b0 && polls < 100);
+    if (value[3] !== 1'b0) fail("STATUS rate in use did not follow the first write after the register reset");
+    link_clocks(400);
+    peer.lenient = 1'b0;
+    lines_before = model.lines_done[0] + model.lines_done[1];
+    link_clocks(600);
+    if (model.lines_done[0] + model.lines_done[1] == lines_before) fail("no traffic at rate F after the register reset");
     finish_traffic();
   endtask
 
@@ -1272,8 +1408,84 @@ module hobby_ll_tb;
     finish_traffic();
   endtask
 
+  // Values that set and clear every bit of a field between them, from either reset value
+  localparam logic [31:0] LIMIT_ODD = 32'h15;
+  localparam logic [31:0] LIMIT_EVEN = 32'h0A;
+  localparam logic [31:0] TIMEOUT_EVEN = 32'h2AA;
+  localparam logic [31:0] TIMEOUT_ODD = 32'h155;
+  localparam int RETRY_TIMEOUT_WRITTEN = 32'h155;
+
+  // limits left for the rest of the registers run, within 21 for each class
+  localparam int LIMIT_POOL_1 = 3;
+  localparam int LIMIT_POOL_7 = 5;
+
+  task automatic first_writes();
+    // credit limits after a register reset
+    note("credit limits from the first clock after a register reset");
+    write_after_release(CFG_RESET, ADDR_CREDIT_LIMIT, LIMIT_ODD, LIMIT_ODD);
+    cfg_write_now(ADDR_CREDIT_LIMIT, LIMIT_EVEN);
+    cfg_expect_now(ADDR_CREDIT_LIMIT, LIMIT_EVEN, "write then read at once");
+    cfg_write_now(ADDR_CREDIT_LIMIT, 32'hFFFFFFE0 | LIMIT_ODD);
+    cfg_write_now(ADDR_CREDIT_LIMIT, LIMIT_EVEN);
+    cfg_expect_now(ADDR_CREDIT_LIMIT, LIMIT_EVEN, "second of two writes to one register");
+    for (int p = 1; p < POOLS; p++) cfg_write_now(ADDR_CREDIT_LIMIT + 8'(p), LIMIT_ODD);
+    for (int p = 1; p < POOLS; p++) cfg_expect_now(ADDR_CREDIT_LIMIT + 8'(p), LIMIT_ODD, "credit limits back to back");
+    for (int p = 1; p < POOLS; p++) cfg_write_now(ADDR_CREDIT_LIMIT + 8'(p), LIMIT_EVEN);
+    for (int p = 1; p < POOLS; p++) cfg_expect_now(ADDR_CREDIT_LIMIT + 8'(p), LIMIT_EVEN, "credit limits back to back");
+
+    // retry timeout after a link reset, then writes to three groups back to back
+    note("retry timeout from the first clock after a link reset");
+    write_after_release(LINK_RESET, ADDR_RETRY_TIMEOUT, 32'hFFFFFC00 | TIMEOUT_EVEN, TIMEOUT_EVEN);
+    cfg_write_now(ADDR_RETRY_TIMEOUT, TIMEOUT_ODD);
+    cfg_write_now(ADDR_CREDIT_LIMIT + 8'd1, 32'(LIMIT_POOL_1));
+    cfg_write_now(ADDR_ERR_CRC, 32'hFFFFFFFF);
+    cfg_write_now(ADDR_CREDIT_LIMIT + 8'd7, 32'(LIMIT_POOL_7));
+    cfg_expect_now(ADDR_RETRY_TIMEOUT, TIMEOUT_ODD, "retry timeout among back-to-back writes");
+    cfg_expect_now(ADDR_CREDIT_LIMIT + 8'd1, 32'(LIMIT_POOL_1), "credit limit among back-to-back writes");
+    cfg_expect_now(ADDR_CREDIT_LIMIT + 8'd7, 32'(LIMIT_POOL_7), "credit limit among back-to-back writes");
+    for (int p = 0; p < POOLS; p++)
+      if (p != 1 && p != 7) cfg_write_now(ADDR_CREDIT_LIMIT + 8'(p), p == VNA ? 32'd12 : 32'd4);
+    for (int p = 0; p < POOLS; p++) begin
+      peer.limit_far[p] = p == VNA ? 12 : 4;
+      if (p == 1) peer.limit_far[p] = LIMIT_POOL_1;
+      if (p == 7) peer.limit_far[p] = LIMIT_POOL_7;
+      peer.limit_local[p] = peer.limit_far[p];
+      cfg_expect_now(ADDR_CREDIT_LIMIT + 8'(p), 32'(peer.limit_far[p]), "credit limit for the link");
+    end
+    cfg_expect_now(ADDR_RETRY_TIMEOUT, TIMEOUT_ODD, "retry timeout for the link");
+
+    // rate select after a mesh reset
+    note("rate select from the first clock after a mesh reset");
+    write_after_release(MESH_RESET, ADDR_CTRL, 32'hFFFFFFFF, 32'd1);
+    peer_follow(1'b1);
+    cfg_clocks(10);
+    cfg_expect(ADDR_STATUS, 32'h8, "STATUS rate in use after the first write");
+    cfg_write_reg(ADDR_CTRL, 32'd0);
+    cfg_expect_now(ADDR_CTRL, 32'd0, "CTRL cleared");
+    peer_follow(1'b0);
+    cfg_clocks(10);
+    cfg_expect(ADDR_STATUS, 32'h0, "STATUS rate in use cleared");
+  endtask
+
+  // The block repeats an unanswered retry request after RETRY_TIMEOUT link clocks. The
+  // interval is measured at the pins, where a request waits at most for a header-flit slot.
+  localparam int RETRY_SLOT_WAIT = 4;
+
+  task automatic check_retry_interval(int timeout);
+    int count = 0;
+    while (retry_intervals.size() == 0 && count < 3 * timeout) begin
+      link_clocks(1);
+      count++;
+    end
+    if (retry_intervals.size() == 0) fail("the block did not repeat its retry request");
+    else if (retry_intervals[0] < timeout || retry_intervals[0] > timeout + RETRY_SLOT_WAIT)
+      fail($sformatf("retry request repeated after %0d link clocks, RETRY_TIMEOUT is %0d", retry_intervals[0], timeout));
+    else note($sformatf("retry request repeated after %0d link clocks", retry_intervals[0]));
+  endtask
+
   task automatic run_registers();
     logic [7:0] unmapped[12] = '{8'h04, 8'h05, 8'h06, 8'h07, 8'h0E, 8'h0F, 8'h1D, 8'h1F, 8'h20, 8'h7F, 8'h80, 8'hFF};
+    logic [7:0] link_counters[4] = '{ADDR_ERR_CRC, ADDR_ERR_RETRY, ADDR_ERR_REPLAY, ADDR_ERR_PROTO};
     logic [31:0] value;
     int polls;
     bit seen_bit;
@@ -1326,6 +1538,9 @@ module hobby_ll_tb;
     cfg_clocks(10);
     cfg_expect(ADDR_STATUS, 32'h0, "STATUS rate in use F");
 
+    // writes in the first clock after each reset, every field bit set and cleared
+    first_writes();
+
     // counters over a short error run
     bring_up();
     wait_granted();
@@ -1356,14 +1571,25 @@ module hobby_ll_tb;
     cfg_expect(ADDR_ERR_LOST, 32'd0, "ERR_LOST");
     cfg_expect(ADDR_ERR_POISON, 32'd2, "ERR_POISON");
     cfg_expect(ADDR_ERR_PROTO, 32'd3, "ERR_PROTO");
-    for (logic [7:0] a = ADDR_ERR_CRC; a <= ADDR_ERR_PROTO; a++) begin
+    for (logic [7:0] a = ADDR_ERR_LOST; a <= ADDR_ERR_POISON; a++) begin
       cfg_write_reg(a, 32'd0);
       cfg_clocks(12);
       cfg_expect(a, 32'd0, "counter cleared by a write");
     end
 
+    // the link counters, kept by a mesh reset, cleared from the first clock after it
+    note("link counters cleared from the first clock after a mesh reset");
+    write_after_release(MESH_RESET, ADDR_ERR_CRC, 32'hFFFFFFFF, 32'd0, 1'b0);
+    cfg_write_now(ADDR_ERR_RETRY, 32'd0);
+    cfg_write_now(ADDR_ERR_REPLAY, 32'hFFFFFFFF);
+    cfg_write_now(ADDR_ERR_PROTO, 32'd0);
+    cfg_clocks(12);
+    foreach (link_counters[i]) cfg_expect(link_counters[i], 32'd0, "counter cleared by a write after the mesh reset");
+
     // STATUS bit 1: the block waits for a replay that the peer holds back
     note("receiver in RETRY_WAIT");
+    retry_intervals.delete();
+    retry_request_clock = -1;
     peer.ignore_retry = 1'b1;
     void'(peer.add_message(0, 1'b0));
     peer.corrupt_out[HEADER_FLIT]++;
@@ -1375,6 +1601,7 @@ module hobby_ll_tb;
       polls++;
     end while (!seen_bit && polls < 40);
     if (!seen_bit) fail("STATUS bit 1 never showed RETRY_WAIT");
+    check_retry_interval(RETRY_TIMEOUT_WRITTEN);
     peer.ignore_retry = 1'b0;
     link_clocks(400);
     cfg_expect(ADDR_STATUS, 32'h1, "STATUS after the replay");
