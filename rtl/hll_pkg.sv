@@ -100,4 +100,36 @@ package hll_pkg;
     return crc;
   endfunction
 
+  // Build the CRC-16 matrix over {seed, payload}, one row of taps per CRC bit
+  function automatic logic [15:0][FLIT_W-1:0] crc16_taps();
+    logic [15:0][FLIT_W-1:0] taps;
+    logic [15:0] column;
+    taps = '0;
+    for (int j = 0; j < PAYLOAD_W; j++) begin
+      column = crc16(16'h0000, PAYLOAD_W'(1) << j);
+      for (int k = 0; k < 16; k++) begin
+        taps[k][j] = column[k];
+      end
+    end
+    for (int j = 0; j < 16; j++) begin
+      column = crc16(16'(1) << j, '0);
+      for (int k = 0; k < 16; k++) begin
+        taps[k][PAYLOAD_W+j] = column[k];
+      end
+    end
+    return taps;
+  endfunction
+
+  localparam logic [15:0][FLIT_W-1:0] CRC16_TAPS = crc16_taps();
+  localparam logic [15:0] CRC16_UNSEQ_TERM = crc16(SEED_UNSEQ, '0);
+
+  // Apply the matrix, so each CRC bit is a flat XOR tree; a zero seed or payload drops its half
+  function automatic logic [15:0] crc16_update(input logic [15:0] seed, input logic [PAYLOAD_W-1:0] payload);
+    logic [15:0] crc;
+    for (int k = 0; k < 16; k++) begin
+      crc[k] = ^({seed, payload} & CRC16_TAPS[k]);
+    end
+    return crc;
+  endfunction
+
 endpackage

@@ -59,37 +59,6 @@ module hll_rx_front
   output logic                   ev_crc_err
 );
 
-  // CRC matrices, one row of taps per CRC bit
-  function automatic logic [15:0][PAYLOAD_W-1:0] data_taps();
-    logic [15:0][PAYLOAD_W-1:0] taps;
-    logic [15:0] column;
-    taps = '0;
-    for (int i = 0; i < PAYLOAD_W; i++) begin
-      column = crc16(16'h0000, PAYLOAD_W'(1) << i);
-      for (int k = 0; k < 16; k++) begin
-        taps[k][i] = column[k];
-      end
-    end
-    return taps;
-  endfunction
-
-  function automatic logic [15:0][15:0] seed_taps();
-    logic [15:0][15:0] taps;
-    logic [15:0] column;
-    taps = '0;
-    for (int j = 0; j < 16; j++) begin
-      column = crc16(16'(1) << j, '0);
-      for (int k = 0; k < 16; k++) begin
-        taps[k][j] = column[k];
-      end
-    end
-    return taps;
-  endfunction
-
-  localparam logic [15:0][PAYLOAD_W-1:0] DATA_TAPS = data_taps();
-  localparam logic [15:0][15:0] SEED_TAPS = seed_taps();
-  localparam logic [15:0] UNSEQ_TERM = crc16(SEED_UNSEQ, '0);
-
   // input register, nothing ahead of it
   logic [FLIT_W-1:0] in_flit;
   logic [15:0] in_crc;
@@ -112,12 +81,8 @@ module hll_rx_front
   logic [15:0] data_term;
   logic [15:0] crc_seed_term;
 
-  always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      data_term[k] = ^(in_payload & DATA_TAPS[k]);
-      crc_seed_term[k] = ^(in_crc & SEED_TAPS[k]);
-    end
-  end
+  assign data_term = crc16_update('0, in_payload);
+  assign crc_seed_term = crc16_update(in_crc, '0);
 
   // The flit is good when the received CRC xor its data term equals the seed term
   logic [15:0] crc_target;
@@ -140,7 +105,7 @@ module hll_rx_front
   logic unseq_crc_good;
 
   assign seq_crc_good = crc_target == seed_term;
-  assign unseq_crc_good = crc_target == UNSEQ_TERM;
+  assign unseq_crc_good = crc_target == CRC16_UNSEQ_TERM;
 
   // receive state
   logic quiet;

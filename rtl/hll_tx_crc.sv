@@ -21,37 +21,6 @@ module hll_tx_crc
   output logic                 out_retry_req
 );
 
-  // Build the CRC as XOR masks so that synthesis sees balanced trees
-  function automatic logic [15:0][PAYLOAD_W-1:0] payload_masks();
-    logic [15:0][PAYLOAD_W-1:0] masks;
-    logic [15:0] column;
-    masks = '0;
-    for (int j = 0; j < PAYLOAD_W; j++) begin
-      column = crc16(16'h0000, PAYLOAD_W'(1) << j);
-      for (int i = 0; i < 16; i++) begin
-        masks[i][j] = column[i];
-      end
-    end
-    return masks;
-  endfunction
-
-  function automatic logic [15:0][15:0] seed_masks();
-    logic [15:0][15:0] masks;
-    logic [15:0] column;
-    masks = '0;
-    for (int j = 0; j < 16; j++) begin
-      column = crc16(16'(1) << j, '0);
-      for (int i = 0; i < 16; i++) begin
-        masks[i][j] = column[i];
-      end
-    end
-    return masks;
-  endfunction
-
-  localparam logic [15:0][PAYLOAD_W-1:0] PAYLOAD_MASK = payload_masks();
-  localparam logic [15:0][15:0] SEED_MASK = seed_masks();
-  localparam logic [15:0] UNSEQ_TERM = crc16(SEED_UNSEQ, '0);
-
   logic [15:0] data_term;
   logic [PAYLOAD_W-1:0] term_payload;
   logic [15:0] term_crc;
@@ -63,11 +32,7 @@ module hll_tx_crc
   logic [15:0] crc;
 
   // Compute the data term with a zero seed
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      data_term[i] = ^(in_payload & PAYLOAD_MASK[i]);
-    end
-  end
+  assign data_term = crc16_update('0, in_payload);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -86,11 +51,7 @@ module hll_tx_crc
   end
 
   // Add the seed term, the seed shifted through an all-zero payload
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      seed_term[i] = term_seq ? ^(seed & SEED_MASK[i]) : UNSEQ_TERM[i];
-    end
-  end
+  assign seed_term = term_seq ? crc16_update(seed, '0) : CRC16_UNSEQ_TERM;
   assign crc = term_crc ^ seed_term;
 
   assign out_flit = {crc, term_payload};
