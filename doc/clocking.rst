@@ -146,12 +146,40 @@ The mesh tree's insertion delay must stay under the specification's limit of
 350 ps. Skew must stay under 80 ps in each domain in every mode. The registers
 that drive and capture each macro are placed within about 20 um of its pins on
 the same clock leaf as its clock pin, which keeps the skew at the macros small
-and hold repair near one buffer per macro input. The plan allows clock gates
-(``ICGx1_ASAP7_75t_R``, with test enable on ``scan_en``, behind the ``hll_icg``
-wrapper) in the register block and on the mesh domain's wide data registers,
-where the 350 ps budget allows them. The design as built uses load enables
-there too, because writes to gated register groups were lost in RTL
-simulation and the cause was not found, so the gates stay out until it is.
+and hold repair near one buffer per macro input.
+
+Clock gates (``ICGx1_ASAP7_75t_R`` behind the ``hll_icg`` wrapper) are used in
+the register block and on the mesh domain's wide data registers, where the
+350 ps budget allows them. Each gate clocks one register group and opens for
+the group's load or for its reset, because every scanned flop has a
+synchronous reset. The test enable of every gate is ``scan_en``, so all gates
+are open in shift. The gated clock is the wrapper's output with no other logic
+on it.
+
+=================  ===============================================  =====  =====  ================================
+Module             Registers                                        Bits   Gates  Gate opens on
+=================  ===============================================  =====  =====  ================================
+``hll_regs``       ``limit_reg``, one gate per CREDIT_LIMIT entry   5      13     a write to that entry
+``hll_regs``       ``timeout_reg``                                  10     1      a RETRY_TIMEOUT write
+``hll_regs``       ``hold_limit``, ``hold_timeout``                 75     1      the launch of a shadow transfer
+``hll_regs``       ``snap_copy``                                    80     1      a link counter snapshot
+``hll_regs``       ``poison_copy``                                  16     1      a mesh counter snapshot
+``hll_regs``       ``cfg_rdata``                                    32     1      a read access
+``hll_mesh_tx``    ``stage_class``, ``stage_data``                  51     1      a header take
+``hll_mesh_tx``    ``beat_class``, ``beat_stage_half``,             258    1      a beat take
+                   ``beat_data``
+``hll_mesh_rx``    ``hbuf_data``, one gate per class and entry      48     24     a returning header for the entry
+``hll_mesh_rx``    ``bbuf_data``, ``bbuf_poison``, ``bbuf_half``,   258    4      a returning beat for the slot
+                   one gate per slot
+=================  ===============================================  =====  =====  ================================
+
+Writes to gated registers were once lost in RTL simulation. Such a loss
+appears only when the gated clock's edge is scheduled as a nonblocking update.
+The gated edge then comes after the flops on the ungated clock have updated,
+so the gated flops take the values launched at that same edge. The cell model
+in ``tb/cells`` drives the gated clock with a continuous assignment behind a
+blocking latch, as the kit's model does, so the gated flops sample before any
+flop of their domain updates, in Verilator and in the four-state simulator.
 
 SLVT cells must stay at or below the specification's limit of 32% of all cells.
 They are used in the clock switch and scan muxes, the link tree and the packer's

@@ -5,6 +5,7 @@ module hll_mesh_rx
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          queue_rst_n,
+  input  logic                          scan_en,
 
   // receive header queue
   input  logic [NUM_CLASSES-1:0][4:0]   hq_count,
@@ -52,7 +53,7 @@ module hll_mesh_rx
   logic live_n;
 
   // per-class header buffers
-  logic [HDR_W-1:0] hbuf_data [NUM_CLASSES][HDR_DEPTH];
+  logic [NUM_CLASSES-1:0][HDR_DEPTH-1:0][HDR_W-1:0] hbuf_data;
   logic [HDR_PTR_W-1:0] hbuf_rd_ptr [NUM_CLASSES];
   logic [HDR_PTR_W-1:0] hbuf_wr_ptr [NUM_CLASSES];
   logic [HDR_PTR_W:0] hbuf_count [NUM_CLASSES];
@@ -117,9 +118,9 @@ module hll_mesh_rx
   logic issue_beat;
 
   // beat buffer
-  logic [BEAT_W-1:0] bbuf_data [BEAT_DEPTH];
-  logic bbuf_poison [BEAT_DEPTH];
-  logic bbuf_half [BEAT_DEPTH];
+  logic [BEAT_DEPTH-1:0][BEAT_W-1:0] bbuf_data;
+  logic [BEAT_DEPTH-1:0] bbuf_poison;
+  logic [BEAT_DEPTH-1:0] bbuf_half;
   logic [BEAT_PTR_W-1:0] bbuf_rd_ptr;
   logic [BEAT_PTR_W-1:0] bbuf_wr_ptr;
   logic [BEAT_PTR_W:0] bbuf_count;
@@ -198,19 +199,37 @@ module hll_mesh_rx
     end
   end
 
-  // Write returning headers and pop transferred ones
+  // Write returning headers, one gate for each entry, which also opens for reset
+  for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_hbuf_class
+    for (genvar e = 0; e < HDR_DEPTH; e++) begin : g_hbuf_entry
+      logic entry_clk;
+
+      hll_icg u_icg (
+        .clk         (clk),
+        .enable      (!live_n || (hret_valid && hret_class == 3'(c) && hbuf_wr_ptr[c] == HDR_PTR_W'(e))),
+        .test_enable (scan_en),
+        .clk_out     (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        if (!live_n) begin
+          hbuf_data[c][e] <= '0;
+        end else begin
+          hbuf_data[c][e] <= hq_rd_data;
+        end
+      end
+    end
+  end
+
+  // Advance the class pointers
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
       if (!live_n) begin
         hbuf_rd_ptr[c] <= '0;
         hbuf_wr_ptr[c] <= '0;
         hbuf_count[c] <= '0;
-        for (int e = 0; e < HDR_DEPTH; e++) begin
-          hbuf_data[c][e] <= '0;
-        end
       end else begin
         if (hret_valid && hret_class == 3'(c)) begin
-          hbuf_data[c][hbuf_wr_ptr[c]] <= hq_rd_data;
           hbuf_wr_ptr[c] <= hbuf_wr_ptr[c] + 1'b1;
         end
         if (hdr_pop[c]) begin
@@ -427,14 +446,23 @@ module hll_mesh_rx
     end
   end
 
-  // Capture returning beats, as zeros for a poisoned line
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < BEAT_DEPTH; i++) begin
+  // Capture returning beats, as zeros for a poisoned line, one gate for each slot
+  for (genvar i = 0; i < BEAT_DEPTH; i++) begin : g_bbuf_slot
+    logic slot_clk;
+
+    hll_icg u_icg (
+      .clk         (clk),
+      .enable      (!rst_n || (beat_capture && bbuf_wr_ptr == BEAT_PTR_W'(i))),
+      .test_enable (scan_en),
+      .clk_out     (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
       if (!rst_n) begin
         bbuf_data[i] <= '0;
         bbuf_poison[i] <= 1'b0;
         bbuf_half[i] <= 1'b0;
-      end else if (beat_capture && bbuf_wr_ptr == BEAT_PTR_W'(i)) begin
+      end else begin
         bbuf_data[i] <= drt_fake ? '0 : dq_rd_data;
         bbuf_poison[i] <= drt_fake | dq_rd_poison;
         bbuf_half[i] <= drt_half;

@@ -5,6 +5,7 @@ module hll_mesh_tx
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          queue_rst_n,
+  input  logic                          scan_en,
 
   // transmit header queue
   input  logic [NUM_CLASSES-1:0][4:0]   hq_free,
@@ -45,6 +46,7 @@ module hll_mesh_tx
   logic data_ready_q;
 
   // header stage
+  logic stage_clk;
   logic stage_valid;
   logic [2:0] stage_class;
   logic [HDR_W-1:0] stage_data;
@@ -73,6 +75,7 @@ module hll_mesh_tx
   logic head_discard;
 
   // beat stage
+  logic beat_clk;
   logic beat_valid;
   logic beat_class;
   logic beat_stage_half;
@@ -102,14 +105,26 @@ module hll_mesh_tx
   always_ff @(posedge clk) begin
     if (!live_n) begin
       stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= |hdr_take;
+    end
+  end
+
+  // Open the stage's gate for a take and for reset
+  hll_icg u_stage_icg (
+    .clk         (clk),
+    .enable      (!live_n || |hdr_take),
+    .test_enable (scan_en),
+    .clk_out     (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    if (!live_n) begin
       stage_class <= '0;
       stage_data <= '0;
     end else begin
-      stage_valid <= |hdr_take;
-      if (|hdr_take) begin
-        stage_class <= hdr_class;
-        stage_data <= mesh_tx_hdr;
-      end
+      stage_class <= hdr_class;
+      stage_data <= mesh_tx_hdr;
     end
   end
 
@@ -232,16 +247,28 @@ module hll_mesh_tx
   always_ff @(posedge clk) begin
     if (!live_n) begin
       beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= beat_take & ~head_discard;
+    end
+  end
+
+  // Open the beat's gate for a take and for reset
+  hll_icg u_beat_icg (
+    .clk         (clk),
+    .enable      (!live_n || beat_take),
+    .test_enable (scan_en),
+    .clk_out     (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    if (!live_n) begin
       beat_class <= 1'b0;
       beat_stage_half <= 1'b0;
       beat_data <= '0;
     end else begin
-      beat_valid <= beat_take & ~head_discard;
-      if (beat_take) begin
-        beat_class <= head_class;
-        beat_stage_half <= beat_half;
-        beat_data <= mesh_tx_data;
-      end
+      beat_class <= head_class;
+      beat_stage_half <= beat_half;
+      beat_data <= mesh_tx_data;
     end
   end
 

@@ -19,10 +19,11 @@ module hll_regs
   input  logic                          clk_mesh,
   input  logic                          mesh_rst_n,
 
-  // The block uses load enables, because its gated clocks raced the register clock in simulation
-  /* verilator lint_off UNUSEDSIGNAL */
+  // The configuration registers, the shadow hold, the counter copies and the read
+  // data are clocked through gates, which scan_en opens in shift. Each gated clock is
+  // a plain hll_icg output, because a gated edge scheduled after the register clock's
+  // updates makes the gated flops take the new values, which once lost writes.
   input  logic                          scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // register port
   input  logic                          cfg_req,
@@ -75,16 +76,19 @@ module hll_regs
   logic timeout_write;
   logic [NUM_COUNTERS-1:0] clear_write;
   logic [31:0] read_value;
+  logic rdata_clk;
 
   // configuration registers
-  logic [LIMIT_W-1:0] limit_reg [NUM_POOLS];
+  logic [NUM_POOLS-1:0][LIMIT_W-1:0] limit_reg;
   logic [9:0] timeout_reg;
+  logic timeout_clk;
 
   // shadow transfer, register side
   logic dirty;
   logic launch;
   logic shadow_req;
   logic shadow_ack_seen;
+  logic hold_clk;
   logic [NUM_POOLS-1:0][LIMIT_W-1:0] hold_limit;
   logic [9:0] hold_timeout;
 
@@ -105,6 +109,7 @@ module hll_regs
   logic [SNAP_W-1:0] snap_data;
   logic snap_req_seen;
   logic snap_ack;
+  logic snap_clk;
   logic [SNAP_W-1:0] snap_copy;
 
   // link clears
@@ -124,6 +129,7 @@ module hll_regs
   logic poison_snap_ack_seen;
   logic poison_snap_req_seen;
   logic poison_snap_ack;
+  logic poison_clk;
   logic [15:0] poison_copy;
   logic poison_clear_toggle;
   logic poison_clear_ack_seen;
@@ -167,22 +173,39 @@ module hll_regs
     end
   end
 
-  // Write the credit limits and the retry timeout
-  always_ff @(posedge clk_cfg) begin
-    if (!cfg_rst_n) begin
-      for (int p = 0; p < NUM_POOLS; p++) begin
+  // Write each credit limit through its own gate, which also opens for reset
+  for (genvar p = 0; p < NUM_POOLS; p++) begin : g_limit
+    logic limit_clk;
+
+    hll_icg u_icg (
+      .clk         (clk_cfg),
+      .enable      (!cfg_rst_n || (limit_write && cfg_addr == REG_CREDIT_LIMIT + 8'(p))),
+      .test_enable (scan_en),
+      .clk_out     (limit_clk)
+    );
+
+    always_ff @(posedge limit_clk) begin
+      if (!cfg_rst_n) begin
         limit_reg[p] <= (p == POOL_VNA) ? LIMIT_VNA_RESET : LIMIT_VN_RESET;
+      end else begin
+        limit_reg[p] <= cfg_wdata[LIMIT_W-1:0];
       end
+    end
+  end
+
+  // Write the retry timeout
+  hll_icg u_timeout_icg (
+    .clk         (clk_cfg),
+    .enable      (!cfg_rst_n || timeout_write),
+    .test_enable (scan_en),
+    .clk_out     (timeout_clk)
+  );
+
+  always_ff @(posedge timeout_clk) begin
+    if (!cfg_rst_n) begin
       timeout_reg <= RETRY_TIMEOUT_RESET;
     end else begin
-      for (int p = 0; p < NUM_POOLS; p++) begin
-        if (limit_write && cfg_addr == REG_CREDIT_LIMIT + 8'(p)) begin
-          limit_reg[p] <= cfg_wdata[LIMIT_W-1:0];
-        end
-      end
-      if (timeout_write) begin
-        timeout_reg <= cfg_wdata[9:0];
-      end
+      timeout_reg <= cfg_wdata[9:0];
     end
   end
 
@@ -209,17 +232,24 @@ module hll_regs
   end
 
   // Hold the limits stable while the request crosses
-  always_ff @(posedge clk_cfg) begin
+  hll_icg u_hold_icg (
+    .clk         (clk_cfg),
+    .enable      (!cfg_both_rst_n || launch),
+    .test_enable (scan_en),
+    .clk_out     (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     for (int p = 0; p < NUM_POOLS; p++) begin
       if (!cfg_both_rst_n) begin
         hold_limit[p] <= (p == POOL_VNA) ? LIMIT_VNA_RESET : LIMIT_VN_RESET;
-      end else if (launch) begin
+      end else begin
         hold_limit[p] <= limit_reg[p];
       end
     end
     if (!cfg_both_rst_n) begin
       hold_timeout <= RETRY_TIMEOUT_RESET;
-    end else if (launch) begin
+    end else begin
       hold_timeout <= timeout_reg;
     end
   end
@@ -389,10 +419,17 @@ module hll_regs
   end
 
   // Copy the snapshot, which is stable while the toggles differ
-  always_ff @(posedge clk_cfg) begin
+  hll_icg u_snap_icg (
+    .clk         (clk_cfg),
+    .enable      (!cfg_rst_n || snap_req_seen != snap_ack),
+    .test_enable (scan_en),
+    .clk_out     (snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
     if (!cfg_rst_n) begin
       snap_copy <= '0;
-    end else if (snap_req_seen != snap_ack) begin
+    end else begin
       snap_copy <= snap_data;
     end
   end
@@ -461,10 +498,17 @@ module hll_regs
     end
   end
 
-  always_ff @(posedge clk_cfg) begin
+  hll_icg u_poison_icg (
+    .clk         (clk_cfg),
+    .enable      (!cfg_rst_n || poison_snap_req_seen != poison_snap_ack),
+    .test_enable (scan_en),
+    .clk_out     (poison_clk)
+  );
+
+  always_ff @(posedge poison_clk) begin
     if (!cfg_rst_n) begin
       poison_copy <= '0;
-    end else if (poison_snap_req_seen != poison_snap_ack) begin
+    end else begin
       poison_copy <= poison_snap;
     end
   end
@@ -511,10 +555,17 @@ module hll_regs
     endcase
   end
 
-  always_ff @(posedge clk_cfg) begin
+  hll_icg u_rdata_icg (
+    .clk         (clk_cfg),
+    .enable      (!cfg_rst_n || (access && !cfg_write)),
+    .test_enable (scan_en),
+    .clk_out     (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     if (!cfg_rst_n) begin
       cfg_rdata <= '0;
-    end else if (access && !cfg_write) begin
+    end else begin
       cfg_rdata <= read_value;
     end
   end

@@ -49,6 +49,9 @@ module ICGx1_ASAP7_75t_R (
     end
   end
 
+  // Keep the gated edge in the same region as the clock edge. A gated clock driven
+  // with a nonblocking assignment rises after the ungated flops have updated, so the
+  // gated flops would take the values launched at that edge.
   assign GCLK = CLK & enable_latched;
 
 endmodule
