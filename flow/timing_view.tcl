@@ -8,12 +8,19 @@ read_db $::env(FLOW_OUT_DIR)/10_fill.odb
 set views $::env(FLOW_VIEW_DIR)
 set mode $::env(FLOW_MODE)
 
-# Time the final layout from constraints without driving cells, which would count into every
-# arc. Read the parasitics first, so that the port budgets count from the routed tree.
-read_spef $views/hobby_ll.spef
+# Read the corner's parasitics ahead of the constraints, so that the port budgets count from the routed tree.
+# The constraints carry no driving cells, which would count into every arc of the model.
+read_spef $::env(FLOW_VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_VIEW_SDC_DIR)/$mode.sdc
 
+# Write the constraints, then the model. In shift the model is timed with scan_en free, because
+# the timer passes no rising edge through a clock gate whose test enable is held at 1, though the
+# gate is open then.
 set name hobby_ll_${mode}_$lib_corner
+write_sdc $views/$name.sdc
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 write_timing_model -library_name $name $views/$name.lib
-puts "views: wrote $views/$name.lib"
+puts "views: wrote $views/$name.lib and $views/$name.sdc"

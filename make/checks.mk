@@ -15,8 +15,9 @@ CLOCK_RUNS := $(foreach mode,func_f func_r shift,$(foreach corner,slow fast,$(mo
 .PHONY: checks check-faults check-clock-trees check-clock-trees-faults check-slvt check-slvt-faults check-scan \
   check-scan-faults check-xprop check-xprop-faults check-switch check-switch-faults
 
-checks: check-clock-trees check-slvt check-scan check-xprop check-switch
-check-faults: check-clock-trees-faults check-slvt-faults check-scan-faults check-xprop-faults check-switch-faults
+checks: check-clock-trees check-slvt check-scan check-xprop check-switch check-pins
+check-faults: check-clock-trees-faults check-slvt-faults check-scan-faults check-xprop-faults check-switch-faults \
+  check-pins-faults switch-results-faults
 
 # Clock trees: one timer session per mode and corner; %CORNER% in CHECK_SPEF stands for SS or FF
 check-clock-trees: $(addprefix check-clock-trees-,$(CLOCK_RUNS))
@@ -93,3 +94,60 @@ check-switch-faults: FORCE
 	@grep -q "[1-9][0-9]* under 355.6 ps" $(CHECK_DIR)/switch_faults/check.log \
 	  || { echo "check-switch-faults: the short pulses were not caught"; exit 1; }
 	@echo "check-switch-faults: short pulses caught"
+
+.PHONY: check-pins check-pins-faults
+
+# Pin orders on the north and west edges
+check-pins: FORCE
+	python3 scripts/pin_order.py --def $(CHECK_DEF)
+
+# Expect the pin check to fail on swapped PHY slots, a swapped mesh lane and a parted scan pair
+check-pins-faults: FORCE
+	@mkdir -p $(CHECK_DIR)/pin_faults
+	python3 tests/cases/pin_faults.py --def $(CHECK_DEF) --output $(CHECK_DIR)/pin_faults/faults.def
+	@if python3 scripts/pin_order.py --def $(CHECK_DIR)/pin_faults/faults.def > $(CHECK_DIR)/pin_faults/check.log 2>&1; then \
+	  echo "check-pins-faults: the check passed a layout with swapped pins"; exit 1; fi
+	@for item in phy_order mesh_order scan_pairs; do \
+	  grep "^FAIL $$item:" $(CHECK_DIR)/pin_faults/check.log || { echo "check-pins-faults: $$item was not caught"; exit 1; }; done
+	@echo "check-pins-faults: swapped pins caught"
+
+# Delays of the final layout at SS and FF, from the routed wires extracted with the rule file, so that
+# the committed results rebuild the same ahead of the sign-off run. SWITCH_PARASITICS may name a
+# corner's SPEF instead, or placement for a layout that is not routed yet (bring-up only).
+SWITCH_PARASITICS ?= extract
+SWITCH_DEF ?= $(BUILD)/final.def
+SWITCH_NETLIST ?= $(BUILD)/final.v
+SWITCH_SDF_DIR ?= $(BUILD)/views
+SWITCH_RESULTS ?= $(BUILD)/views/switch_results.txt
+SWITCH_DELAYS = SS:max:$(SWITCH_SDF_DIR)/$(TOP)_SS.sdf FF:min:$(SWITCH_SDF_DIR)/$(TOP)_FF.sdf
+
+.PHONY: sdf switch-results switch-results-faults
+
+sdf: sdf-SS sdf-FF
+
+sdf-%: FORCE
+	@mkdir -p $(SWITCH_SDF_DIR)
+	FLOW_DEF=$(SWITCH_DEF) FLOW_CORNER=$* FLOW_SDF=$(SWITCH_SDF_DIR)/$(TOP)_$*.sdf \
+	  FLOW_PARASITICS=$(SWITCH_PARASITICS) \
+	  $(CHECK_DELAYS) flow/sdf.tcl > $(SWITCH_SDF_DIR)/sdf_$*.log 2>&1
+	@grep "^sdf:" $(SWITCH_SDF_DIR)/sdf_$*.log
+
+# Clock switch of the final netlist with its delays at both corners, and the RTL pair under traffic
+switch-results: sdf
+	python3 scripts/check_switch.py --simulate "$(SIMULATE_4STATE)" --simulate-timed "$(SIMULATE_TIMED)" \
+	  --netlist $(SWITCH_NETLIST) --sdf $(SWITCH_DELAYS) --results $(SWITCH_RESULTS) --out $(CHECK_DIR)/switch_netlist
+
+# Expect the netlist run to fail when both enables change 600 ps after their clock edge
+switch-results-faults: sdf-SS
+	@mkdir -p $(CHECK_DIR)/switch_netlist_faults
+	python3 tests/cases/switch_sdf_faults.py --sdf $(SWITCH_SDF_DIR)/$(TOP)_SS.sdf \
+	  --output $(CHECK_DIR)/switch_netlist_faults/$(TOP)_SS.sdf
+	@if python3 scripts/check_switch.py --simulate "$(SIMULATE_4STATE)" --simulate-timed "$(SIMULATE_TIMED)" \
+	    --netlist $(SWITCH_NETLIST) --sdf SS:max:$(CHECK_DIR)/switch_netlist_faults/$(TOP)_SS.sdf --switches 20 \
+	    --results $(CHECK_DIR)/switch_netlist_faults/results.txt --out $(CHECK_DIR)/switch_netlist_faults \
+	    > $(CHECK_DIR)/switch_netlist_faults/check.log 2>&1; then \
+	  echo "switch-results-faults: the check passed a switch whose enables change late"; exit 1; fi
+	@grep "^Failure:" $(CHECK_DIR)/switch_netlist_faults/results.txt
+	@grep -q "^Failure: SS: [1-9][0-9]* phases under 355.6 ps" $(CHECK_DIR)/switch_netlist_faults/results.txt \
+	  || { echo "switch-results-faults: the short phases were not caught"; exit 1; }
+	@echo "switch-results-faults: late enables caught"

@@ -20,8 +20,9 @@ ci:
 
 include make/checks.mk
 
-# Rebuild the layout to GDS and the hand-off views, then judge it all
+# Rebuild the layout to GDS and the hand-off views, then judge it all. The views and the
+# switch results are built first, because the sign-off run compares them with the committed ones.
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory gds views final-picture
+	$(MAKE) --no-print-directory gds views switch-results final-picture
 	bash scripts/run_steps.sh signoff-full checks check-faults

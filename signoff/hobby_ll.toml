@@ -106,3 +106,68 @@ from = ["u_*"]
 to = ["scan_out"]
 modes = ["func_f", "func_r"]
 reason = "the scan outputs carry chain data only in shift, where clk_scan clocks every tree; in the functional modes they are timed against the tester's clock and carry nothing"
+
+# Committed hand-off views, each equal to its twin from make views
+[[rebuilt]]
+committed = "handoff/hobby_ll.lef"
+built = "build/hobby_ll/views/hobby_ll.lef"
+
+[[rebuilt]]
+committed = "handoff/hobby_ll_func_f_SS.lib"
+built = "build/hobby_ll/views/hobby_ll_func_f_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/hobby_ll_func_f_SS.sdc"
+built = "build/hobby_ll/views/hobby_ll_func_f_SS.sdc"
+
+[[rebuilt]]
+committed = "handoff/hobby_ll_func_f_FF.lib"
+built = "build/hobby_ll/views/hobby_ll_func_f_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/hobby_ll_func_f_FF.sdc"
+built = "build/hobby_ll/views/hobby_ll_func_f_FF.sdc"
+
+[[rebuilt]]
+committed = "handoff/hobby_ll_func_r_SS.lib"
+built = "build/hobby_ll/views/hobby_ll_func_r_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/hobby_ll_func_r_SS.sdc"
+built = "build/hobby_ll/views/hobby_ll_func_r_SS.sdc"
+
+[[rebuilt]]
+committed = "handoff/hobby_ll_func_r_FF.lib"
+built = "build/hobby_ll/views/hobby_ll_func_r_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/hobby_ll_func_r_FF.sdc"
+built = "build/hobby_ll/views/hobby_ll_func_r_FF.sdc"
+
+[[rebuilt]]
+committed = "handoff/hobby_ll_shift_SS.lib"
+built = "build/hobby_ll/views/hobby_ll_shift_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/hobby_ll_shift_SS.sdc"
+built = "build/hobby_ll/views/hobby_ll_shift_SS.sdc"
+
+[[rebuilt]]
+committed = "handoff/hobby_ll_shift_FF.lib"
+built = "build/hobby_ll/views/hobby_ll_shift_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/hobby_ll_shift_FF.sdc"
+built = "build/hobby_ll/views/hobby_ll_shift_FF.sdc"
+
+[[rebuilt]]
+committed = "handoff/pins_phy.txt"
+built = "build/hobby_ll/views/pins_phy.txt"
+
+[[rebuilt]]
+committed = "handoff/pins_mesh.txt"
+built = "build/hobby_ll/views/pins_mesh.txt"
+
+[[rebuilt]]
+committed = "handoff/switch_results.txt"
+built = "build/hobby_ll/views/switch_results.txt"
