@@ -79,44 +79,131 @@ foreach root $clock_roots {
   }
   lappend root_nets [[$inst findITerm Y] getNet]
 }
+
+# Take the clock gates in SLVT, like the tree's buffers. An RVT gate slows more from FF to SS
+# than the buffers do, so its branch, balanced at SS, came early at FF, and the paths into
+# it from its neighbours needed more hold buffers.
+set gate_master [$db findMaster $clock_gate_cell]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
+# Build the trees behind the clock gates first. The trees from the roots then take each gate as
+# a sink with the delay of its own tree behind it, and balance it against the ungated registers.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
+  }
+}
 estimate_parasitics -placement
+if {[llength $gated_nets]} {
+  clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] \
+    -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+    -max_sink_slew $clock_max_sink_slew
+}
 clock_tree_synthesis -clk_nets [lmap net $root_nets {$net getName}] \
   -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
   -max_sink_slew $clock_max_sink_slew
 
-# Give each memory clock pin a buffer of its own, fed from the tree two levels above the
-# nearest leaf. The memory is then clocked about 20 ps earlier than from a leaf, close to the
-# arrival at the registers that write it, so that its 50 ps input hold needs a hold buffer on
-# few inputs. Hung on a leaf, a memory pin needed two on most and slowed that leaf's edge.
-set leaves {}
+# Give the few registers that the link clocks reach ahead of the switch a buffer of their own
+foreach port {clk_lnk_f clk_lnk_r} {
+  set loads {}
+  foreach iterm [[$block findNet $port] getITerms] {
+    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  if {[llength $loads]} {
+    insert_buffer -buffer_cell $small_clock_buffer -load_pins [get_pins $loads] -buffer_name ${port}_leaf -net_name ${port}_leaf
+  }
+}
+
+# Time the ports from the built trees and repair at both corners in every mode
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+
+# Give each memory clock pin a buffer of its own beside its pin edge, fed from the net of its
+# tree whose arrival brings the memory in about 25 ps ahead of the registers of that tree. Its
+# 50 ps input hold then needs a hold buffer on few inputs, and its read data leaves earlier.
+# Hung on a leaf, a memory pin needed two on most inputs and slowed that leaf's edge.
+proc clock_arrival {pin} {
+  set latest ""
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {\(clock prop\)} [$path tag]]} {
+        set arrival [expr {[$path arrival] * 1e12}]
+        if {$latest eq "" || $arrival > $latest} {
+          set latest $arrival
+        }
+      }
+    }
+    $paths finish
+  }
+  return $latest
+}
+
+# Collect the ungated nets of each tree with the arrival at their driver, and the mean arrival at
+# the registers of its leaves
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set feeds {}
+set register_sum {}
+set register_count {}
 foreach net [$block getNets] {
   set driver [driver_inst $net]
-  if {$driver eq "" || ![string match clkbuf_leaf* [$driver getName]]} {
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
     continue
   }
-  dict lappend leaves [tree_root $net] $net
+  set root [tree_root $net]
+  set arrival [clock_arrival [get_pins [$driver getName]/Y]]
+  if {$arrival eq ""} {
+    continue
+  }
+  dict lappend feeds $root [list $net $driver $arrival]
+  if {[string match clkbuf_leaf* [$driver getName]]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+        set pin_arrival [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+        if {$pin_arrival ne ""} {
+          if {![dict exists $register_sum $root]} {
+            dict set register_sum $root 0.0
+          }
+          dict set register_sum $root [expr {[dict get $register_sum $root] + $pin_arrival}]
+          dict incr register_count $root
+        }
+      }
+    }
+  }
 }
+
 set macro_buffer_master [$db findMaster $macro_clock_buffer]
 set count 0
+set inserted {}
 foreach entry $macro_pins {
   lassign $entry iterm root
   set inst [$iterm getInst]
-  if {![dict exists $leaves $root]} {
-    error "clock tree: no leaf of the tree of [$root getName] for [$inst getName]"
+  if {![dict exists $feeds $root] || ![dict exists $register_count $root]} {
+    error "clock tree: no timed net of the tree of [$root getName] for [$inst getName]"
   }
+  set target [expr {[dict get $register_sum $root] / [dict get $register_count $root] - $macro_clock_lead}]
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set leaf ""
-  foreach net [dict get $leaves $root] {
-    lassign [[driver_inst $net] getLocation] x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double([$block getDbUnitsPerMicron])}]
-    if {$leaf eq "" || $distance < $nearest} {
-      set leaf $net
-      set nearest $distance
+
+  # Predict the memory's arrival from each net: its driver, the buffer and the wire between them
+  set feed ""
+  foreach candidate [dict get $feeds $root] {
+    lassign $candidate net driver arrival
+    lassign [$driver getLocation] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $units}]
+    set predicted [expr {$arrival + $macro_buffer_delay + $clock_wire_delay * $distance}]
+    if {$feed eq "" || abs($predicted - $target) < abs($best - $target)} {
+      set feed $net
+      set best $predicted
     }
-  }
-  set feed [[[driver_inst [[[driver_inst $leaf] findITerm A] getNet]] findITerm A] getNet]
-  if {[driver_inst $feed] eq ""} {
-    error "clock tree: no buffer two levels above [$leaf getName]"
   }
 
   # Place the buffer just outside the memory's pin edge
@@ -136,29 +223,19 @@ foreach entry $macro_pins {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  puts [format "clock tree: %s/%s on %s, fed from %s, nearest leaf %.1f um away" \
-    [$inst getName] [[$iterm getMTerm] getName] [$buffer getName] [$feed getName] $nearest]
+  lappend inserted [list [$inst getName]/[[$iterm getMTerm] getName] $target $best [$feed getName]]
 }
 global_connect
 detailed_placement
 
-# Give the few registers that the link clocks reach ahead of the switch a buffer of their own
-foreach port {clk_lnk_f clk_lnk_r} {
-  set loads {}
-  foreach iterm [[$block findNet $port] getITerms] {
-    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
-      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-  }
-  if {[llength $loads]} {
-    insert_buffer -buffer_cell $small_clock_buffer -load_pins [get_pins $loads] -buffer_name ${port}_leaf -net_name ${port}_leaf
-  }
+# Report each memory clock against its aim
+estimate_parasitics -placement
+foreach entry $inserted {
+  lassign $entry pin target predicted feed
+  puts [format "clock tree: %s at %.1f ps, aim %.1f, foretold %.1f, fed from %s" \
+    $pin [clock_arrival [get_pins $pin]] $target $predicted $feed]
 }
 
-# Time the ports from the built trees and repair at both corners in every mode
-set ::clock_tree_built 1
-read_modes
-estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
 

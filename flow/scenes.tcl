@@ -26,7 +26,11 @@ foreach library [get_libs *] {
 proc read_modes {} {
   global timing_modes
   foreach mode $timing_modes {
-    read_sdc -mode $mode $::env(FLOW_SDC_DIR)/$mode.sdc
+    if {$mode eq "shift"} {
+      read_sdc -mode $mode $::flow_dir/shift_gates.sdc
+    } else {
+      read_sdc -mode $mode $::env(FLOW_SDC_DIR)/$mode.sdc
+    }
   }
 }
 read_modes

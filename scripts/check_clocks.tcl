@@ -84,6 +84,12 @@ read_def $def_file
 set clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
+
+# Free scan_en in shift. The timer passes no rising edge through a clock gate whose test
+# enable is held at 1, though the gate is open then, and would count its registers unclocked.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 if {$spef_file ne ""} {
   read_spef $spef_file
   puts "check_clocks: parasitics from $spef_file"
