@@ -171,3 +171,8 @@ built = "build/hobby_ll/views/pins_mesh.txt"
 [[rebuilt]]
 committed = "handoff/switch_results.txt"
 built = "build/hobby_ll/views/switch_results.txt"
+
+# Faults of this project, each planted in a copy of the project
+[[fault]]
+patch = "tests/faults/retry_timeout_reset.patch"
+fails = "bench"
