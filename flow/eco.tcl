@@ -56,7 +56,7 @@ repair_design -case_ports
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
 
-# Size up the buffers that drive a pin over its slew limit in the sign-off run's reports. Nets
+# Size up the buffers and inverters that drive a pin over its slew limit in the sign-off run's reports. Nets
 # that case analysis holds, such as the buffered test_mode, carry no timing here, so neither
 # repair_design nor this session's own reports see their slew.
 set violators ""
@@ -74,9 +74,9 @@ foreach {line inst_name pin_name} [regexp -all -inline -line {^(\S+)/(\S+)\s+[0-
   set net [[$inst findITerm $pin_name] getNet]
   foreach iterm [$net getITerms] {
     set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [regexp {^BUFx(\d+)[a-z]*_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size flavour]
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)x(\d+)[a-z]*_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> kind size flavour]
         && $size < 6 && [lsearch -exact $resized [$driver getName]] < 0} {
-      replace_cell [$driver getName] BUFx6f_ASAP7_75t_$flavour
+      replace_cell [$driver getName] [expr {$kind eq "BUF" ? "BUFx6f" : "INVx6"}]_ASAP7_75t_$flavour
       lappend resized [$driver getName]
     }
   }
