@@ -3,12 +3,14 @@ Hobby-LL own checks
 
 The sign-off command judges timing, layout, function and equivalence, but some
 targets of the specification and of Hobby-LL clocking, reset and test lie
-outside it. Five short checks of the project's own cover them: the clock trees,
-the SLVT share, the scan chains in simulation, unknown control outputs after
-reset, and the clock switch under traffic. Each check prints its progress and
-one line per item that starts with ``PASS``, ``FAIL`` or ``INFO``, and exits
-non-zero on a miss. A missing input, an unread report, a simulator that stops
-without a verdict or a time-out is a miss too.
+outside it. Seven short checks of the project's own cover them: the clock
+trees, the SLVT share, the scan chains in simulation, unknown control outputs
+after reset, the clock switch under traffic, the clock switch with the
+layout's delays, and the pin orders. Two reports without limits count the hold
+buffers by class and show the slew at the clock pins. Each check prints its
+progress and one line per item that starts with ``PASS``, ``FAIL`` or ``INFO``,
+and exits non-zero on a miss. A missing input, an unread report, a simulator
+that stops without a verdict or a time-out is a miss too.
 
 Each check has a fault case that it must fail on. The inputs of the fault cases
 are kept in ``tests/cases/``, and the fault targets pass only when the check
@@ -18,11 +20,13 @@ Running the checks
 ------------------
 
 You run every check with ``make checks`` and every fault case with ``make
-check-faults``, from the project root. The checks take the newest layout in
-``build/hobby_ll`` (``final.def``, or the last routed or clock-tree stage
-before it), the final netlist ``final.v`` (``placed.v`` until it exists) and
-the synthesized netlist ``synth.v``. Their
-own files go to ``build/checks``. The simulations and the timer sessions run on
+check-faults``, from the project root. The switch run with the layout's delays
+is the exception. Its results are handed off, so ``make switch-results`` runs
+it on its own, and ``make signoff`` and ``make handoff`` call it. The checks
+take the newest layout in ``build/hobby_ll`` (``final.def``, or the last routed
+or clock-tree stage before it), the final netlist ``final.v`` (``placed.v``
+until it exists) and the synthesized netlist ``synth.v``. Their own files go
+to ``build/checks``. The simulations and the timer sessions run on
 the four cores given by ``CHECK_CORES``.
 
 ======================================  ==================================================
@@ -35,6 +39,11 @@ Variable                                Meaning
 ``CHECK_NETLIST``                       netlist for the SLVT share and the scan check
 ``CHECK_SYNTH``                         synthesized netlist for the four-state check
 ``CHECK_CORES``                         cores that the checks are pinned to
+``SWITCH_DEF``, ``SWITCH_NETLIST``      layout and netlist of the switch run, by default
+                                        ``final.def`` and ``final.v``
+``SWITCH_PARASITICS``                   ``extract`` (the default) to extract the routed
+                                        wires, a SPEF file, or ``placement`` for a layout
+                                        that is not routed yet
 ======================================  ==================================================
 
 Clock trees
@@ -65,9 +74,12 @@ register   ``clk_cfg``                      none              80 ps
 =========  ===============================  ================  ==========
 
 In ``shift`` every tree runs on ``clk_scan``, and its insertion delay is
-reported for information only. The check also counts the buffers that stand
-alone in front of each macro data input, that is, a chain of buffers each of
-which drives only the next one. The floorplan expects about one hold buffer
+reported for information only. The check frees ``scan_en`` in ``shift``, because
+the timer passes no rising edge through a clock gate whose test enable is held
+at 1, though the gate is open then, and it would count the registers behind
+the gates as unclocked. The check also counts the buffers that stand alone in
+front of each macro data input, that is, a chain of buffers each of which
+drives only the next one. The floorplan expects about one hold buffer
 per input. No limit applies to this count, and buffers that repair added for
 slew are counted as well, so it is an upper bound on the hold buffers.
 
@@ -231,8 +243,89 @@ switch to the rising edge, and ``make check-switch-faults`` expects the check
 to find high phases of 0 ps.
 
 The cells of the switch have no delay in this simulation, so a glitch that
-only the cells' own delays could make is not seen. The phases are moved only
-by stretching a low phase, because the clock sources never shorten a pulse.
+only the cells' own delays could make is not seen here. The next check covers
+that. The phases are moved only by stretching a low phase, because the clock
+sources never shorten a pulse.
+
+Clock switch with layout delays
+-------------------------------
+
+``make switch-results`` runs the clock switch's own cells of the final netlist
+with the delays of the layout. ``flow/sdf.tcl`` first writes an SDF file of the
+final layout at SS and at FF (``make sdf``), with the ports driven as the
+constraints drive them and the clocks propagated through the built trees.
+``tests/switch/switch_cone.py`` then cuts out every cell that drives the
+switch's output gate (``u_clk_switch.u_nand_out``) from the link clock and
+reset ports and the rate-select register, and keeps those cells and the wires
+into them from each SDF file. The cell delays keep the loads of the whole
+layout.
+
+The testbench ``tests/switch/hll_switch_cone_tb.sv`` runs these cells in the
+four-state simulator, once with the SS delays at their maximum and once with
+the FF delays at their minimum. It makes 200 switches with seed 1. Before each
+switch it stretches the next low phase of each link clock by a random time up
+to its period, and it then toggles the rate select at a random time. It
+measures every high and low phase at the switch output from the release of
+reset, and after each switch the last high phase must match the selected clock
+within 50 ps.
+
+A run fails on a phase under 355.6 ps, on a switch that does not reach the
+selected rate, and on a timing-check violation at any register other than the
+first stages of the switch's synchronizers, which take the select at any
+phase. Violations at time zero, where the registers leave the unknown state,
+are not counted. Traffic does not run at gate level. The script runs the RTL
+pair test of the previous section as well, and judges the messages by it. The
+results are written to ``build/hobby_ll/views/switch_results.txt``, and ``make
+handoff`` copies them into ``handoff/``.
+
+The fault case ``tests/cases/switch_sdf_faults.py`` sets the clock-to-output
+delay of both enable registers in the SS file to 600 ps, longer than the
+444.4 ps low phase of the fast clock, so that each enable changes while its
+clock is high. ``make switch-results-faults`` runs 20 switches on that file and
+expects the run to find phases under 355.6 ps.
+
+Pin orders
+----------
+
+The pins must keep the orders of Hobby-LL floorplan, section Pins, because the
+PHY and the mesh stop lay out their own pins to match. ``scripts/pin_order.py``
+reads the pins of a DEF, and the pin layers and the port band from
+``flow/settings.tcl``. It checks that every pin is placed on its edge and its
+layer, that the PHY side runs westward from the north-east corner and the mesh
+side eastward from the north-west corner in their orders, and that every mesh
+pin lies west of every PHY pin. On the west edge the register port must start
+below the port band with the test pins below it, and each ``scan_in[i]`` must
+stand beside ``scan_out[i]``. Every signal pin must belong to one of the sides.
+The command is ``make check-pins``, on the layout that ``CHECK_DEF`` names.
+``make views`` runs the same script on ``final.def`` and writes the pin tables
+only when every check passes.
+
+The fault case ``tests/cases/pin_faults.py`` swaps the places of two PHY bits in
+different slots (``phy_rx_flit[100]`` and ``phy_rx_flit[52]``), of the receive
+and transmit bits of one mesh lane (``mesh_rx_data[8]`` and
+``mesh_tx_data[8]``), and of ``scan_out[3]`` and ``scan_out[4]``. ``make
+check-pins-faults`` expects the check to fail on the PHY order, the mesh order
+and the scan pairs.
+
+Reports
+-------
+
+Two reports help when hold repair or the clock edges need a closer look. They
+have no limits and no fault cases.
+
+``make hold-classes`` runs ``flow/hold_classes.tcl`` on the database that
+``REPORT_DB`` names (``10_fill.odb`` by default). It follows each chain of hold
+buffers back past buffers and inverters to the register or port that launches
+it and forward to the pin it ends on, and counts the buffers of each class:
+memory inputs, functional paths, functional paths between trees, scan shift
+within a tree and between trees, input ports, ``scan_in`` ports and output
+ports. A register's tree is found through buffers, inverters and clock gates.
+
+``make clock-slew`` runs ``flow/clock_slew.tcl`` on ``final.def`` at TT, with the
+parasitics of the full sign-off run where they exist (``REPORT_SPEF``) and the
+platform's extraction otherwise. It prints the slowest edge at every register
+and memory clock pin in bins of 5 ps, the five slowest pins, and the worst
+slew with its margin to the 60 ps limit.
 
 Known weaknesses
 ----------------
@@ -241,6 +334,10 @@ Known weaknesses
   slew.
 - The clock check with extracted parasitics runs low, and only the sign-off
   parasitics give figures to compare with the limits.
-- The scan and switch simulations have no delays.
+- The scan simulation and the RTL switch test have no delays. The switch run
+  with the layout's delays covers only the switch's own cells, and without
+  traffic.
+- The switch's delays are extracted with the platform's rule file by default,
+  whose vias read low.
 - The four-state check loops the block back to itself, so it sees no peer with
   another state, and it sends only six messages.

@@ -137,18 +137,21 @@ total, the specification's limit         380
 The farthest link sinks are the clock pins of the westernmost register-file
 column, about 210 um from the root at the north-east corner. The tree is
 therefore built in SLVT with its trunk on M5 and M6, and the macro clock pins
-hang on the register tree rather than on a separate macro tree. The link domain
+hang on the register tree rather than on a separate macro tree, each through a
+buffer of its own timed to bring the memory in 25 ps ahead of its registers.
+The link domain
 uses load enables and no clock gates, because the tree balances every sink to
 its slowest branch, so a single clock gate would add its delay (about 47 ps for
 an RVT gate) to the whole tree.
 
 The mesh tree's insertion delay must stay under the specification's limit of
 350 ps. Skew must stay under 80 ps in each domain in every mode. The registers
-that drive and capture each macro are placed within about 20 um of its pins on
-the same clock leaf as its clock pin, which keeps the skew at the macros small
-and hold repair near one buffer per macro input.
+that drive and capture each macro are placed within about 20 um of its pins,
+and the memory's own clock buffer brings it in 25 ps ahead of them, which pays
+most of its 50 ps input hold.
 
-Clock gates (``ICGx1_ASAP7_75t_R`` behind the ``hll_icg`` wrapper) are used in
+Clock gates (``ICGx1_ASAP7_75t_R`` behind the ``hll_icg`` wrapper, taken in
+SLVT by the clock-tree stage) are used in
 the register block and on the mesh domain's wide data registers, where the
 350 ps budget allows them. Each gate clocks one register group and opens for
 the group's load or for its reset, because every scanned flop has a

@@ -82,14 +82,19 @@ between ``clk_lnk_f`` or            functional  888.9 or      Gray-coded queue p
 ``clk_cfg``, both ways                          period        line event
 between ``clk_lnk_f`` and           every mode  888.9         the clock switch's enables and its
 ``clk_lnk_r``                                                 synchronizers
-from ``clk_scan`` into either      ``shift``   the link      the rate select into the switch's
-link clock, and from ``clk_lnk_r``              period        synchronizers, and the rate in use back
-back                                                          into the scan tree
+from ``clk_scan`` into either       ``shift``   the link      the rate select into the switch's
+link clock, and from                            period        synchronizers, and the rate in use back
+``clk_lnk_r`` back                                            into the scan tree
 from ``rst_lnk_n``, ``rst_mesh_n``  functional  2000.0        asynchronous assertion, synchronized
 and ``rst_cfg_n``                                             release in each domain
 from ``scan_in*``, to               functional  10000.0       ``scan_en`` is low, so the chain ports
 ``scan_out*``                                                 carry no data
 ==================================  ==========  ============  ===========================================
+
+The chain ports are waived for hold as well, with a ``set_false_path -hold``
+from ``scan_in*`` and one to ``scan_out*`` beside their bounds. In the
+functional modes ``scan_en`` is held low, so the chain inputs reach only scan
+inputs that are deselected, and the tester does not sample ``scan_out*``.
 
 A crossing bound is the shorter period of its two clocks. That keeps the bits of
 one Gray-coded pointer or handshake word within one capture cycle of each other,
@@ -105,8 +110,17 @@ are bypassed in test mode.
 Using the constraints
 ---------------------
 
-Synthesis reads ``constraints/func_f.sdc``, and the layout flow times every
-stage in ``func_f`` at the slow corner. The timer of the sign-off command reads
-each of the three mode files from the project root. If you run a timer of your
-own, run it from the project root too, or give it the folder of
-``/opt/signoff`` as a place it may read from.
+Synthesis reads ``constraints/func_f.sdc``, and the layout flow times the
+stages up to detailed placement in ``func_f`` at the slow corner. From the
+clock-tree stage on, it times all three modes at SS and FF.
+
+The layout flow times ``shift`` with ``flow/shift_gates.sdc``, which sources
+``constraints/shift.sdc`` and then frees ``scan_en``. The timer passes no rising
+edge through a clock gate whose test enable is held at 1, though the gate is
+open in shift. With ``scan_en`` held, the registers behind the clock gates would
+be unclocked and their shift paths left unrepaired. The sign-off command's
+``shift`` mode keeps ``scan_en`` at 1.
+
+The timer of the sign-off command reads each of the three mode files from the
+project root. If you run a timer of your own, run it from the project root
+too, or give it the folder of ``/opt/signoff`` as a place it may read from.

@@ -24,15 +24,15 @@ twice as wide as it is tall, and snaps the height to whole rows of 0.27 um and
 the width to whole sites of 0.054 um. The die adds a margin of 2.16 um (eight
 rows) on every side, so the core corner lies on both the row and the site grid.
 
-=========================================  ====================
-Figure (``STAGE_DEPTH`` = 6, run 08)       Value
-=========================================  ====================
-Standard cells after synthesis             5,667.0 um2
-Macros (3 x 702.2 + 5 x 280.9 + 5 x 234.1) 4,681.6 um2
-Core, 369 rows of 3,699 sites              199.746 x 99.630 um
-Starting utilization                       52.00%
-Die                                        204.066 x 103.950 um
-=========================================  ====================
+==========================================  ====================
+Figure (``STAGE_DEPTH`` = 6, run 08)        Value
+==========================================  ====================
+Standard cells after synthesis              5,667.0 um2
+Macros (3 x 702.2 + 5 x 280.9 + 5 x 234.1)  4,681.6 um2
+Core, 369 rows of 3,699 sites               199.746 x 99.630 um
+Starting utilization                        52.00%
+Die                                         204.066 x 103.950 um
+==========================================  ====================
 
 The floorplan follows the netlist, so it resizes itself as the RTL changes. The
 macros, the port band and the mesh strip keep their places, and the link logic
@@ -166,15 +166,17 @@ Stage                    What it does
 =======================  =====================================================
 
 The stitching groups the scan flops by the gate that starts their clock tree,
-orders each group in a serpentine over 16 horizontal bands, puts the largest
-group first and cuts the order into 16 chains of equal length. Where a chain
-passes from one tree to the next, a ``DLLx1_ASAP7_75t_R`` latch, open while the
-launching clock is low, is placed at the last flop of the old tree. Chain
-``i`` starts at ``scan_in[i]`` and ends at ``scan_out[i]``, which replaces the
-constant that the RTL drives there. Synchronizers never enter a chain, so no
-chain ends on a synchronizer's first stage. The flow knows a synchronizer by
-its instance name, so every instance of ``hll_sync`` and ``hll_reset_sync`` must
-be named ``u_*sync*``. The flops of ``u_clk_switch`` stay out of the chains too.
+looking through the clock gates, which are open in shift and balanced into
+their tree. It orders each group in a serpentine over 16 horizontal bands, puts
+the largest group first and cuts the order into 16 chains of equal length.
+Where a chain passes from one tree to the next, a ``DLLx1_ASAP7_75t_R`` latch,
+open while the launching clock is low, is placed at the last flop of the old
+tree. Chain ``i`` starts at ``scan_in[i]`` and ends at ``scan_out[i]``, which
+replaces the constant that the RTL drives there. Synchronizers never enter a
+chain, so no chain ends on a synchronizer's first stage. The flow knows a
+synchronizer by its instance name, so every instance of ``hll_sync`` and
+``hll_reset_sync`` must be named ``u_*sync*``. The flops of ``u_clk_switch``
+stay out of the chains too.
 
 Clock trees
 -----------
@@ -192,16 +194,32 @@ register   ``u_cfg_clk_mux.u_nand_out``    ``clk_cfg``, ``clk_cfg``, ``clk_scan`
 
 The trees are built of SLVT buffers (``BUFx4`` to ``BUFx16f``, with
 ``BUFx16f`` at the root) under a skew bound of 40 ps, and clock wires are
-estimated on M5 while the tree is built. The settings are in
-``flow/settings_backend.tcl``.
+estimated on M5 while the tree is built. Every clock pin is aimed at a slew of
+54 ps, 10% inside the sign-off limit of 60 ps at TT. The trees are built at SS,
+where the same edge is slower, so the margin at TT is larger still. The
+settings are in ``flow/settings_backend.tcl``.
+
+The 48 clock gates (Hobby-LL clocking, reset and test, section Clock trees)
+are taken in SLVT like the tree's buffers, and each starts a tree of its own,
+which is built first. The trees
+from the three roots are built next. They take each gate as a sink with the
+delay of its own tree behind it, which balances the gated registers against
+the ungated ones.
 
 The memory clock pins are taken off their nets before the trees are built, so
-that no separate macro tree is made, and each is then hung on the nearest leaf
-of its own tree that has no memory pin yet. A leaf's latency matches that of
-the registers around it, so the macro is clocked with them. Two memory pins on
-one leaf slowed its edge past the sign-off limit of 60 ps at TT (run 07). A
-register file has its write clock on the tree of the writing domain and its
-read clock on the tree of the reading domain.
+that no separate macro tree is made. Once the trees stand, each memory clock
+pin gets a clock buffer of its own (``BUFx12f_ASAP7_75t_SL``), placed 2 um
+outside the macro's pin edge at the height of the pin. The buffer is fed from
+the net of the pin's own tree whose arrival, with the buffer's delay of about
+42 ps at SS and 0.3 ps for each micron of wire, brings the memory in 25 ps
+ahead of the mean arrival at that tree's registers. Its 50 ps input hold then
+needs a hold buffer on few inputs, and its read data leaves earlier. Hung on a
+leaf, a memory pin needed two hold buffers on most inputs and slowed that
+leaf's edge, and a fixed feed one or two levels above the leaf brought the
+memories in anywhere from 150 ps early to 60 ps late, because the tree's depth
+and the wire to the buffer vary from pin to pin (runs 10 and 11 in runs/). The flow
+prints each memory's arrival against its aim. A register file has its write clock on the tree of the writing
+domain and its read clock on the tree of the reading domain.
 
 Before the trees are built, every input and output port gets a buffer of its
 own, because the sign-off command wants a buffer between each port that
@@ -216,8 +234,11 @@ Once the trees stand, ``clock_tree_built`` is set and the constraints of all
 three modes are read again, so that the port delays count from the registers'
 mean clock arrival. The stage then repairs slew and capacitance (which also
 gives ``scan_en`` a buffer tree), setup, and hold with a margin of 15 ps, in six
-scenes at once: each mode at SS and at FF. The kit has a single set of RC
-values, so the fast scenes use the same wires as the slow ones. Hold between
+scenes at once: each mode at SS and at FF. The ``shift`` scenes leave
+``scan_en`` free, so that the registers behind the clock gates are timed and
+repaired too (Hobby-LL constraints, section Using the constraints). The kit
+has a single set of RC values, so the fast scenes use the same wires as the
+slow ones. Hold between
 the trees in ``shift`` is closed in the ``shift`` scene at FF.
 
 Routing
@@ -268,27 +289,52 @@ without a layout stops the merge.
 Hand-off views
 --------------
 
-``make views`` writes the views that a parent level needs into
-``build/hobby_ll/views``.
+``make views`` builds the views that a parent level needs from the final
+layout into ``build/hobby_ll/views``.
 
-====================================  ==============================================
-File                                  Contents
-====================================  ==============================================
-``hobby_ll.lef``                      abstract, every layer in use blocked
-``hobby_ll.spef``                     parasitics of the final layout
-``hobby_ll_MODE.sdc``                 constraints of each mode behind the trees
-``hobby_ll_MODE_SS.lib``,             timing view of each mode at each corner
+========================================  ==============================================
+File                                      Contents
+========================================  ==============================================
+``hobby_ll.lef``                          abstract with the VDD and VSS pins, M1 to M7
+                                          blocked over the whole outline
+``hobby_ll_SS.spef``,                     parasitics of each corner, from the sign-off
+``hobby_ll_FF.spef``                      command's extraction of ``final.def``
+``hobby_ll_MODE_SS.lib``,                 timing view of each mode at each corner
 ``hobby_ll_MODE_FF.lib``
-``hobby_ll.v``                        netlist
-``pins_phy.txt``, ``pins_mesh.txt``   pin, edge, layer and position of the PHY and
-                                      mesh ports, from ``final.def``
-====================================  ==============================================
+``hobby_ll_MODE_SS.sdc``,                 constraints of each mode at each corner, as
+``hobby_ll_MODE_FF.sdc``                  its timing view was timed with them
+``hobby_ll.v``                            netlist, a copy of ``final.v``
+``pins_phy.txt``, ``pins_mesh.txt``       pin, edge, layer and position of the PHY side,
+                                          and of the mesh side and the west edge
+========================================  ==============================================
+
+The parasitics come from a run of the sign-off command that stops after
+extraction, on a copy of the sign-off configuration that reads ``final.def``.
+The platform's rule file gives the vias a lower resistance, and the clock
+trees read about 40% short with it. The build stops if the abstract lacks a VDD
+or VSS pin, and the pin tables are written only after ``scripts/pin_order.py``
+has passed on ``final.def``.
 
 Each timing view is written in a session of its own with only its corner's
-libraries loaded. With both loaded, the fast view would take the slow corner's
-clock-to-output delays and hide hold misses at the parent. The views are timed
-from copies of the constraints without their ``set_driving_cell`` lines,
-because the driving cell of the clock ports would count into every arc.
+libraries and parasitics loaded. With both corners loaded, the fast view would
+take the slow corner's clock-to-output delays and hide hold misses at the
+parent. The views are timed from copies of the constraints without their
+``set_driving_cell`` lines, because the driving cell of the clock ports would
+count into every arc. The port delays of each SDC file count from the register
+nearest the mean clock arrival at its corner. The ``shift`` views are timed with
+``scan_en`` free, because the timer passes no rising edge through a clock gate
+whose test enable is held at 1, while their SDC files keep ``scan_en`` at 1.
+
+Run ``make handoff`` once the layout signs off and before you commit it. It
+brings the views and the switch results up to date and copies the files that
+integration reads into ``handoff/``: the abstract, the Liberty and SDC files,
+the two pin tables and ``switch_results.txt``. The netlist and the parasitics
+stay in the build folder. The first line of every copied file names the make
+target that wrote it, and the copy stops on a file without that line. Every
+sign-off run compares each file in ``handoff/`` with the one just built, and
+``make signoff`` builds the views and the switch results ahead of that run.
+How the parent uses the views is described in Hobby-LL integration, section
+Hand-off views.
 
 ``make final-picture`` draws ``build/hobby_ll/final.png`` from the final DEF.
 
