@@ -10,16 +10,16 @@ hobby_ll,bench_rx_line_rate_gbps,153.18
 hobby_ll,bench_tx_flit_pct,100
 hobby_ll,bench_tx_line_rate_gbps,150.29
 hobby_ll,bench_window_ns,2664
-hobby_ll,cell_area_um2,7112.93
-hobby_ll,core_area_um2,19900.7
-hobby_ll,die_area_um2,21212.7
-hobby_ll,excepted_endpoints,34352
-hobby_ll,exceptions,51
-hobby_ll,hold_slack_ns,0.007859
+hobby_ll,cell_area_um2,6715.81
+hobby_ll,core_area_um2,19270.2
+hobby_ll,die_area_um2,20560.4
+hobby_ll,excepted_endpoints,41476
+hobby_ll,exceptions,53
+hobby_ll,hold_slack_ns,0.011864
 hobby_ll,max_delays_ns,19.1111
 hobby_ll,period_ns,0.8889
-hobby_ll,power_mw,116.525
-hobby_ll,setup_slack_ns,0.031193
-hobby_ll,synth_cells,39402
-hobby_ll,timed_endpoints,61036
-hobby_ll,wire_length_um,374614
+hobby_ll,power_mw,113.23
+hobby_ll,setup_slack_ns,0.027874
+hobby_ll,synth_cells,35195
+hobby_ll,timed_endpoints,61291
+hobby_ll,wire_length_um,356503
