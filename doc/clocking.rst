@@ -60,6 +60,14 @@ scanned and are reset, to ``clk_lnk_f``, only while ``rst_lnk_n`` and
 ``rst_cfg_n`` are both asserted, so a reset of one domain alone never changes
 the rate.
 
+Synthesis warns that ``en_f_q`` and ``en_r_q`` reach the link clock through
+gates and that a simulator may then see registers of the same edge race. Each
+enable changes only on the falling edge of its own clock, while its NAND2
+holds its input of the NAND3 high, so the change makes no edge of the link
+clock in the same time step. The switch results of the hand-off (the switch's
+own cells with the layout's delays, and two blocks on the RTL) show no pulse
+under 355.6 ps and no lost message in 200 switches.
+
 The switch uses plain logic cells rather than an integrated clock gate, because
 static timing analysis passes no rising edge through a clock gate whose enable
 is held at 1, and that would leave the link tree unclocked in analysis.

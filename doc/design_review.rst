@@ -140,3 +140,65 @@ fixed in the specification.
      - The receive data port has ``mesh_rx_data_poison``, and the receive data queue keeps one poison flag per line in flops.
      - ``reset_mesh``, ``reset_link``
      - closed: ``reset_mesh`` and ``reset_link`` pass
+
+Review of the first full pass
+-----------------------------
+
+The first layout at full size passed 27 checks of a whole sign-off run but was
+not signed off. Each finding below gave the change that it names, and the run
+or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 22 8
+
+   * - Finding
+     - Case
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - No single sign-off run said SIGNOFF PASS, and ``make signoff`` had never run end to end from a clean checkout.
+     - ``make signoff`` builds the layout, the views and the switch results and then runs the sign-off command with ``--release``. It was run from a clean checkout with an empty build folder.
+     - run 12: ``make signoff`` from a clean checkout of commit c2ddf5f
+     - closed: SIGNOFF PASS with ``--release``, 31 checks passed
+   * - P2
+     - The README named ``signoff/pending``, which did not exist.
+     - The README states what is open from the final run. ``signoff/pending`` exists only if an item is open.
+     - README, run 12: ``make signoff`` from a clean checkout of commit c2ddf5f
+     - closed: nothing is open, and ``signoff/pending`` is absent
+   * - P3
+     - The register block and the mesh data registers used load enables, not clock gates, because gated writes had been lost in simulation for no known reason.
+     - The committed gate model and the kit's were tried in both simulators and lose no write. A write is lost only when the gated clock is updated as a nonblocking assignment, after the registers on the ungated clock have taken their new values, so the gated register samples data launched at the same edge. 48 ``hll_icg`` gates now clock the register groups and the mesh stage, beat, header and line buffers, with the test enable on ``scan_en``. The trees behind the gates are built first and balanced into their root's tree.
+     - ``registers``, ``reset_cfg``, ``reset_mesh``, ``reset_link`` (a write in the first clock after each reset, back-to-back writes), own clock-tree check, run 12: ``make signoff`` from a clean checkout of commit c2ddf5f
+     - closed: every run passes, mesh tree 255.9 ps and skew 69.6 ps at worst, workload power 116.5 mW before and 113.2 mW after
+   * - P4
+     - The clock-pin slew at TT was 58.9 ps against 60 ps.
+     - Each memory clock pin has a buffer of its own, so no leaf drives a memory pin, and the tree aims every clock pin at 54 ps.
+     - ``make clock-slew``, sign-off ``clocks``, run 12: ``make signoff`` from a clean checkout of commit c2ddf5f
+     - closed: 27.1 ps at TT, 55% inside the limit
+   * - P5
+     - Hold repair added about 8% of the cells.
+     - The largest class was the memory inputs. Each memory is now clocked from a net that brings it in ahead of its registers, and the chain ports carry a hold waiver in the functional modes, where ``scan_en`` is low.
+     - ``make hold-classes``, run 10, run 12: ``make signoff`` from a clean checkout of commit c2ddf5f
+     - closed: 3,763 to 1,602 at the tree stage, 30 of 1,652 memory inputs with a buffer; the scan hops within a tree remain (run 12)
+   * - P6
+     - The final record showed no paths.
+     - The record of the final run gives the worst setup path of each mode at SS and the worst hold path at FF, what limits each, and what would be tried next.
+     - run 12: ``make signoff`` from a clean checkout of commit c2ddf5f
+     - closed: the record of run 12
+   * - P7
+     - The CRC matrix was written twice, in ``hll_rx_front`` and ``hll_tx_crc``.
+     - Both call ``crc16_update`` in the package.
+     - equivalence proof of the placed netlist, bench
+     - closed: proved equal, all runs pass
+   * - P8
+     - The specification counted its size before the clock trees, while the estimate of 50,000 counts the placed instances of the final layout.
+     - The specification and the README give the placed instances of the final layout.
+     - run 12: ``make signoff`` from a clean checkout of commit c2ddf5f
+     - closed: 42,119 standard cells and 13 macros
+   * - P9
+     - The record did not name the checks that the sign-off command marked not applicable.
+     - The record of the final run names each, with the command's reason.
+     - run 12: ``make signoff`` from a clean checkout of commit c2ddf5f
+     - closed: frozen, antenna and levels, in the record of run 12

@@ -25,13 +25,14 @@ the width to whole sites of 0.054 um. The die adds a margin of 2.16 um (eight
 rows) on every side, so the core corner lies on both the row and the site grid.
 
 ==========================================  ====================
-Figure (``STAGE_DEPTH`` = 6, run 08)        Value
+Figure (``STAGE_DEPTH`` = 6, run 12)        Value
 ==========================================  ====================
-Standard cells after synthesis              5,667.0 um2
+Standard cells after synthesis              5,338.5 um2
 Macros (3 x 702.2 + 5 x 280.9 + 5 x 234.1)  4,681.6 um2
-Core, 369 rows of 3,699 sites               199.746 x 99.630 um
+Core, 364 rows of 3,631 sites               196.074 x 98.280 um
 Starting utilization                        52.00%
-Die                                         204.066 x 103.950 um
+Die                                         200.394 x 102.600 um
+Die area, goal at most 21,300 um2           20,560 um2
 ==========================================  ====================
 
 The floorplan follows the netlist, so it resizes itself as the RTL changes. The

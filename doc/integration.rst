@@ -2,76 +2,179 @@ Hobby-LL integration
 ====================
 
 Hobby-LL is one hardened block, ``hobby_ll``, signed off flat. The processor has
-four links, and you place one copy of the block for each link beside its PHY.
-The copies are identical, and each has its own register port, clocks and
-resets. The port rules are given in Hobby-LL interface, and the outline and its
-sizes in Hobby-LL floorplan.
-
-Placement and pins
-------------------
-
-The block is a rectangle of about 2:1. Place it with its south edge toward the
-die edge and its east edge toward the PHY's analog column, so that every wide
-bus leaves on the north edge.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 45 20 35
-
-   * - Pins
-     - Edge
-     - Order
-   * - ``phy_rx_valid``, ``phy_rx_flit``, ``phy_tx_valid``, ``phy_tx_flit``
-     - north, east end
-     - receive and transmit interleaved by slot
-   * - ``mesh_rx_*``, ``mesh_tx_*``
-     - north, west end
-     - byte-lane order, receive and transmit by byte lane
-   * - ``clk_lnk_f``, ``clk_lnk_r``, ``rst_lnk_n``
-     - north-east corner
-     -
-   * - ``clk_mesh``, ``rst_mesh_n``
-     - north-west corner
-     -
-   * - ``cfg_*``, ``clk_cfg``, ``rst_cfg_n``
-     - west
-     -
-   * - ``test_mode``, ``scan_en``, ``clk_scan``, ``scan_in``, ``scan_out``
-     - west
-     -
-
-The PHY pin order interleaves the receive and transmit buses slot by slot (the
-bit groups of the three 48-bit slots, then the control and CRC fields), so that
-each group of the PHY's flit lines up with the block's. The mesh pin order puts
-each byte lane of the receive and transmit buses side by side. Both orders are
-delivered as files, and your PHY and mesh stop should follow them. The block
-routes its signals on M1 to M7.
+four links, and you place one copy of the block beside each link's PHY. The
+copies are identical, and each has its own register port, clocks and resets.
+The port rules are given in Hobby-LL interface, and the outline and its sizes
+in Hobby-LL floorplan.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from one routed layout.
+Every view is built by ``make views`` from one final layout. ``make handoff``
+brings the views and the switch results up to date, checks that the first line
+of each file names the make target that wrote it, and copies the files that
+differ by release into ``handoff/``. The sign-off run compares each committed
+file with a fresh build.
 
-==============================  =================================================================
-View                            Contents
-==============================  =================================================================
-GDS                             the merged layout of the block
-LEF                             outline, pins and routing obstructions
-Liberty                         timing model for each mode (``func_f``, ``func_r``, ``shift``) at
-                                the SS and FF corners
-netlist                         Verilog netlist of the routed block, scan chains included
-SPEF                            extracted parasitics at maximum and minimum RC
-SDC                             constraints for each mode
-pin orders                      the PHY pin order and the mesh pin order
-switch simulation results       200 rate switches at random phase under traffic, with the
-                                shortest pulse at the switch output and the flits lost
-==============================  =================================================================
+============================================  ==================================================
+File                                          Contents
+============================================  ==================================================
+``handoff/hobby_ll.lef``                      outline, signal pins, the VDD and VSS pins, and
+                                              obstructions on M1 to M7 over the whole outline
+``handoff/hobby_ll_MODE_SS.lib``,             timing model of each mode (``func_f``, ``func_r``,
+``handoff/hobby_ll_MODE_FF.lib``              ``shift``) at the SS and FF corners, six files
+``handoff/hobby_ll_MODE_SS.sdc``,             the constraints that each model was timed with
+``handoff/hobby_ll_MODE_FF.sdc``
+``handoff/pins_phy.txt``                      side, layer and place of every PHY-side pin
+``handoff/pins_mesh.txt``                     the same for the mesh side and the west edge
+``handoff/switch_results.txt``                200 rate switches at random phase: the shortest
+                                              pulse of the switch's own cells with the
+                                              layout's delays, and the messages lost by two
+                                              blocks under traffic on the RTL
+``build/hobby_ll/final.gds``                  the merged layout (``make gds``)
+``build/hobby_ll/views/hobby_ll.v``           netlist of the routed block, scan chains included
+``build/hobby_ll/views/hobby_ll_SS.spef``,    parasitics of the final layout at each corner
+``build/hobby_ll/views/hobby_ll_FF.spef``
+============================================  ==================================================
 
-The SRAM macros have a typical timing view only, so their arcs in the SS and FF
-models carry a 10% derate and are estimates.
+Each timing model is written in a session of its own with only its corner's
+libraries loaded, because with both loaded the FF model would take the SS
+clock-to-output delays and hide hold misses at your level. The models are
+timed from constraints without ``set_driving_cell``, since a driving cell on
+the clock ports would count into every arc, and your own cells drive the
+ports. The port delays in each SDC file count from the clock pin of the
+register nearest the mean clock arrival at that corner, and only that pin and
+the library list differ between the SS and FF files of a mode.
 
-Clocks at the boundary
-----------------------
+The models are timed on the sign-off command's own extraction of the final
+layout, one SPEF for each corner. The kit has a single set of RC values, so
+both files describe the same wires. The platform's own rule file gives the vias
+a lower resistance, and clock trees extracted with it read about 40% short.
+
+The models leave out every exception given with ``-to`` or ``-through``, which
+includes the bounds on ``scan_out`` and the bounds between clocks. An arc that
+one of them relaxes inside the block therefore reads tighter in the model than
+in the block's own sign-off.
+
+Placing the copies
+------------------
+
+Place each copy with its south edge toward the die edge and its east edge
+toward its PHY's analog column, so that every wide bus leaves on the north
+edge. Where a PHY lies west of its copy, mirror the copy about its vertical
+axis (MY). Where the die edge lies north of it, mirror it about its horizontal
+axis (MX), or turn it by 180 degrees if both apply. Do not turn a copy by 90
+degrees, because its M7 supply pins would then run parallel to your M8 straps.
+
+The north pins are M5 stubs centered on x = 0.012 + n x 0.048 um from the block
+origin, and the west pins are M4 stubs centered on y = 0.012 + n x 0.048 um,
+which are the block's own M5 and M4 tracks. A mirrored copy stays on your
+tracks only if its origin is chosen for its orientation. With your vertical M5
+tracks at ``t5 + k x 0.048`` um, your horizontal M4 tracks at
+``t4 + k x 0.048`` um, and the width ``W`` and height ``H`` from the SIZE line of
+the LEF, place the origin as follows (all values modulo 0.048 um):
+
+===========  ======================  ======================
+Orientation  Origin x                Origin y
+===========  ======================  ======================
+R0           t5 - 0.012              t4 - 0.012
+MY           t5 + 0.012 - W          t4 - 0.012
+MX           t5 - 0.012              t4 + 0.012 - H
+R180         t5 + 0.012 - W          t4 + 0.012 - H
+===========  ======================  ======================
+
+The LEF blocks M1 to M7 over the whole outline, so you can route over the
+block on M8 and M9 only. The block's parasitics count no metal above M7, so
+dense M8 routing over a copy adds coupling that its models do not contain. The
+outer 2.16 um of the outline holds pins but no cells. Leave a routing channel
+north of each copy, because 1,018 of its pins leave on the north edge, and
+keep macros out of it.
+
+Pins
+----
+
+=================================================  =====  ===========================================
+Pins                                               Edge   Order
+=================================================  =====  ===========================================
+``clk_lnk_f``, ``clk_lnk_r``, ``rst_lnk_n``        north  at the north-east corner
+PHY flit buses and valids                          north  west of the link clocks: for each field
+                                                          (CRC, control with the valid, slot 0,
+                                                          slot 1, slot 2) the receive bits, then the
+                                                          transmit bits, highest bit first
+``clk_mesh``, ``rst_mesh_n``                       north  at the north-west corner
+mesh handshakes                                    north  east of the mesh clock, receive then
+                                                          transmit
+mesh header and data buses                         north  byte lanes from 0 upward, receive lane then
+                                                          transmit lane, headers before data
+register port, ``clk_cfg``, ``rst_cfg_n``          west   from the port band downward
+test pins, ``scan_in[i]`` beside ``scan_out[i]``   west   below the register port
+=================================================  =====  ===========================================
+
+``handoff/pins_phy.txt`` lists the PHY side from the north-east corner
+westward, and ``handoff/pins_mesh.txt`` lists the mesh side from the
+north-west corner eastward and then the west edge from the top down. Each row
+gives the pin, its edge, its layer and the center of its shape in um from the
+block origin in R0. Lay out your PHY and mesh stop pins in the same order, and
+for a mirrored copy mirror the coordinates with it. North pins are on M5 at a
+pitch of 0.144 um and west pins on M4 at 0.384 um.
+
+``make views`` writes the tables only after ``scripts/pin_order.py`` has checked
+the order on the final DEF, and ``make check-pins`` runs the same check on its
+own.
+
+Clocks
+------
+
+Each tree starts at the gate that merges its clocks, and the port budgets count
+from the mean clock arrival at the block's registers. Build the PHY's and the
+mesh stop's trees to match the arrivals that the Liberty views and the SDC
+files of the hand-off give, or the port budgets do not hold. The Liberty models give the same clock paths as
+``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 28 14 18 10
+
+   * - Clock
+     - Source
+     - Tree in the block, from
+     - Tree to match
+     - Latest sink, SS / FF (ps)
+     - Limit on the latest sink
+   * - ``clk_lnk_f``
+     - PHY PLL, 1.125 GHz
+     - link, ``u_clk_switch.u_nand_out``
+     - PHY
+     - 280.0 / 168.3
+     - 380 ps
+   * - ``clk_lnk_r``
+     - PHY PLL, 750 MHz
+     - link, ``u_clk_switch.u_nand_out``
+     - PHY
+     - 280.1 / 168.7
+     - 380 ps
+   * - ``clk_mesh``
+     - mesh stop, 1.0 GHz
+     - mesh, ``u_mesh_clk_mux.u_nand_out``
+     - mesh stop
+     - 255.9 / 155.2
+     - 350 ps
+   * - ``clk_cfg``
+     - register network, 200 MHz
+     - register, ``u_cfg_clk_mux.u_nand_out``
+     - register network
+     - 233.7 / 144.0
+     - none
+   * - ``clk_scan``
+     - tester, 100 MHz
+     - all three trees, in ``shift``
+     - tester
+     - 286.8 / 173.8
+     - none
+
+The latest sinks come from the project's own clock-tree check on the
+released layout with the sign-off command's parasitics (run 12 in runs/).
+In ``shift`` the three trees end within 19 ps of each other at SS.
 
 Both link clocks must run while either is selected, during reset included. The
 switch's synchronizers run on both, and a change of rate cannot finish while
@@ -79,12 +182,6 @@ one of them is stopped. Each link clock's high and low phases must each be at
 least 40% of its period, because the switch output is never shorter than the
 shortest phase of its inputs, and the specification requires the shortest
 pulse to be at least 40% of the fast period.
-
-The port budgets count from the mean clock arrival at the block's registers.
-The block's link tree stays under 380 ps from either link clock pin and its mesh
-tree under 350 ps, and you must match these insertion delays in the PHY's and
-the mesh stop's trees, or the port budgets do not hold. The clock figures and
-port delays are given in Hobby-LL clocking, reset and test.
 
 In functional use, hold ``test_mode`` and ``scan_en`` low. ``clk_scan`` is
 needed only for test.
@@ -94,50 +191,46 @@ Resets
 
 The three resets are active low and are asserted asynchronously. Each is
 released through a synchronizer in its own domain, and the flops behind the
-synchronizers reset synchronously. Hold each reset asserted, with the clocks of
-its domains running, for at least four clocks of the slowest of those clocks
-(20 ns for ``rst_cfg_n``, whose clock runs at 200 MHz).
+synchronizers reset synchronously, so the clocks of a reset's domains must run
+while it is asserted. Hold a reset for at least four periods of the slowest
+clock that it reaches.
 
-At power-on, assert all three resets together. The rate-select flop, the clock
-switch and the link's shadows of the registers are reset only while
-``rst_lnk_n`` and ``rst_cfg_n`` are both asserted, and that brings the block up
-on ``clk_lnk_f`` with the reset credit limits. After power-on, you can assert any
-reset alone. The outcome for each is given in Hobby-LL interface, section
-Resets.
+================  =========================================  ==================
+Reset alone       Clocks that must run                       Shortest assertion
+================  =========================================  ==================
+``rst_lnk_n``     the selected link clock and ``clk_mesh``   5.4 ns
+``rst_mesh_n``    ``clk_mesh`` and the selected link clock   5.4 ns
+``rst_cfg_n``     ``clk_cfg``                                20 ns
+================  =========================================  ==================
 
-Each end of a link sends a RETRY_REQ again when no REPLAY_START arrives within
-RETRY_TIMEOUT link clocks, and a repeated request restarts the peer's replay.
-RETRY_TIMEOUT must therefore be longer than the round trip, which is about
-``2L + 10`` link clocks for a one-way PHY and channel latency of ``L`` link
-clocks. The ten clocks are the receive paths of both blocks and the transmit
-path of the peer. The reset value of 128 covers ``L`` up to about 55. A latency
-that is fixed in nanoseconds takes fewer link clocks in ``func_r``, so a value
-chosen for ``func_f`` also holds in ``func_r``.
+The link and mesh resets both reach the two-clock queues, whose sides run on
+the link clock and on ``clk_mesh``, so 5.4 ns, a little over four periods of
+``clk_lnk_r``, covers either rate. What each reset alone does to the messages in flight, and
+when each port accepts its first transfer, is given in Hobby-LL interface,
+section Resets.
 
-Power
------
-
-The block is signed off with the whole static IR-drop limit of 3% on each rail,
-from its own straps on M7 down to its cells. None of it is left for the grid
-above the block, so any drop in your grid ahead of those straps adds to the
-block's drop and must be budgeted at chip level. The power figures assume 2.5 mW
-for each retry SRAM and 1.5 mW for each register file, plus the logic at the
-activity of the testbench's workload run.
+At power-on, assert all three resets together, with every clock running, for
+at least 20 ns. The rate-select flop, the clock switch and the link's shadows
+of the registers are reset only while ``rst_lnk_n`` and ``rst_cfg_n`` are both
+asserted, and that brings the block up on ``clk_lnk_f`` with the reset credit
+limits. After power-on, you can assert any reset alone, and a reset alone never
+changes the rate. A link reset at one end is a peer reset at the other, with
+the loss given under known limits below.
 
 Programming
 -----------
 
 Program the credit limits before the link is released, because each receiver
-grants credits from its limits as soon as the link is ACTIVE. Bring a link up as
-follows at both of its ends:
+grants credits from its limits as soon as the link is ACTIVE. The register port
+is a four-phase handshake (Hobby-LL interface, section Register port). Bring a
+link up as follows at both of its ends:
 
 1. Assert ``rst_lnk_n``, ``rst_mesh_n`` and ``rst_cfg_n``, with every clock
    running.
 2. Release ``rst_cfg_n``.
 3. Write CREDIT_LIMIT for each pool that should differ from its reset value.
    For every class ``c``, the limits of pools ``c``, ``6 + c`` and 12 must add up
-   to at most 21, the size of a receive header region. The receive data regions
-   of 32 lines then cover every data class.
+   to at most 21, the size of a receive header region.
 4. Write RETRY_TIMEOUT if the round trip needs more than 128 link clocks.
 5. Write 1 to CTRL bit 0 if the PHY starts in mode R.
 6. Release ``rst_lnk_n`` and ``rst_mesh_n``, in either order.
@@ -147,6 +240,82 @@ Write the same credit limits at both ends. A transmitter treats a grant that
 would raise a pool above its own limit as a protocol error, clips it and counts
 it in ERR_PROTO, so a lower limit at one end loses the difference for good.
 
-To change the rate, write CTRL bit 0 at both ends while the PHY changes the lane
-rate. STATUS bit 3 shows the rate in use. Flits lost while the clock changes are
-replayed, and the errors show in ERR_CRC and ERR_RETRY.
+RETRY_TIMEOUT must be longer than the round trip, which is about ``2L + 10``
+link clocks for a one-way PHY and channel latency of ``L`` link clocks. The
+reset value of 128 covers ``L`` up to about 55. A latency that is fixed in
+nanoseconds takes fewer link clocks in mode R, so a value chosen for mode F also
+holds in mode R.
+
+To change the rate of a running link:
+
+1. Keep both link clocks running.
+2. Write CTRL (0x01) bit 0 at both ends, 1 for ``clk_lnk_r`` or 0 for
+   ``clk_lnk_f``, while the PHY changes the lane rate.
+3. Read STATUS (0x02) until bit 3 shows the new rate. The switch follows CTRL a
+   few link clocks after the write.
+4. Read ERR_CRC and ERR_RETRY if you need the count of flits that were lost
+   while the clock changed. They are replayed, and the link stays ACTIVE.
+
+If you write CTRL again during a change, the last write wins.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, whose pins are its M7 straps:
+0.544 um wide, a VDD and a VSS strap 0.128 um apart in each pair, one pair every
+10.8 um across the core, and running the full height of the core. The block's
+grid also has rails on M1 and M2 and straps on M5 and M6, as given in Hobby-LL
+floorplan, section Power grid, but only the M7 straps are pins.
+
+Meet the block with horizontal M8 straps that cross its M7 pins, and put an
+M7-to-M8 via at each crossing, with a grid of its own for the block instances
+that connects only M7 to M8. Put no supply metal of your own on M1 to M7 over a
+copy.
+
+The block is signed off with its M7 straps held at the supply along their
+whole length, so the drop along those straps between your M8 straps, and every
+drop ahead of them, belongs to your grid. The static IR-drop limit is 3% on each
+rail for the whole path from your supply to the block's cells, and the block
+takes the share in the table.
+
+===========================================  ====================  ===========
+Figure                                       Previous layout       This
+                                             (run 09)              release
+                                                                   (run 12)
+===========================================  ====================  ===========
+static IR drop in the block, each rail       2.76% (19.3 mV)       2.75%
+                                                                   (19.3 mV)
+left for your grid ahead of the M7 pins      0.24% (1.7 mV)        0.25%
+                                                                   (1.7 mV)
+power of one copy                            116.5 mW              113.2 mW
+===========================================  ====================  ===========
+
+The power figures assume 2.5 mW for each retry SRAM and 1.5 mW for each
+register file, plus the logic at the activity of the testbench's workload run.
+
+Estimates and known limits
+--------------------------
+
+The three memories have a typical Liberty view only: ``fakeram_256x64`` (the
+three retry SRAMs), ``fakeregfile_128x64`` (the five receive banks) and
+``fakeregfile_64x64`` (the five transmit banks). The flow reads that one view at
+SS and at FF alike, and the constraints derate the memories' cell delays by
+0.90 and 1.10 in place of the 0.95 and 1.05 of the other cells. The following
+figures therefore rest on the typical view and are estimates:
+
+- the block's own setup and hold slack on every path into or out of a memory,
+- the input arcs of the ``shift`` models that end at the memories' enable and
+  address pins, because every port is timed against ``clk_scan`` there,
+- the memories' power, which is the assumed figure above and not a reading.
+
+In ``func_f`` and ``func_r`` no path runs from a port to a memory or from a
+memory to a port, so the functional models rest on the standard cells' own SS
+and FF views.
+
+The memories have no layout in the platform, so they stand as empty cells in
+the GDS, and your merge must allow ``fakeram_*`` and ``fakeregfile_*`` to be
+empty.
+
+A peer reset drops up to four flits that the transmitter had picked but not yet
+sent, with their headers, and counts them in ERR_LOST together with its
+unacknowledged flits.

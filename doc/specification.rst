@@ -17,12 +17,16 @@ and the credit rules below are this block's own.
 Size
 ----
 
-The block was first estimated at about 50,000 placed instances. Built from
-this specification it synthesizes to 35,155 cells with ``STAGE_DEPTH`` = 4
-and 37,379 cells with 6, and places as about 42,800 and 45,300 instances
-(macros, taps and scan included, before clock trees and repair), as run 04
-in runs/ records them. The largest accepted depth, 6, is the nearest to the estimate, so it is the built value,
-and the planned size is about 45,000 placed instances before the clock trees.
+The block was first estimated at about 50,000 placed instances of the final
+layout. Built from this specification with ``STAGE_DEPTH`` = 6, the largest
+accepted depth and the nearest to the estimate, the final layout holds 42,119
+standard cells and 13 macros, 42,132 placed instances in all, counted without
+taps and fill (run 12 in runs/). Synthesis gives 35,195 cells, as the sign-off
+command counts them. The layout of
+run 08, before the clock gates, held 48,103 standard cells. The gates replaced
+the load-enable multiplexers of about 2,800 register bits, and the memory
+clocks removed about 2,000 hold buffers. No logic was added to reach the
+estimate.
 
 Message classes and headers
 ---------------------------

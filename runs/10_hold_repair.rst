@@ -29,20 +29,20 @@ as every other asynchronous input does.
 
 All three rows start from the same placed database.
 
-=============================  ========  ===============  ===============
-Hold buffers at the tree stage  before   feed one level   feed two levels
-                                          above the leaf   above the leaf
-=============================  ========  ===============  ===============
-memory inputs                   1,919     1,599            62
-functional                      1,409     1,497            1,350
-scan shift within one tree      221       178              198
-port inputs                     132       141              115
-port outputs                    28        16               31
-``scan_in`` ports               186       12               9
-scan shift between trees        0         0                0
-total (the stage's own count)   3,763     3,268            1,763
-worst setup slack, SS           +11.0 ps  +21.3 ps         +19.7 ps
-=============================  ========  ===============  ===============
+================================  ========  ===============  ===============
+Hold buffers at the tree stage    before    feed one level   feed two levels
+                                            above the leaf   above the leaf
+================================  ========  ===============  ===============
+memory inputs                     1,919     1,599            62
+functional                        1,409     1,497            1,350
+scan shift within one tree        221       178              198
+port inputs                       132       141              115
+port outputs                      28        16               31
+``scan_in`` ports                 186       12               9
+scan shift between trees          0         0                0
+total (the stage's own count)     3,763     3,268            1,763
+worst setup slack, SS             +11.0 ps  +21.3 ps         +19.7 ps
+================================  ========  ===============  ===============
 
 The count fell by 2,000 and did not move to another class. The functional
 class is now the largest. Sampled paths show most of it bound in ``shift``,

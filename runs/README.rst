@@ -10,3 +10,9 @@ the sign-off command where the note says so. The area is the standard-cell
 area of the netlist as it leaves synthesis, and the overflow is that of global
 placement or, where stated, of the global route. The DRC column counts the
 violations that the router leaves.
+
+Runs 10 and 11 compare variants of the clock-tree stage on one placed
+database, with the stage's own figures on placement estimates. Run 12 is the
+released layout. ``signoff.csv`` holds the figures that the sign-off command
+wrote for that layout with ``--record``, against which every later run is
+compared.

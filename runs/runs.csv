@@ -19,3 +19,4 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,synth_cell_area_um2,time,no
 09_final_signoff,full sign-off,31.2,0.0,7.9,0 after global routing,0,5667.0,2026-12-20 10:20,27 checks pass; crossings failed on a configuration entry since corrected (--only crossings passes); own checks pass
 10_hold_repair,clock trees,19.7,0.0,15.0,,,5667.0,2026-12-20 11:10,RTL of 670e85a; memory clocks from own buffers two levels above the leaf and scan_in hold waived in functional modes: hold buffers 3763 to 1763 at the tree stage
 11_clock_gates,clock trees,28.1,0.0,15.0,,,5338.5,2026-12-20 12:15,RTL of c5f6443 with 48 clock gates; gated trees built first; memory clocks timed 25 ps early; SLVT gates: 3082 hold buffers on the experiments' placed database
+12_release,full sign-off (release),27.9,0.0,11.9,0 after global routing,0,5338.5,2026-12-20 14:41,make signoff from a clean checkout of c2ddf5f; SIGNOFF PASS with --release (31 passed; frozen antenna levels not applicable); own checks and their fault cases pass
