@@ -191,7 +191,7 @@ or test that covers it.
      - The CRC matrix was written twice, in ``hll_rx_front`` and ``hll_tx_crc``.
      - Both call ``crc16_update`` in the package.
      - equivalence proof of the placed netlist, bench
-     - closed: proved equal, all runs pass
+     - closed: proved equal, all runs pass, and the duplicate finder no longer pairs the two files
    * - P8
      - The specification counted its size before the clock trees, while the estimate of 50,000 counts the placed instances of the final layout.
      - The specification and the README give the placed instances of the final layout.
