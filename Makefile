@@ -8,14 +8,16 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-# Design
+# Design and sign-off level: hobby_ll is the base grade, hobby_ll_g12 the 1.25 GHz grade of the same top
 TOP := hobby_ll
-BUILD ?= build/$(TOP)
+LEVEL ?= $(TOP)
+LEVELS := hobby_ll hobby_ll_g12
+BUILD ?= build/$(LEVEL)
 STAGE_DEPTH ?= $(shell sed -n 's/.*parameter int STAGE_DEPTH *= *\([0-9]*\).*/\1/p' rtl/$(TOP).sv)
 RTL := rtl/hll_pkg.sv rtl/$(TOP).sv $(sort $(filter-out rtl/hll_pkg.sv,$(wildcard rtl/hll_*.sv)))
 SDC := constraints/func_f.sdc
 SDC_PARTS := $(sort $(wildcard constraints/*.sdc))
-FLOW_COMMON := flow/settings.tcl flow/load.tcl
+FLOW_COMMON := flow/settings.tcl flow/levels/$(LEVEL).tcl flow/load.tcl
 BACKEND_COMMON := $(FLOW_COMMON) flow/settings_backend.tcl flow/scenes.tcl
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEF := $(foreach flavour,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
@@ -23,8 +25,16 @@ MACRO_LEF := $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
 export FLOW_HOME STAGE_DEPTH
 
 KEYS := $(BUILD)/keys
-SIGNOFF_CONFIG ?= signoff/$(TOP).toml
-SIGNOFF_LIMITS := signoff/$(TOP).limits.toml
+SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
+SIGNOFF_LIMITS := signoff/$(LEVEL).limits.toml
+
+# Take the level's fast link period from its configuration, which the constraints read
+LINK_F_PERIOD_PS := $(shell python3 scripts/level_vars.py $(SIGNOFF_CONFIG) LINK_F_PERIOD_PS)
+ifeq ($(LINK_F_PERIOD_PS),)
+$(error $(SIGNOFF_CONFIG) gives no LINK_F_PERIOD_PS)
+endif
+FLOW_LEVEL := $(LEVEL)
+export LINK_F_PERIOD_PS FLOW_LEVEL
 ECO_SPEF = $(ECO_SIGNOFF)/parasitics/SS.spef
 GDS_ALLOW_EMPTY := fakeram_.*|fakeregfile_.*
 FLOW_ENV = FLOW_NETLIST=$(BUILD)/synth.v FLOW_SDC=$(SDC) FLOW_SDC_DIR=constraints FLOW_OUT_DIR=$(BUILD)
@@ -45,24 +55,29 @@ $(KEYS)/$(1).key: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "key: $(1) changed"; fi
 endef
 
-$(eval $(call content_key,synth,,$(RTL) tools/synth.tcl $(SDC_PARTS),STAGE_DEPTH=$(STAGE_DEPTH) $(SYNTH_SETTINGS)))
+ifeq ($(LEVEL),$(TOP))
+$(eval $(call content_key,synth,,$(RTL) tools/synth.tcl $(SDC_PARTS),STAGE_DEPTH=$(STAGE_DEPTH) LINK_F_PERIOD_PS=$(LINK_F_PERIOD_PS) $(SYNTH_SETTINGS)))
+else
+$(eval $(call content_key,synth,build/$(TOP)/synth.v,$(SDC_PARTS),LINK_F_PERIOD_PS=$(LINK_F_PERIOD_PS)))
+endif
 $(eval $(call content_key,floorplan,$(KEYS)/synth.key,flow/floorplan.tcl flow/macros.tcl flow/pin_rows.tcl flow/pins_phy.tcl flow/pins_mesh.tcl flow/pins_west.tcl $(FLOW_COMMON)))
 $(eval $(call content_key,pdn,$(KEYS)/floorplan.key,flow/pdn.tcl))
 $(eval $(call content_key,scan_swap,$(KEYS)/pdn.key,flow/scan_swap.tcl))
 $(eval $(call content_key,global_place,$(KEYS)/scan_swap.key,flow/place_global.tcl))
 $(eval $(call content_key,scan_stitch,$(KEYS)/global_place.key,flow/scan_stitch.tcl))
 $(eval $(call content_key,detail_place,$(KEYS)/scan_stitch.key,flow/place_detail.tcl))
-$(eval $(call content_key,cts,$(KEYS)/detail_place.key,flow/cts.tcl flow/count_cells.tcl $(BACKEND_COMMON) $(SDC_PARTS)))
+$(eval $(call content_key,cts,$(KEYS)/detail_place.key,flow/cts.tcl flow/count_cells.tcl $(BACKEND_COMMON) $(SDC_PARTS),LINK_F_PERIOD_PS=$(LINK_F_PERIOD_PS)))
 $(eval $(call content_key,route,$(KEYS)/cts.key,flow/route.tcl flow/route_detail.tcl))
-$(eval $(call content_key,eco_parasitics,$(KEYS)/route.key,$(SIGNOFF_CONFIG) $(SIGNOFF_LIMITS)))
+$(eval $(call content_key,eco_parasitics,$(KEYS)/route.key,$(SIGNOFF_LIMITS) $(SDC_PARTS),LINK_F_PERIOD_PS=$(LINK_F_PERIOD_PS)))
 $(eval $(call content_key,eco,$(KEYS)/eco_parasitics.key,flow/eco.tcl flow/route_detail.tcl))
 $(eval $(call content_key,fill,$(KEYS)/eco.key,flow/fill.tcl))
 $(eval $(call content_key,gds,$(KEYS)/fill.key,scripts/def_to_gds.py,$(GDS_ALLOW_EMPTY)))
-$(eval $(call content_key,views,$(KEYS)/fill.key,flow/views.tcl flow/timing_view.tcl flow/load_corner.tcl flow/settings.tcl scripts/pin_order.py $(SDC_PARTS),$$(VIEW_TITLE)))
+$(eval $(call content_key,views,$(KEYS)/fill.key,flow/views.tcl flow/timing_view.tcl flow/load_corner.tcl flow/settings.tcl scripts/pin_order.py $(SDC_PARTS),$$(VIEW_TITLE) LINK_F_PERIOD_PS=$(LINK_F_PERIOD_PS)))
 
 # Keep a copy of the RTL as synthesized, which the equivalence check proves the layout against
 RTL_COPY := $(addprefix $(BUILD)/rtl/,$(notdir $(RTL)))
 
+ifeq ($(LEVEL),$(TOP))
 $(BUILD)/synth.v: $(KEYS)/synth.key
 	@echo "synth: STAGE_DEPTH=$(STAGE_DEPTH)"
 	rm -rf $(BUILD)/stages $(BUILD)/rtl
@@ -70,6 +85,19 @@ $(BUILD)/synth.v: $(KEYS)/synth.key
 	cp $(RTL) $(BUILD)/rtl/
 	$(SYNTHESIZE) $(BUILD) $(STAGE_DEPTH) $(SDC) $(RTL_COPY) 2>&1 | tee $(BUILD)/synth.log
 	@head -4 $(BUILD)/synth_results.txt
+else
+# Start from the base level's synthesized netlist, so that both levels share it and its starting utilization
+$(BUILD)/synth.v: $(KEYS)/synth.key
+	rm -rf $(BUILD)/stages $(BUILD)/rtl
+	mkdir -p $(BUILD)
+	cp -r build/$(TOP)/stages build/$(TOP)/rtl $(BUILD)/
+	cp build/$(TOP)/synth_results.txt $(BUILD)/
+	cp build/$(TOP)/synth.v $@
+	@echo "synth: $@ is the netlist of build/$(TOP)"
+
+build/$(TOP)/synth.v: FORCE
+	$(MAKE) --no-print-directory LEVEL=$(TOP) synth
+endif
 
 $(BUILD)/1_floorplan.odb: $(KEYS)/floorplan.key | $(BUILD)/synth.v
 	$(FLOW_ENV) $(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(BUILD)/1_floorplan.log | grep -E "^(floorplan|pins|macro):"
@@ -156,27 +184,38 @@ $(VIEWS)/$(TOP).lef: $(KEYS)/views.key $(VIEW_SIGNOFF)/report.json | $(BUILD)/10
 	for file in $(SDC_PARTS); do grep -v '^ *set_driving_cell' $$file > $(VIEW_SDC)/$$(basename $$file); done
 	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 	  $(FLOW_ENV) FLOW_VIEW_DIR=$(VIEWS) FLOW_VIEW_SDC_DIR=$(VIEW_SDC) FLOW_VIEW_SPEF=$(VIEWS)/$(TOP)_$$corner.spef \
-	    FLOW_MODE=$$mode FLOW_CORNER=$$corner \
+	    FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_VIEW_NAME=$(LEVEL)_$${mode}_$$corner \
 	    $(LAYOUT) flow/timing_view.tcl > $(VIEWS)/$${mode}_$$corner.log 2>&1 || exit 1; \
 	  grep "^views:" $(VIEWS)/$${mode}_$$corner.log; \
-	  sed -i -e '1i /* $(VIEW_TITLE) */' -e '/generated-by:/d' $(VIEWS)/$(TOP)_$${mode}_$$corner.lib; \
+	  sed -i -e '1i /* $(VIEW_TITLE) */' -e '/generated-by:/d' $(VIEWS)/$(LEVEL)_$${mode}_$$corner.lib; \
 	  sed -i -e '1i # $(VIEW_TITLE)' \
 	    -e '1i # Port delays count from the clock pin of the register nearest the mean clock arrival at this corner.' \
 	    -e '1i # Only that pin (-reference_pin) and the library list differ from the other corner of this mode.' \
 	    -e '1i # Driving cells are left out, because the parent drives these ports with its own cells.' \
-	    -e '/generated-by:/d' $(VIEWS)/$(TOP)_$${mode}_$$corner.sdc; done; done
+	    -e '/generated-by:/d' $(VIEWS)/$(LEVEL)_$${mode}_$$corner.sdc; done; done
 	cp $(BUILD)/final.v $(VIEWS)/$(TOP).v
 
-# Copy the views that integration reads into handoff/, after the layout that signs off and before the commit
-HANDOFF_FILES := $(TOP).lef $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(mode)_$(corner).lib $(TOP)_$(mode)_$(corner).sdc)) \
-  pins_phy.txt pins_mesh.txt switch_results.txt
+# Copy the views that integration reads into handoff/, after the layout that signs off and before the commit.
+# The abstract and the pin orders are the same for both levels: the base commits them, and another level
+# must rebuild them equal. Each level commits its own timing views and switch results.
+HANDOFF_SHARED := $(TOP).lef pins_phy.txt pins_mesh.txt
+HANDOFF_OWN := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(LEVEL)_$(mode)_$(corner).lib $(LEVEL)_$(mode)_$(corner).sdc))
+HANDOFF_RESULTS := $(if $(filter $(TOP),$(LEVEL)),,$(LEVEL)_)switch_results.txt
 
 .PHONY: handoff
 handoff: $(VIEWS)/$(TOP).lef switch-results
 	mkdir -p handoff
-	@for file in $(HANDOFF_FILES); do \
-	  head -1 $(VIEWS)/$$file | grep -q "Generated by make " || { echo "handoff: $(VIEWS)/$$file does not name its make target"; exit 1; }; \
-	  cp $(VIEWS)/$$file handoff/$$file; echo "handoff: $$file"; done
+	@for file in $(HANDOFF_SHARED) $(HANDOFF_OWN) switch_results.txt; do \
+	  head -1 $(VIEWS)/$$file | grep -q "Generated by make " || { echo "handoff: $(VIEWS)/$$file does not name its make target"; exit 1; }; done
+	@for file in $(HANDOFF_OWN); do cp $(VIEWS)/$$file handoff/$$file; echo "handoff: $$file"; done
+	cp $(VIEWS)/switch_results.txt handoff/$(HANDOFF_RESULTS)
+ifeq ($(LEVEL),$(TOP))
+	@for file in $(HANDOFF_SHARED); do cp $(VIEWS)/$$file handoff/$$file; echo "handoff: $$file"; done
+else
+	@for file in $(HANDOFF_SHARED); do \
+	  cmp -s $(VIEWS)/$$file handoff/$$file || { echo "handoff: $(VIEWS)/$$file differs from the base's handoff/$$file"; exit 1; }; \
+	  echo "handoff: $$file equals the base's"; done
+endif
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -225,13 +264,15 @@ flow-ci: check-layout check-floorplan check-floorplan-faults check-layout-faults
 equiv: $(BUILD)/6_detail_place.odb
 	$(EQUIVALENCE) $(BUILD)/equiv $(BUILD)/placed.v $(BUILD)/stages $(RTL_COPY)
 
-# Run every sign-off check on the final layout, in all three modes at both corners
-SIGNOFF_FLAGS ?= --release
+# Run every sign-off check on the final layout, in all three modes at both corners. G12 keeps the locked
+# testbench's credits run open in tb/pending, and a release run allows nothing open, so G12 runs plain.
+SIGNOFF_FLAGS ?= $(if $(filter $(TOP),$(LEVEL)),--release)
+SIGNOFF_FULL := build/signoff/$(LEVEL)_full
 signoff-full: $(BUILD)/final.gds $(VIEWS)/$(TOP).lef
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL)
 
 early: $(BUILD)/6_detail_place.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
 
 # ---------------------------------------------------------------------------
 # Pictures and reports
@@ -247,7 +288,7 @@ $(BUILD)/placed.png: $(BUILD)/6_detail_place.odb
 
 # Hold buffers by class, and clock-pin slew at TT from the sign-off run's parasitics
 REPORT_DB ?= $(BUILD)/10_fill.odb
-REPORT_SPEF ?= $(wildcard build/signoff/full/parasitics/TT.spef)
+REPORT_SPEF ?= $(wildcard $(SIGNOFF_FULL)/parasitics/TT.spef)
 
 hold-classes: FORCE
 	FLOW_DB=$(REPORT_DB) $(LAYOUT) flow/hold_classes.tcl 2>&1 | tee $(BUILD)/hold_classes.log | grep -E "^hold class"

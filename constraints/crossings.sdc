@@ -6,11 +6,11 @@
 # a crossing because the capture edge has no fixed phase to the launch edge.
 
 # Bound the queue pointers from the link side to the mesh side
-set_max_delay -ignore_clock_latency -from [get_clocks clk_lnk_f] -to [get_clocks clk_mesh] 888.9
+set_max_delay -ignore_clock_latency -from [get_clocks clk_lnk_f] -to [get_clocks clk_mesh] $link_f_period
 # Waive hold on the link-to-mesh queue pointers
 set_false_path -hold -from [get_clocks clk_lnk_f] -to [get_clocks clk_mesh]
 # Bound the queue pointers from the mesh side to the link side
-set_max_delay -ignore_clock_latency -from [get_clocks clk_mesh] -to [get_clocks clk_lnk_f] 888.9
+set_max_delay -ignore_clock_latency -from [get_clocks clk_mesh] -to [get_clocks clk_lnk_f] $link_f_period
 # Waive hold on the mesh-to-link queue pointers
 set_false_path -hold -from [get_clocks clk_mesh] -to [get_clocks clk_lnk_f]
 # Bound the queue pointers from the slow link clock to the mesh side
@@ -23,11 +23,11 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk_mesh] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk_mesh] -to [get_clocks clk_lnk_r]
 
 # Bound the register handshakes and shadow words into the link domain
-set_max_delay -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_lnk_f] 888.9
+set_max_delay -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_lnk_f] $link_f_period
 # Waive hold on the register-to-link handshakes
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_lnk_f]
 # Bound the status and event handshakes from the link domain
-set_max_delay -ignore_clock_latency -from [get_clocks clk_lnk_f] -to [get_clocks clk_cfg] 888.9
+set_max_delay -ignore_clock_latency -from [get_clocks clk_lnk_f] -to [get_clocks clk_cfg] $link_f_period
 # Waive hold on the link-to-register handshakes
 set_false_path -hold -from [get_clocks clk_lnk_f] -to [get_clocks clk_cfg]
 # Bound the register handshakes and the rate select into the slow link clock
@@ -49,10 +49,10 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks c
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_mesh]
 
 # Bound the clock switch's enables from the fast into the slow link clock
-set_max_delay -ignore_clock_latency -from [get_clocks clk_lnk_f] -to [get_clocks clk_lnk_r] 888.9
+set_max_delay -ignore_clock_latency -from [get_clocks clk_lnk_f] -to [get_clocks clk_lnk_r] $link_f_period
 # Waive hold on the switch's fast-to-slow enable
 set_false_path -hold -from [get_clocks clk_lnk_f] -to [get_clocks clk_lnk_r]
 # Bound the clock switch's enables from the slow into the fast link clock
-set_max_delay -ignore_clock_latency -from [get_clocks clk_lnk_r] -to [get_clocks clk_lnk_f] 888.9
+set_max_delay -ignore_clock_latency -from [get_clocks clk_lnk_r] -to [get_clocks clk_lnk_f] $link_f_period
 # Waive hold on the switch's slow-to-fast enable
 set_false_path -hold -from [get_clocks clk_lnk_r] -to [get_clocks clk_lnk_f]

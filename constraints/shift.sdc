@@ -23,7 +23,7 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # their crossings to and from the scan tree is bounded by the link period.
 
 # Bound the rate select into the fast link clock's synchronizer
-set_max_delay -ignore_clock_latency -from [get_clocks clk_scan] -to [get_clocks clk_lnk_f] 888.9
+set_max_delay -ignore_clock_latency -from [get_clocks clk_scan] -to [get_clocks clk_lnk_f] $link_f_period
 # Waive hold on the rate select into the fast link clock
 set_false_path -hold -from [get_clocks clk_scan] -to [get_clocks clk_lnk_f]
 # Bound the rate select into the slow link clock's synchronizer
@@ -37,12 +37,12 @@ set_false_path -hold -from [get_clocks clk_lnk_r] -to [get_clocks clk_scan]
 # The link and register resets clear the switch's flops asynchronously, and in shift they
 # arrive with the tester's input delay of 3000 ps. Bound them at that delay and one fast
 # link period, in place of the scan-to-link bounds above, which leave no room for it.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_lnk_n rst_cfg_n}] -to [get_clocks {clk_lnk_f clk_lnk_r}] 3888.9
+set_max_delay -ignore_clock_latency -from [get_ports {rst_lnk_n rst_cfg_n}] -to [get_clocks {clk_lnk_f clk_lnk_r}] [expr {3000.0 + $link_f_period}]
 # Bound the switch's enables between the two link clocks
-set_max_delay -ignore_clock_latency -from [get_clocks clk_lnk_f] -to [get_clocks clk_lnk_r] 888.9
+set_max_delay -ignore_clock_latency -from [get_clocks clk_lnk_f] -to [get_clocks clk_lnk_r] $link_f_period
 # Waive hold on the fast-to-slow enable
 set_false_path -hold -from [get_clocks clk_lnk_f] -to [get_clocks clk_lnk_r]
 # Bound the switch's enables from the slow into the fast link clock
-set_max_delay -ignore_clock_latency -from [get_clocks clk_lnk_r] -to [get_clocks clk_lnk_f] 888.9
+set_max_delay -ignore_clock_latency -from [get_clocks clk_lnk_r] -to [get_clocks clk_lnk_f] $link_f_period
 # Waive hold on the slow-to-fast enable
 set_false_path -hold -from [get_clocks clk_lnk_r] -to [get_clocks clk_lnk_f]

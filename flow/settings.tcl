@@ -45,3 +45,6 @@ set lockup_latch DLLx1_ASAP7_75t_R
 
 # Flops left out of scan: the clock switch and every synchronizer wrapper
 set scan_exclude {^u_clk_switch\.|(^|\.)u_[^.]*sync[^.]*\.}
+
+# Settings of the sign-off level, which may differ only after synthesis
+source [file join [file dirname [file normalize [info script]]] levels $::env(FLOW_LEVEL).tcl]

@@ -3,6 +3,7 @@
 # Timing
 set timing_modes {func_f func_r shift}
 set hold_margin 15
+set setup_margin 0
 
 # Hold margin of the ECO, which times on the sign-off parasitics and needs less in hand
 set eco_hold_margin 5
@@ -26,3 +27,6 @@ set clock_wire_delay 0.3
 # Aim the clock pins at 54 ps, 10% inside the 60 ps limit at TT. The tree is built at SS,
 # where the same edge is slower, so the margin at TT is larger still.
 set clock_max_sink_slew 54
+
+# Settings of the sign-off level, over those above
+source [file join [file dirname [file normalize [info script]]] levels $::env(FLOW_LEVEL).tcl]

@@ -17,7 +17,7 @@ read_sdc $::env(FLOW_VIEW_SDC_DIR)/$mode.sdc
 # Write the constraints, then the model. In shift the model is timed with scan_en free, because
 # the timer passes no rising edge through a clock gate whose test enable is held at 1, though the
 # gate is open then.
-set name hobby_ll_${mode}_$lib_corner
+set name $::env(FLOW_VIEW_NAME)
 write_sdc $views/$name.sdc
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]

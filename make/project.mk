@@ -1,28 +1,43 @@
 # Hobby-LL project targets
 
-CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := build/signoff
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+G12 := hobby_ll_g12
 
-.PHONY: model function ci signoff-function
+.PHONY: model function ci signoff signoff-level function-g12 early-g12
 
 # Run the protocol models (outside CI)
 model:
 	$(MAKE) -C model
 
-# Judge the RTL and its testbench
+# Judge the RTL and its testbench at the level's clock periods
 function:
-	signoff run $(CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/$(LEVEL)_function
+
+function-g12 early-g12:
+	$(MAKE) --no-print-directory LEVEL=$(G12) $(subst -g12,,$@)
 
 # Run every CI step, one after the other, and count them
 ci:
-	bash scripts/run_steps.sh function flow-ci equiv early
+	bash scripts/run_steps.sh function flow-ci equiv early function-g12 early-g12
 
 include make/checks.mk
 
-# Rebuild the layout to GDS and the hand-off views, then judge it all. The views and the
-# switch results are built first, because the sign-off run compares them with the committed ones.
-.PHONY: signoff
+# Rebuild both levels' layouts to GDS and their hand-off views, then judge them all. The base is
+# synthesized first, because G12 starts from its netlist; the two levels then run side by side.
+# The views and the switch results are built ahead of each sign-off run, which compares them with
+# the committed ones.
+BASE_CORES ?= 0-7
+G12_CORES ?= 7-14
 signoff:
+	$(MAKE) --no-print-directory LEVEL=$(TOP) synth
+	$(MAKE) --no-print-directory LEVEL=$(TOP) CORES=$(BASE_CORES) signoff-level > build/signoff_$(TOP).log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory LEVEL=$(G12) CORES=$(G12_CORES) signoff-level > build/signoff_$(G12).log 2>&1; g12=$$?; \
+	wait $$base; base=$$?; \
+	tail -n 40 build/signoff_$(TOP).log build/signoff_$(G12).log; \
+	echo "signoff: $(TOP) exited $$base, $(G12) exited $$g12"; \
+	test $$base -eq 0 -a $$g12 -eq 0
+
+signoff-level:
 	$(MAKE) --no-print-directory gds views switch-results final-picture
 	bash scripts/run_steps.sh signoff-full checks check-faults

@@ -7,18 +7,21 @@ synth = "build/hobby_ll/synth.v"
 def = "build/hobby_ll/final.def"
 gds = "build/hobby_ll/final.gds"
 
-# Modes, main mode first
+# Modes, main mode first, each with the level's fast link period in ps
 [[mode]]
 name = "func_f"
 sdc = ["constraints/func_f.sdc"]
+vars = { LINK_F_PERIOD_PS = "888.9" }
 
 [[mode]]
 name = "func_r"
 sdc = ["constraints/func_r.sdc"]
+vars = { LINK_F_PERIOD_PS = "888.9" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { LINK_F_PERIOD_PS = "888.9" }
 
 # Macros with the project's own simulation models
 [[macro]]

@@ -1,0 +1,3 @@
+# Hobby-LL base level
+
+# The base level takes the stage settings as they stand.
