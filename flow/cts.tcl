@@ -239,8 +239,14 @@ foreach entry $inserted {
 report_clock_latency
 report_clock_skew
 
+# Take the level's slow paths to SLVT ahead of the repairs, where the level asks for it
+if {[info exists vt_assign_margin]} {
+  source $flow_dir/vt_assign.tcl
+  assign_slvt $vt_assign_margin $vt_assign_rounds
+}
+
 repair_design -case_ports
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

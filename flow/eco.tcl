@@ -51,6 +51,12 @@ global_route -start_incremental
 # Buffer the scan clock port, which the port buffering passes by as a clock input
 insert_buffer -buffer_cell $small_clock_buffer -net clk_scan -buffer_name clk_scan_port -net_name clk_scan_port
 
+# Take the level's slow paths to SLVT on the sign-off parasitics, where the level asks for it
+if {[info exists eco_vt_margin]} {
+  source $flow_dir/vt_assign.tcl
+  assign_slvt $eco_vt_margin $vt_assign_rounds
+}
+
 # Repair limits, setup and hold
 repair_design -case_ports
 repair_timing -setup -repair_tns 100
