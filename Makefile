@@ -264,6 +264,9 @@ flow-ci: check-layout check-floorplan check-floorplan-faults check-layout-faults
 equiv: $(BUILD)/6_detail_place.odb
 	$(EQUIVALENCE) $(BUILD)/equiv $(BUILD)/placed.v $(BUILD)/stages $(RTL_COPY)
 
+# Prove the final netlist of the level, and catch a planted fault in it
+include tools/equiv.mk
+
 # Run every sign-off check on the final layout, in all three modes at both corners. G12 keeps the locked
 # testbench's credits run open in tb/pending, and a release run allows nothing open, so G12 runs plain.
 SIGNOFF_FLAGS ?= $(if $(filter $(TOP),$(LEVEL)),--release)
