@@ -108,6 +108,16 @@ clock_tree_synthesis -clk_nets [lmap net $root_nets {$net getName}] \
   -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
   -max_sink_slew $clock_max_sink_slew
 
+# Delay the trees that the level asks for by one buffer between the root gate and the tree
+if {[info exists clock_root_delay_cell]} {
+  foreach root $clock_root_delay_roots {
+    set net [[[$block findInst $root] findITerm Y] getNet]
+    insert_buffer -buffer_cell $clock_root_delay_cell -net [$net getName] \
+      -buffer_name ${root}_delay -net_name [$net getName]_delay
+    puts "clock tree: $root delayed by one $clock_root_delay_cell"
+  }
+}
+
 # Give the few registers that the link clocks reach ahead of the switch a buffer of their own
 foreach port {clk_lnk_f clk_lnk_r} {
   set loads {}
