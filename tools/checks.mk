@@ -16,3 +16,8 @@ SIMULATE_TIMED = $(SIMULATE_4STATE) +no_notifier -sdf {delays}:{scope}={sdf} -tc
 
 # Write delays from a layout, on the check cores
 CHECK_DELAYS = taskset -c $(CHECK_CORES) laypnr -threads 1 -exit
+
+# Take the two-block netlist bench with SDF delays, one scope a block, the memories timed at their pins;
+# the check fills in {delays}, {scope0}, {scope1}, {sdf} and {violations}
+SIMULATE_TRAFFIC = $(SIMULATE_4STATE) +no_notifier -sdf_macro fakeram_256x64,fakeregfile_128x64,fakeregfile_64x64 \
+  -sdf {delays}:{scope0}={sdf} -sdf {delays}:{scope1}={sdf} -tchk_report {violations}
