@@ -2,9 +2,9 @@
 
 include tools/checks.mk
 
-CHECK_DIR ?= build/checks
+CHECK_DIR ?= build/checks/$(LEVEL)
 CHECK_DEF ?= $(firstword $(wildcard $(BUILD)/final.def $(BUILD)/9_eco.def $(BUILD)/8_route.def $(BUILD)/7_cts.def))
-SIGNOFF_PARASITICS ?= build/signoff/full/parasitics
+SIGNOFF_PARASITICS ?= $(SIGNOFF_FULL)/parasitics
 CHECK_SPEF ?= $(if $(wildcard $(SIGNOFF_PARASITICS)/SS.spef),$(SIGNOFF_PARASITICS)/%CORNER%.spef)
 CHECK_EXTRACT ?= 1
 CHECK_NETLIST ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/placed.v)
@@ -13,7 +13,7 @@ CHECK_LAYOUT_TOOL = taskset -c $(CHECK_CORES) openroad -threads 1 -exit
 CLOCK_RUNS := $(foreach mode,func_f func_r shift,$(foreach corner,slow fast,$(mode)-$(corner)))
 
 .PHONY: checks check-faults check-clock-trees check-clock-trees-faults check-slvt check-slvt-faults check-scan \
-  check-scan-faults check-xprop check-xprop-faults check-switch check-switch-faults
+  check-scan-faults check-xprop check-xprop-faults
 
 checks: check-clock-trees check-slvt check-scan check-xprop check-switch check-pins
 check-faults: check-clock-trees-faults check-slvt-faults check-scan-faults check-xprop-faults check-switch-faults \
@@ -81,19 +81,7 @@ check-xprop-faults: FORCE
 	  || { echo "check-xprop-faults: the unreset poison flag was not caught"; exit 1; }
 	@echo "check-xprop-faults: unreset poison flag caught"
 
-# Clock switch: 200 switches at random phase between two blocks under traffic
-check-switch: FORCE
-	python3 scripts/check_switch.py --simulate "$(SIMULATE_4STATE)" --out $(CHECK_DIR)/switch
-
-check-switch-faults: FORCE
-	python3 tests/cases/switch_faults.py --rtl rtl --output $(CHECK_DIR)/switch_faults/rtl
-	@if python3 scripts/check_switch.py --rtl $(CHECK_DIR)/switch_faults/rtl --simulate "$(SIMULATE_4STATE)" \
-	    --switches 20 --out $(CHECK_DIR)/switch_faults > $(CHECK_DIR)/switch_faults/check.log 2>&1; then \
-	  echo "check-switch-faults: the check passed a switch that cuts pulses short"; exit 1; fi
-	@grep -E "under 355.6 ps" $(CHECK_DIR)/switch_faults/check.log
-	@grep -q "[1-9][0-9]* under 355.6 ps" $(CHECK_DIR)/switch_faults/check.log \
-	  || { echo "check-switch-faults: the short pulses were not caught"; exit 1; }
-	@echo "check-switch-faults: short pulses caught"
+include make/switch.mk
 
 .PHONY: check-pins check-pins-faults
 
@@ -111,43 +99,20 @@ check-pins-faults: FORCE
 	  grep "^FAIL $$item:" $(CHECK_DIR)/pin_faults/check.log || { echo "check-pins-faults: $$item was not caught"; exit 1; }; done
 	@echo "check-pins-faults: swapped pins caught"
 
-# Delays of the final layout at SS and FF, from the routed wires extracted with the rule file, so that
-# the committed results rebuild the same ahead of the sign-off run. SWITCH_PARASITICS may name a
-# corner's SPEF instead, or placement for a layout that is not routed yet (bring-up only).
-SWITCH_PARASITICS ?= extract
-SWITCH_DEF ?= $(BUILD)/final.def
-SWITCH_NETLIST ?= $(BUILD)/final.v
-SWITCH_SDF_DIR ?= $(BUILD)/views
-SWITCH_RESULTS ?= $(BUILD)/views/switch_results.txt
-SWITCH_DELAYS = SS:max:$(SWITCH_SDF_DIR)/$(TOP)_SS.sdf FF:min:$(SWITCH_SDF_DIR)/$(TOP)_FF.sdf
+.PHONY: check-arrivals check-arrivals-faults
 
-.PHONY: sdf switch-results switch-results-faults
+# Mean link and mesh arrival of a level within 10 ps of the base's, from both levels' clock checks
+check-arrivals: FORCE
+	python3 scripts/compare_arrivals.py --base build/checks/$(TOP)/clocks --level $(CHECK_DIR)/clocks \
+	  --out $(CHECK_DIR)/arrivals.txt
 
-sdf: sdf-SS sdf-FF
-
-sdf-%: FORCE
-	@mkdir -p $(SWITCH_SDF_DIR)
-	FLOW_DEF=$(SWITCH_DEF) FLOW_CORNER=$* FLOW_SDF=$(SWITCH_SDF_DIR)/$(TOP)_$*.sdf \
-	  FLOW_PARASITICS=$(SWITCH_PARASITICS) \
-	  $(CHECK_DELAYS) flow/sdf.tcl > $(SWITCH_SDF_DIR)/sdf_$*.log 2>&1
-	@grep "^sdf:" $(SWITCH_SDF_DIR)/sdf_$*.log
-
-# Clock switch of the final netlist with its delays at both corners, and the RTL pair under traffic
-switch-results: sdf
-	python3 scripts/check_switch.py --simulate "$(SIMULATE_4STATE)" --simulate-timed "$(SIMULATE_TIMED)" \
-	  --netlist $(SWITCH_NETLIST) --sdf $(SWITCH_DELAYS) --results $(SWITCH_RESULTS) --out $(CHECK_DIR)/switch_netlist
-
-# Expect the netlist run to fail when both enables change 600 ps after their clock edge
-switch-results-faults: sdf-SS
-	@mkdir -p $(CHECK_DIR)/switch_netlist_faults
-	python3 tests/cases/switch_sdf_faults.py --sdf $(SWITCH_SDF_DIR)/$(TOP)_SS.sdf \
-	  --output $(CHECK_DIR)/switch_netlist_faults/$(TOP)_SS.sdf
-	@if python3 scripts/check_switch.py --simulate "$(SIMULATE_4STATE)" --simulate-timed "$(SIMULATE_TIMED)" \
-	    --netlist $(SWITCH_NETLIST) --sdf SS:max:$(CHECK_DIR)/switch_netlist_faults/$(TOP)_SS.sdf --switches 20 \
-	    --results $(CHECK_DIR)/switch_netlist_faults/results.txt --out $(CHECK_DIR)/switch_netlist_faults \
-	    > $(CHECK_DIR)/switch_netlist_faults/check.log 2>&1; then \
-	  echo "switch-results-faults: the check passed a switch whose enables change late"; exit 1; fi
-	@grep "^Failure:" $(CHECK_DIR)/switch_netlist_faults/results.txt
-	@grep -q "^Failure: SS: [1-9][0-9]* phases under 355.6 ps" $(CHECK_DIR)/switch_netlist_faults/results.txt \
-	  || { echo "switch-results-faults: the short phases were not caught"; exit 1; }
-	@echo "switch-results-faults: late enables caught"
+# Expect the comparison to fail on the level's own results moved 12 ps late on the mesh tree
+check-arrivals-faults: FORCE
+	@rm -rf $(CHECK_DIR)/arrival_faults && mkdir -p $(CHECK_DIR)/arrival_faults
+	@for file in $(CHECK_DIR)/clocks/func_*-*.txt; do \
+	  awk '/^INFO mesh_mean_arrival/ { $$3 = sprintf("%.1f", $$3 + 12) } { print }' $$file > $(CHECK_DIR)/arrival_faults/$$(basename $$file); done
+	@if python3 scripts/compare_arrivals.py --base build/checks/$(TOP)/clocks --level $(CHECK_DIR)/arrival_faults \
+	    --out $(CHECK_DIR)/arrival_faults/arrivals.txt > $(CHECK_DIR)/arrival_faults/check.log 2>&1; then \
+	  echo "check-arrivals-faults: the comparison passed a mesh tree 12 ps late"; exit 1; fi
+	@grep "^FAIL arrivals mesh" $(CHECK_DIR)/arrival_faults/check.log
+	@echo "check-arrivals-faults: late mesh tree caught"

@@ -4,10 +4,23 @@ module hll_switch_cone_tb;
   timeunit 1ns;
   timeprecision 10fs;
 
-  localparam realtime HALF_F = 444.45ps;
   localparam realtime HALF_R = 666.65ps;
-  localparam realtime SHORTEST = 355.6ps;
   localparam realtime RATE_TOLERANCE = 50ps;
+
+  // Take the fast link period and the shortest phase of the level, in ps. Read them in the
+  // initializers, because another initial block would move the random seeds of the ones below.
+  function automatic real plusarg_ps(string name);
+    real value;
+    if (!$value$plusargs({name, "=%f"}, value) || !(value > 0.0)) begin
+      $fatal(1, "switch: no %s, give +%s=PS", name, name);
+    end
+    return value;
+  endfunction
+
+  real link_f_period_ps = plusarg_ps("link_f_period_ps");
+  real shortest_phase_ps = plusarg_ps("shortest_phase_ps");
+  realtime half_f = link_f_period_ps * 1ps / 2;
+  realtime shortest = shortest_phase_ps * 1ps;
 
   int switches;
   int seed;
@@ -22,8 +35,8 @@ module hll_switch_cone_tb;
   realtime stretch_r = 0;
 
   initial forever begin
-    #(HALF_F) clk_lnk_f = 1'b1;
-    #(HALF_F) clk_lnk_f = 1'b0;
+    #(half_f) clk_lnk_f = 1'b1;
+    #(half_f) clk_lnk_f = 1'b0;
     if (stretch_f > 0) begin
       #(stretch_f);
       stretch_f = 0;
@@ -67,7 +80,7 @@ module hll_switch_cone_tb;
       if (clk_out === 1'b0) last_high = width;
       if (clk_out === 1'b0 && width < shortest_high) shortest_high = width;
       if (clk_out === 1'b1 && width < shortest_low) shortest_low = width;
-      if (width < SHORTEST || $isunknown(clk_out)) begin
+      if (width < shortest || $isunknown(clk_out)) begin
         short_phases++;
         if (short_phases <= 5) begin
           $display("switch: cone %s phase of %.1f ps ending at %t",
@@ -83,7 +96,7 @@ module hll_switch_cone_tb;
 
   task automatic expect_rate(bit rate);
     realtime expected;
-    expected = rate ? HALF_R : HALF_F;
+    expected = rate ? HALF_R : half_f;
     if (last_high < expected - RATE_TOLERANCE || last_high > expected + RATE_TOLERANCE) begin
       rate_misses++;
       errors++;
@@ -108,7 +121,7 @@ module hll_switch_cone_tb;
 
     // Switch at random times and phases of both clocks
     for (int change = 1; change <= switches; change++) begin
-      stretch_f = 1ps * $urandom_range(1, 888);
+      stretch_f = 1ps * $urandom_range(1, $rtoi(link_f_period_ps));
       stretch_r = 1ps * $urandom_range(1, 1333);
       #(1ps * $urandom_range(0, 20000));
       select_r = change % 2;
@@ -118,7 +131,7 @@ module hll_switch_cone_tb;
     end
 
     $display("switch: cone %0d phases, shortest high %.1f ps, shortest low %.1f ps, %0d under %.1f ps, %0d rate misses",
-             phases, shortest_high / 1ps, shortest_low / 1ps, short_phases, SHORTEST / 1ps, rate_misses);
+             phases, shortest_high / 1ps, shortest_low / 1ps, short_phases, shortest / 1ps, rate_misses);
     if (short_phases != 0 || phases == 0) errors++;
     if (errors == 0) begin
       $display("SWITCH PASS");

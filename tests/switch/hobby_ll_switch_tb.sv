@@ -6,9 +6,25 @@ module hobby_ll_switch_tb;
   timeunit 1ns;
   timeprecision 10fs;
 
-  localparam realtime HALF_F = 444.45ps;
   localparam realtime HALF_R = 666.65ps;
-  localparam realtime SHORTEST = 355.6ps;
+
+  // Sample the mesh outputs just before the next rising edge, since at gate level they settle late in the cycle
+  localparam realtime SAMPLE_LEAD = 25ps;
+
+  // Take the fast link period and the shortest phase of the level, in ps. Read them in the
+  // initializers, because another initial block would move the random seeds of the ones below.
+  function automatic real plusarg_ps(string name);
+    real value;
+    if (!$value$plusargs({name, "=%f"}, value) || !(value > 0.0)) begin
+      $fatal(1, "switch: no %s, give +%s=PS", name, name);
+    end
+    return value;
+  endfunction
+
+  real link_f_period_ps = plusarg_ps("link_f_period_ps");
+  real shortest_phase_ps = plusarg_ps("shortest_phase_ps");
+  realtime half_f = link_f_period_ps * 1ps / 2;
+  realtime shortest = shortest_phase_ps * 1ps;
 
   int switches;
   int seed;
@@ -23,8 +39,8 @@ module hobby_ll_switch_tb;
   realtime stretch_r = 0;
 
   initial forever begin
-    #(HALF_F) clk_lnk_f = 1'b1;
-    #(HALF_F) clk_lnk_f = 1'b0;
+    #(half_f) clk_lnk_f = 1'b1;
+    #(half_f) clk_lnk_f = 1'b0;
     if (stretch_f > 0) begin
       #(stretch_f);
       stretch_f = 0;
@@ -104,9 +120,8 @@ module hobby_ll_switch_tb;
   end
 
   // Measure every high and low phase at each switch output once reset is released
-  logic [1:0] switched_clock;
-  assign switched_clock[0] = g_end[0].u_end.u_clk_switch.clk_out;
-  assign switched_clock[1] = g_end[1].u_end.u_clk_switch.clk_out;
+  wire [1:0] switched_clock;
+  hll_switch_taps u_taps (.clock(switched_clock));
 
   realtime last_edge [2];
   realtime shortest_high [2];
@@ -123,7 +138,7 @@ module hobby_ll_switch_tb;
         pulses[e]++;
         if (switched_clock[e] === 1'b0 && width < shortest_high[e]) shortest_high[e] = width;
         if (switched_clock[e] === 1'b1 && width < shortest_low[e]) shortest_low[e] = width;
-        if (width < SHORTEST || $isunknown(switched_clock[e])) begin
+        if (width < shortest || $isunknown(switched_clock[e])) begin
           short_pulses[e]++;
           if (short_pulses[e] <= 5) begin
             $display("switch: end %0d %s phase of %.1f ps ending at %t", e,
@@ -187,7 +202,7 @@ module hobby_ll_switch_tb;
     lines_received[direction]++;
   endtask
 
-  // Mesh stop of each end, driven and sampled on the falling edge
+  // Mesh stop of each end, driven on the falling edge and sampled before the rising one
   for (genvar e = 0; e < 2; e++) begin : g_mesh
     logic [HDR_W-1:0] next_hdr;
     logic next_has_line;
@@ -238,6 +253,9 @@ module hobby_ll_switch_tb;
         tx_hdr[e] = next_hdr;
         tx_data_valid[e] = (pending_line.size() > 0);
         if (pending_line.size() > 0) tx_data[e] = second_beat ? pending_line[0][511:256] : pending_line[0][255:0];
+
+        // Sample the readies and the delivered messages
+        #(500ps - SAMPLE_LEAD);
         hdr_pending = tx_hdr_valid[e] && tx_hdr_ready[e][next_hdr[HDR_CLASS_HI:HDR_CLASS_LO]] === 1'b1;
         beat_pending = tx_data_valid[e] && tx_data_ready[e] === 1'b1;
 
@@ -339,7 +357,7 @@ module hobby_ll_switch_tb;
 
     // Switch at random times and phases, under traffic
     for (int change = 1; change <= switches; change++) begin
-      stretch_f = 1ps * $urandom_range(1, 888);
+      stretch_f = 1ps * $urandom_range(1, $rtoi(link_f_period_ps));
       stretch_r = 1ps * $urandom_range(1, 1333);
       repeat ($urandom_range(0, 60)) @(posedge clk_mesh);
       select_rate(change % 2);
@@ -360,7 +378,7 @@ module hobby_ll_switch_tb;
         repeat (100) @(posedge clk_mesh);
       end
       begin
-        repeat (200000) @(posedge clk_mesh);
+        repeat (10000) @(posedge clk_mesh);
         $display("ERROR: watchdog, delivered %0d of %0d and %0d of %0d", received[0], sent[0], received[1], sent[1]);
         errors++;
       end
@@ -394,9 +412,10 @@ module hobby_ll_switch_tb;
 
     for (int e = 0; e < 2; e++) begin
       $display("switch: end %0d %0d phases, shortest high %.1f ps, shortest low %.1f ps, %0d under %.1f ps", e,
-               pulses[e], shortest_high[e] / 1ps, shortest_low[e] / 1ps, short_pulses[e], SHORTEST / 1ps);
+               pulses[e], shortest_high[e] / 1ps, shortest_low[e] / 1ps, short_pulses[e], shortest / 1ps);
       if (short_pulses[e] != 0 || pulses[e] == 0) errors++;
     end
+    $display("switch: %0d rate misses", rate_misses);
     if (errors == 0) begin
       $display("SWITCH PASS");
     end else begin
