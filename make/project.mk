@@ -4,7 +4,7 @@ SIGNOFF_OUT := build/signoff
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 G12 := hobby_ll_g12
 
-.PHONY: model function ci signoff signoff-level function-g12 early-g12
+.PHONY: model function ci signoff signoff-level function-g12 early-g12 check-arrivals-g12 check-arrivals-faults-g12
 
 # Run the protocol models (outside CI)
 model:
@@ -14,7 +14,7 @@ model:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/$(LEVEL)_function
 
-function-g12 early-g12:
+function-g12 early-g12 check-arrivals-g12 check-arrivals-faults-g12:
 	$(MAKE) --no-print-directory LEVEL=$(G12) $(subst -g12,,$@)
 
 # Run every CI step, one after the other, and count them
@@ -24,7 +24,8 @@ ci:
 include make/checks.mk
 
 # Rebuild both levels' layouts to GDS and their hand-off views, then judge them all. The base is
-# synthesized first, because G12 starts from its netlist; the two levels then run side by side.
+# synthesized first, because G12 starts from its netlist; the two levels then run side by side,
+# and G12's clock arrival is compared with the base's once both clock checks are done.
 # The views and the switch results are built ahead of each sign-off run, which compares them with
 # the committed ones.
 BASE_CORES ?= 0-7
@@ -37,7 +38,8 @@ signoff:
 	tail -n 40 build/signoff_$(TOP).log build/signoff_$(G12).log; \
 	echo "signoff: $(TOP) exited $$base, $(G12) exited $$g12"; \
 	test $$base -eq 0 -a $$g12 -eq 0
+	bash scripts/run_steps.sh check-arrivals-g12 check-arrivals-faults-g12
 
 signoff-level:
 	$(MAKE) --no-print-directory gds views switch-results final-picture
-	bash scripts/run_steps.sh signoff-full checks check-faults
+	bash scripts/run_steps.sh signoff-full checks check-faults equiv-final-faults

@@ -193,12 +193,14 @@ foreach domain {link mesh cfg} {
   set late_pin ""
   set early_pin ""
   set unclocked 0
+  set total 0.0
   foreach sink $sinks {
     set arrival [clock_arrival $sink $clock]
     if {$arrival eq ""} {
       incr unclocked
       continue
     }
+    set total [expr {$total + $arrival}]
     if {$arrival > $latest} {
       set latest $arrival
       set late_pin [get_full_name $sink]
@@ -215,6 +217,12 @@ foreach domain {link mesh cfg} {
     continue
   }
   puts "check_clocks: $domain latest sink $late_pin, earliest $early_pin"
+
+  # Give the mean arrival, which the port budgets of the neighbours count from
+  set line [format "INFO %s_mean_arrival/%s/%s: %.1f ps from %s over %d sinks" $domain $mode $corner \
+    [expr {$total / [llength $sinks]}] $clock [llength $sinks]]
+  puts $line
+  lappend results $line
 
   # Judge the insertion delay where the specification limits it, and the skew everywhere
   set insertion_limits [dict get $settings insertion]
