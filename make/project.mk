@@ -28,12 +28,14 @@ include make/checks.mk
 # and G12's clock arrival is compared with the base's once both clock checks are done.
 # The views and the switch results are built ahead of each sign-off run, which compares them with
 # the committed ones.
-BASE_CORES ?= 0-7
+BASE_CORES ?= 0-6
+BASE_CHECK_CORES ?= 3-6
 G12_CORES ?= 7-14
+G12_CHECK_CORES ?= 11-14
 signoff:
 	$(MAKE) --no-print-directory LEVEL=$(TOP) synth
-	$(MAKE) --no-print-directory LEVEL=$(TOP) CORES=$(BASE_CORES) signoff-level > build/signoff_$(TOP).log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory LEVEL=$(G12) CORES=$(G12_CORES) signoff-level > build/signoff_$(G12).log 2>&1; g12=$$?; \
+	$(MAKE) --no-print-directory LEVEL=$(TOP) CORES=$(BASE_CORES) CHECK_CORES=$(BASE_CHECK_CORES) signoff-level > build/signoff_$(TOP).log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory LEVEL=$(G12) CORES=$(G12_CORES) CHECK_CORES=$(G12_CHECK_CORES) signoff-level > build/signoff_$(G12).log 2>&1; g12=$$?; \
 	wait $$base; base=$$?; \
 	tail -n 40 build/signoff_$(TOP).log build/signoff_$(G12).log; \
 	echo "signoff: $(TOP) exited $$base, $(G12) exited $$g12"; \
