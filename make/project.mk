@@ -25,13 +25,14 @@ include make/checks.mk
 
 # Rebuild both levels' layouts to GDS and their hand-off views, then judge them all. The base is
 # synthesized first, because G12 starts from its netlist; the two levels then run side by side,
-# and G12's clock arrival is compared with the base's once both clock checks are done.
+# and G12's clock arrival is compared with the base's once both clock checks are done. Each level
+# has its layout cores for its simulations too, since its stages run one after the other.
 # The views and the switch results are built ahead of each sign-off run, which compares them with
 # the committed ones.
 BASE_CORES ?= 0-6
-BASE_CHECK_CORES ?= 3-6
+BASE_CHECK_CORES ?= 0-6
 G12_CORES ?= 7-14
-G12_CHECK_CORES ?= 11-14
+G12_CHECK_CORES ?= 7-14
 signoff:
 	$(MAKE) --no-print-directory LEVEL=$(TOP) synth
 	$(MAKE) --no-print-directory LEVEL=$(TOP) CORES=$(BASE_CORES) CHECK_CORES=$(BASE_CHECK_CORES) signoff-level > build/signoff_$(TOP).log 2>&1 & base=$$!; \

@@ -2,6 +2,7 @@
 """Hobby-LL clock switch under traffic"""
 
 import argparse
+import concurrent.futures
 import glob
 import hashlib
 import json
@@ -322,12 +323,14 @@ def run_traffic(arguments):
     if cells is None:
         return fail("the kit's cell models could not be prepared")
 
-    runs = []
-    for corner, delays, path in corners:
-        run = run_traffic_corner(arguments, corner, delays, path, cells)
+    # Run the corners side by side, each on the check cores with its own threads
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(corners)) as pool:
+        futures = [pool.submit(run_traffic_corner, arguments, corner, delays, path, cells)
+                   for corner, delays, path in corners]
+        runs = [future.result() for future in futures]
+    for run in runs:
         if isinstance(run, str):
             return fail(run)
-        runs.append(run)
     failures = judge_traffic(arguments, runs)
     summary = {"key": traffic_key(arguments, corners, arguments.switches), "runs": runs, "failures": failures}
     os.makedirs(os.path.dirname(os.path.abspath(summary_path)), exist_ok=True)
