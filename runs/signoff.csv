@@ -23,3 +23,27 @@ hobby_ll,setup_slack_ns,0.027874
 hobby_ll,synth_cells,35195
 hobby_ll,timed_endpoints,61291
 hobby_ll,wire_length_um,356503
+hobby_ll_g12,bench_ack_latency_clk,5
+hobby_ll_g12,bench_mesh_rx_header_to_beat_clk,5
+hobby_ll_g12,bench_mesh_rx_line_clk,2
+hobby_ll_g12,bench_mesh_rx_start_clk,7
+hobby_ll_g12,bench_mesh_tx_line_clk,2
+hobby_ll_g12,bench_mesh_tx_start_clk,1
+hobby_ll_g12,bench_rx_flit_pct,100
+hobby_ll_g12,bench_rx_line_rate_gbps,171.52
+hobby_ll_g12,bench_tx_flit_pct,100
+hobby_ll_g12,bench_tx_line_rate_gbps,166.83
+hobby_ll_g12,bench_window_ns,2400
+hobby_ll_g12,cell_area_um2,6682.63
+hobby_ll_g12,core_area_um2,19270.2
+hobby_ll_g12,die_area_um2,20560.4
+hobby_ll_g12,excepted_endpoints,41476
+hobby_ll_g12,exceptions,53
+hobby_ll_g12,hold_slack_ns,0.006852
+hobby_ll_g12,max_delays_ns,18.9333
+hobby_ll_g12,period_ns,0.8
+hobby_ll_g12,power_mw,119.554
+hobby_ll_g12,setup_slack_ns,0.034864
+hobby_ll_g12,synth_cells,35195
+hobby_ll_g12,timed_endpoints,61291
+hobby_ll_g12,wire_length_um,358317
