@@ -3,10 +3,11 @@ Hobby-LL own checks
 
 The sign-off command judges timing, layout, function and equivalence, but some
 targets of the specification and of Hobby-LL clocking, reset and test lie
-outside it. Seven short checks of the project's own cover them: the clock
-trees, the SLVT share, the scan chains in simulation, unknown control outputs
-after reset, the clock switch under traffic, the clock switch with the
-layout's delays, and the pin orders. Two reports without limits count the hold
+outside it. The project's own checks cover them: the clock trees and, for
+G12, their mean arrival against the base's, the SLVT share, the scan chains in
+simulation, unknown control outputs after reset, the clock switch under
+traffic, the clock switch with the layout's delays, the pin orders, and the
+proof of the final netlist against the RTL. Two reports without limits count the hold
 buffers by class and show the slew at the clock pins. Each check prints its
 progress and one line per item that starts with ``PASS``, ``FAIL`` or ``INFO``,
 and exits non-zero on a miss. A missing input, an unread report, a simulator
@@ -23,10 +24,11 @@ You run every check with ``make checks`` and every fault case with ``make
 check-faults``, from the project root. The switch run with the layout's delays
 is the exception. Its results are handed off, so ``make switch-results`` runs
 it on its own, and ``make signoff`` and ``make handoff`` call it. The checks
-take the newest layout in ``build/hobby_ll`` (``final.def``, or the last routed
-or clock-tree stage before it), the final netlist ``final.v`` (``placed.v``
-until it exists) and the synthesized netlist ``synth.v``. Their own files go
-to ``build/checks``. The simulations and the timer sessions run on
+take the level that ``LEVEL`` names (``hobby_ll`` unless you set it, or
+``hobby_ll_g12``), and from its build folder ``build/LEVEL`` the newest layout
+(``final.def``, or the last routed or clock-tree stage before it), the final
+netlist ``final.v`` (``placed.v`` until it exists) and the synthesized netlist
+``synth.v``. Their own files go to ``build/checks/LEVEL``. The simulations and the timer sessions run on
 the four cores given by ``CHECK_CORES``.
 
 ======================================  ==================================================
@@ -202,11 +204,13 @@ Clock switch
 The specification requires that no pulse at the output of the link clock
 switch is shorter than the shorter high and low phase of the two link clocks.
 Hobby-LL clocking, reset and test, section Checks, sets the limit for this test
-at 40% of the fast period, 355.6 ps. Flits lost while the clock changes are recovered by retry,
+at 40% of the fast period: 355.6 ps for the base and 320.0 ps for G12. The
+switch checks take the level's fast period from ``LINK_F_PERIOD_PS``, which
+make exports, and stop if it is missing or malformed. Flits lost while the clock changes are recovered by retry,
 so traffic must resume without loss. ``scripts/check_switch.py`` runs the
 testbench ``tests/switch/hobby_ll_switch_tb.sv`` on the RTL in the four-state
 simulator and writes ``results.txt`` beside its log in
-``build/checks/switch``.
+``build/checks/LEVEL/switch``.
 
 The testbench connects two blocks back to back on common link clocks, with a
 mesh stop and a register master at each end. Both mesh stops send random
@@ -230,7 +234,7 @@ Figure, 200 switches, seed 1      End 0                End 1
 ================================  ===================  ===================
 shortest high phase               444.4 ps             444.4 ps
 shortest low phase                444.4 ps             444.4 ps
-phases under 355.6 ps             0                    0
+phases under the limit            0                    0
 messages sent and delivered       108,229              107,959
 lines delivered                   36,179               36,328
 flits in error, replays           151, 164             151, 163
@@ -269,20 +273,38 @@ measures every high and low phase at the switch output from the release of
 reset, and after each switch the last high phase must match the selected clock
 within 50 ps.
 
-A run fails on a phase under 355.6 ps, on a switch that does not reach the
+A run fails on a phase under the limit, on a switch that does not reach the
 selected rate, and on a timing-check violation at any register other than the
 first stages of the switch's synchronizers, which take the select at any
 phase. Violations at time zero, where the registers leave the unknown state,
-are not counted. Traffic does not run at gate level. The script runs the RTL
-pair test of the previous section as well, and judges the messages by it. The
-results are written to ``build/hobby_ll/views/switch_results.txt``, and ``make
-handoff`` copies them into ``handoff/``.
+are not counted.
+
+``make switch-traffic`` runs the pair test of the previous section on two
+copies of the final netlist, each with the same SDF file, at SS with maximum
+and at FF with minimum delays. It makes 120 switches a corner with seed 1,
+which takes about 35 minutes a corner. A copy of each SDF file leaves out the
+scan inputs' unconditioned timing checks, because ``scan_en`` is held low and
+the lockup latches change those inputs at any phase. Timing-check violations
+are sorted by place: before the reset release, at the first stages of the
+switch's synchronizers, at the PHY capture registers of the receive front end,
+and elsewhere. Only those elsewhere fail the run. The PHY capture registers
+see the other block's flits at any phase while the two blocks run at
+different rates during a switch, and the flits in error there are replayed.
+A run also fails on a phase under the limit and on a lost message.
+
+``make switch-results`` runs the traffic run first, then the cones and the RTL
+pair, and writes one file with all their figures, the messages sent and lost
+at gate level among them, to ``build/LEVEL/views/switch_results.txt``. ``make
+handoff`` copies it into ``handoff/`` (as ``hobby_ll_g12_switch_results.txt``
+for G12). The file holds no time or path of the machine, so it rebuilds equal
+from the same layout.
 
 The fault case ``tests/cases/switch_sdf_faults.py`` sets the clock-to-output
 delay of both enable registers in the SS file to 600 ps, longer than the
-444.4 ps low phase of the fast clock, so that each enable changes while its
-clock is high. ``make switch-results-faults`` runs 20 switches on that file and
-expects the run to find phases under 355.6 ps.
+low phase of the fast clock, so that each enable changes while its clock is
+high. ``make switch-results-faults`` runs 20 switches of the cone and 2 of the
+netlist pair on that file and expects both runs to find phases under the
+limit.
 
 Pin orders
 ----------
@@ -341,3 +363,31 @@ Known weaknesses
   whose vias read low.
 - The four-state check loops the block back to itself, so it sees no peer with
   another state, and it sends only six messages.
+
+Mean clock arrival of G12
+-------------------------
+
+The clock check prints the mean arrival of each tree over its register clock
+pins (``INFO link_mean_arrival/MODE/CORNER``). ``make check-arrivals
+LEVEL=hobby_ll_g12`` reads both levels' clock-check results and passes when
+the G12 link and mesh trees arrive within 10 ps of the base's in ``func_f``
+and ``func_r`` at SS and at FF, as Hobby-LL clocking, reset and test, section
+Mean clock arrival, requires. It writes both levels' figures to
+``build/checks/hobby_ll_g12/arrivals.txt``. ``make signoff`` runs it once both
+levels' clock checks are done. The fault case ``make check-arrivals-faults``
+moves G12's mesh arrivals 12 ps later in a copy of its results and expects
+the comparison to fail on the mesh tree.
+
+Final netlist equivalence
+-------------------------
+
+``make equiv-final`` proves the level's final netlist, with its trees, hold
+buffers, ECO cells and scan chains (``scan_en`` held low), against the RTL
+with the equivalence checker, and passes only when every compare point is
+proven and none rests on random simulation. The compare points are the
+block's outputs, the memories' pins and the register inputs that reach no
+other point; every other register is proven through the points that it
+reaches. ``tools/README.rst`` gives the settings and what the checker cannot
+do on this netlist. The fault case ``make equiv-final-faults`` turns the XOR
+gate one level behind ``u_rx_path.u_front.crc_target[3]`` into an XNOR in a
+copy of the netlist and expects the proof to fail.

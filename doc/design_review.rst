@@ -202,3 +202,52 @@ or test that covers it.
      - The record of the final run names each, with the command's reason.
      - run 12: ``make signoff`` from a clean checkout of commit c2ddf5f
      - closed: frozen, antenna and levels, in the record of run 12
+
+Review of speed grade G12
+-------------------------
+
+The plan for speed grade G12 was reviewed against the budgets and at the
+boundaries between the two grades, and the locked testbench was run once at
+800 ps. Each finding below gives the change that it names and the run or
+check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 16 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - The worst link paths of the released layout have about 70 ps of slack at SS (the transmit CRC terms from the packed payload, the credit counters from the grant pool, the acknowledge offer, and the stage heads into the credit counters), so at 800 ps they start about 18 ps short. SLVT on the packer, credit and CRC cones gains nothing on the pick and debit loop, which is SLVT already, or on the acknowledge offer outside them. An added pipeline stage could break the one-clock loop or the acknowledge bound.
+     - medium
+     - The released layout is first timed at 800 ps, and each failing class is listed with its lever and the gain expected. A trial placement must close every class before routing. An RTL change needs a G12 path that no implementation step closes, must keep the pick, debit and credit loop within one link clock and the acknowledge latency within 8 link clocks (5 in the base), and is made for both grades.
+     - run 13: the released layout timed at 800 ps, and the trial placement
+     - closed: five classes and 31 endpoints at -18.4 ps on the released layout; SLVT after the trees and repair gave +28.7 ps at the tree stage and +34.9 ps at sign-off, every class over +38 ps, with no RTL change
+   * - G2
+     - The port budgets count from each level's own mean clock arrival. A G12 link tree whose mean arrives 15 ps before the base's, under a PHY balanced to the base, moves every PHY output 15 ps earlier, and the 95 outputs that hold repair left near +13.8 ps end near -1.2 ps at the chip while G12 signs off clean. The mesh header input at +27.9 ps fails the same way if the mesh tree moves 28 ps.
+     - medium
+     - The mean arrival of the G12 link and mesh trees stays within 10 ps of the base's at SS and at FF. The clock check prints both levels' figures, and Hobby-LL integration gives them.
+     - ``make check-arrivals`` on both layouts
+     - closed: the first G12 layout came 10.1 ps early at SS; one buffer after each root gate brought it to +1.5 to +5.6 ps (run 13)
+   * - G3
+     - A synthesis at 800 ps with 2% more cell area raises the starting utilization to about 52.6%, outside the floorplan check's half point, and the outline of a drop-in cannot grow.
+     - low
+     - G12 starts from the base's synthesized netlist. A synthesis at 800 ps is allowed only if its cell area keeps the starting utilization within the half point.
+     - floorplan check on the G12 layout
+     - closed: 52.00% starting utilization from the base's netlist (run 13)
+   * - G4
+     - The same pins and outline do not by themselves give the same LEF. An abstract with obstructions cut from the routed shapes changes when G12 routes its link logic again, and a chip route through a gap in the base's obstruction could short a G12 wire.
+     - low
+     - Both levels write the abstract with every routing layer obstructed and keep the M7 supply straps equal, and the G12 LEF must equal the base's. G12 can then add M5 and M6 straps without touching the base.
+     - the sign-off ``rebuilt`` check of the G12 views against the committed LEF
+     - closed: the G12 abstract and pin orders equal the base's byte for byte, and the drop of 2.87% needed no extra straps (run 13)
+   * - G5
+     - At 800 ps the locked testbench's ``credits`` run fails, because the block inserts no urgent VNA credit return between data flits, while at 888.9 ps it inserts one.
+     - high
+     - The cause was found in simulation first. The one urgent VNA return of the run's VNA case falls due in the clock in which a header flit leaves (7508.5 ns), so it rides that flit with two headers, which follows the specification's urgency rule, and no return is left to insert. With the receive-port hold released 2 to 7 link clocks later the block inserts 1 or 2 and the run passes. The fault lies in the run's scenario, which depends on the phase, and the RTL is not changed. Hobby-LL testbench, section The credits run at 800 ps, gives the change that would renew the run.
+     - ``credits`` in the G12 bench
+     - open: a scenario fault, listed with its cause in ``tb/pending`` for ``hobby_ll_g12`` until the testbench is renewed, so the G12 sign-off run ends in SIGNOFF OPEN

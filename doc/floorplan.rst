@@ -291,7 +291,8 @@ Hand-off views
 --------------
 
 ``make views`` builds the views that a parent level needs from the final
-layout into ``build/hobby_ll/views``.
+layout into ``build/LEVEL/views``, where ``LEVEL`` is ``hobby_ll`` or
+``hobby_ll_g12``.
 
 ========================================  ==============================================
 File                                      Contents
@@ -300,10 +301,10 @@ File                                      Contents
                                           blocked over the whole outline
 ``hobby_ll_SS.spef``,                     parasitics of each corner, from the sign-off
 ``hobby_ll_FF.spef``                      command's extraction of ``final.def``
-``hobby_ll_MODE_SS.lib``,                 timing view of each mode at each corner
-``hobby_ll_MODE_FF.lib``
-``hobby_ll_MODE_SS.sdc``,                 constraints of each mode at each corner, as
-``hobby_ll_MODE_FF.sdc``                  its timing view was timed with them
+``LEVEL_MODE_SS.lib``,                    timing view of each mode at each corner
+``LEVEL_MODE_FF.lib``
+``LEVEL_MODE_SS.sdc``,                    constraints of each mode at each corner, as
+``LEVEL_MODE_FF.sdc``                     its timing view was timed with them
 ``hobby_ll.v``                            netlist, a copy of ``final.v``
 ``pins_phy.txt``, ``pins_mesh.txt``       pin, edge, layer and position of the PHY side,
                                           and of the mesh side and the west edge
@@ -329,11 +330,15 @@ whose test enable is held at 1, while their SDC files keep ``scan_en`` at 1.
 Run ``make handoff`` once the layout signs off and before you commit it. It
 brings the views and the switch results up to date and copies the files that
 integration reads into ``handoff/``: the abstract, the Liberty and SDC files,
-the two pin tables and ``switch_results.txt``. The netlist and the parasitics
-stay in the build folder. The first line of every copied file names the make
-target that wrote it, and the copy stops on a file without that line. Every
-sign-off run compares each file in ``handoff/`` with the one just built, and
-``make signoff`` builds the views and the switch results ahead of that run.
+the two pin tables and ``switch_results.txt``. For G12 it copies only the
+Liberty and SDC files and the switch results, the last as
+``hobby_ll_g12_switch_results.txt``, and stops unless the abstract and the pin
+tables that G12 built equal the committed ones. The netlist and the
+parasitics stay in the build folder. The first line of every copied file
+names the make target that wrote it, and the copy stops on a file without
+that line. Every sign-off run compares each of its files in ``handoff/`` with
+the one just built, and ``make signoff`` builds the views and the switch
+results ahead of that run.
 How the parent uses the views is described in Hobby-LL integration, section
 Hand-off views.
 
@@ -365,3 +370,75 @@ fault.
 
 The insertion delay and skew of the trees are measured by ``make
 check-clock-trees``, which Hobby-LL own checks describes.
+
+Speed grade G12
+---------------
+
+Grade G12 is built with ``make LEVEL=hobby_ll_g12`` into
+``build/hobby_ll_g12``, and every build path in this document has its twin
+there. The level is a drop-in for the base. It starts from the base's
+synthesized netlist, which make copies from ``build/hobby_ll`` and does not
+synthesize again, so the RTL, ``STAGE_DEPTH``, the netlist and the starting
+utilization of 52.00% are the base's. The floorplan stages then give it the
+base's outline, pins with their layers and positions, macro placement and M7
+straps, and the scan stages build the base's scan architecture. A netlist
+synthesized at 800 ps would be allowed only if its cell area, in the base's
+outline, kept the starting utilization within the half point of the floorplan
+check. About 2% more cell area already gives 52.6%. ``make check-floorplan
+LEVEL=hobby_ll_g12`` holds the G12 layout to the same checks as the base's.
+
+``make signoff`` synthesizes the base first and then builds and judges both
+levels side by side, each with ``make signoff-level``. The base runs the
+sign-off command with ``--release`` and G12 without it, because G12 keeps its
+``credits`` testbench run open (Hobby-LL design review, finding G5) and a
+release run allows nothing open. ``make ci`` adds G12's function checks
+(``function-g12``) and its early sign-off run on its own placed DEF
+(``early-g12``).
+
+Only what follows synthesis may differ. ``flow/settings.tcl`` and
+``flow/settings_backend.tcl`` read ``flow/levels/LEVEL.tcl`` last, and that
+file may change the threshold assignment, the placement and repair margins,
+the tree settings and the M5 and M6 straps. The base's file changes nothing.
+
+=============================================  ===========  ===============================
+Setting                                        Base         G12
+=============================================  ===========  ===============================
+link paths taken to SLVT once the trees stand  none         within 40 ps of the period, up
+                                                            to three rounds
+setup repair margin at the tree stage          0            10 ps
+paths taken to SLVT in the ECO                 none         within 5 ps, on the sign-off
+                                                            parasitics
+tree settings                                  section      the base's, and one BUFx4 SLVT
+                                               Clock trees  between each of the link and
+                                                            mesh root gates and its tree
+M5 and M6 straps                               section      the base's
+                                               Power grid
+=============================================  ===========  ===============================
+
+``flow/vt_assign.tcl`` swaps every RVT and LVT cell on a path within the
+margin, registers included, for its SLVT twin. The twins share footprint and
+pins, so no cell moves and no net changes. After the swap at the tree stage,
+repair sizes what is left to a setup margin of 10 ps, which routing may take
+back, and the ECO swaps what is still short on the sign-off parasitics.
+
+Both levels write the abstract with every routing layer, M1 to M7, obstructed
+over the whole outline. The LEF then depends only on the outline, the pins and
+the M7 supply pins, which G12 keeps, and not on the routed shapes. An abstract
+cut from the routed shapes would change each time G12 routes its link logic
+differently, and a chip route through a gap in the base's obstruction could
+short a G12 wire. One LEF and one pair of pin tables therefore serve both
+levels. G12's ``make handoff`` compares its built abstract and pin tables with
+the committed ones, and its sign-off configuration lists them as rebuilt
+files, so a difference stops both.
+
+The link logic switches faster in G12, so its static drop is budgeted afresh.
+The base drops 2.75% at 113.2 mW, and the G12 workload is expected near
+120 mW, about 2.9%, against the 3% limit. If the G12 drop comes within 0.1%
+of the limit, G12 alone gets more M5 and M6 straps over the link logic. They
+lie under the obstruction and away from the M7 pins, so they change neither
+the LEF nor the base. The G12 layout drops 2.87% (20.1 mV) at 119.6 mW,
+0.13% under the limit and outside that band, so G12 keeps the base's grid.
+
+The buffer after each root gate brings the link and mesh trees of G12 to the
+base's mean arrival. Without it they came about 10 ps early at SS (Hobby-LL
+clocking, reset and test, section Mean clock arrival).

@@ -2,7 +2,8 @@ Hobby-LL
 ========
 
 Hobby-LL is the link layer of one coherent socket-to-socket link, built as one
-hardened block on ASAP7 at a 1.125 GHz link clock. It moves one 192-bit flit per
+hardened block on ASAP7 at a 1.125 GHz link clock, or 1.25 GHz in speed grade
+G12. It moves one 192-bit flit per
 link clock in each direction on the PHY side, and 48-bit headers and 64-byte
 lines on the mesh side. The specification defines the protocol and the
 registers. The other documents tell you how to connect, program and place the

@@ -7,35 +7,65 @@ copies are identical, and each has its own register port, clocks and resets.
 The port rules are given in Hobby-LL interface, and the outline and its sizes
 in Hobby-LL floorplan.
 
+Speed grades
+------------
+
+The block comes in two speed grades, which the specification defines (section
+Speed grades). The base grade runs ``clk_lnk_f`` at 1.125 GHz. Grade G12 runs
+it at 1.25 GHz, for a PHY at 12.0 GT/s on 20 lanes over short board channels.
+Choose the grade whose ``clk_lnk_f`` matches your PHY in mode F.
+
+Both grades are the same module with the same outline, pins, abstract and
+supply pins, so the floorplan of your chip does not depend on the choice. You
+pick a grade by reading its timing models, constraints, netlist and
+parasitics, given below, and by running ``clk_lnk_f`` at its period. Both
+grades' models and netlists describe a cell named ``hobby_ll``, so one chip
+takes one grade for all four copies.
+
 Hand-off views
 --------------
 
-Every view is built by ``make views`` from one final layout. ``make handoff``
-brings the views and the switch results up to date, checks that the first line
-of each file names the make target that wrote it, and copies the files that
-differ by release into ``handoff/``. The sign-off run compares each committed
-file with a fresh build.
+Every view of a grade is built by ``make views`` from that grade's final
+layout. ``make handoff`` brings the views and the switch results up to date,
+checks that the first line of each file names the make target that wrote it,
+and copies the files that differ by release into ``handoff/``. The sign-off
+run of each grade compares each committed file with a fresh build. The
+abstract and the pin tables are common to both grades, and the G12 build must
+rebuild them equal to the committed ones.
 
-============================================  ==================================================
-File                                          Contents
-============================================  ==================================================
-``handoff/hobby_ll.lef``                      outline, signal pins, the VDD and VSS pins, and
-                                              obstructions on M1 to M7 over the whole outline
-``handoff/hobby_ll_MODE_SS.lib``,             timing model of each mode (``func_f``, ``func_r``,
-``handoff/hobby_ll_MODE_FF.lib``              ``shift``) at the SS and FF corners, six files
-``handoff/hobby_ll_MODE_SS.sdc``,             the constraints that each model was timed with
-``handoff/hobby_ll_MODE_FF.sdc``
-``handoff/pins_phy.txt``                      side, layer and place of every PHY-side pin
-``handoff/pins_mesh.txt``                     the same for the mesh side and the west edge
-``handoff/switch_results.txt``                200 rate switches at random phase: the shortest
-                                              pulse of the switch's own cells with the
-                                              layout's delays, and the messages lost by two
-                                              blocks under traffic on the RTL
-``build/hobby_ll/final.gds``                  the merged layout (``make gds``)
-``build/hobby_ll/views/hobby_ll.v``           netlist of the routed block, scan chains included
-``build/hobby_ll/views/hobby_ll_SS.spef``,    parasitics of the final layout at each corner
-``build/hobby_ll/views/hobby_ll_FF.spef``
-============================================  ==================================================
+===============  ====================================================  =================================================
+View             Base                                                  G12
+===============  ====================================================  =================================================
+abstract         ``handoff/hobby_ll.lef``                              the same file
+timing models    ``handoff/hobby_ll_MODE_CORNER.lib``                  ``handoff/hobby_ll_g12_MODE_CORNER.lib``
+constraints      ``handoff/hobby_ll_MODE_CORNER.sdc``                  ``handoff/hobby_ll_g12_MODE_CORNER.sdc``
+pin tables       ``handoff/pins_phy.txt``, ``handoff/pins_mesh.txt``   the same files
+switch results   ``handoff/switch_results.txt``                        ``handoff/hobby_ll_g12_switch_results.txt``
+merged layout    ``build/hobby_ll/final.gds``                          ``build/hobby_ll_g12/final.gds``
+netlist          ``build/hobby_ll/views/hobby_ll.v``                   ``build/hobby_ll_g12/views/hobby_ll.v``
+parasitics       ``build/hobby_ll/views/hobby_ll_CORNER.spef``         ``build/hobby_ll_g12/views/hobby_ll_CORNER.spef``
+===============  ====================================================  =================================================
+
+``MODE`` is ``func_f``, ``func_r`` or ``shift`` and ``CORNER`` is ``SS`` or
+``FF``, so each grade has six timing models and six constraint files.
+
+====================  ==================================================
+View                  Contents
+====================  ==================================================
+abstract              outline, signal pins, the VDD and VSS pins, and
+                      obstructions on M1 to M7 over the whole outline
+timing models         timing model of each mode at each corner
+constraints           the constraints that each model was timed with
+pin tables            side, layer and place of every PHY-side pin, and
+                      of the mesh side and the west edge
+switch results        200 rate switches at random phase at the grade's
+                      periods: the shortest pulse of the switch's own
+                      cells with the layout's delays, and the messages
+                      lost by two blocks under traffic
+merged layout         the GDS (``make gds``)
+netlist               the routed block, scan chains included
+parasitics            the final layout at each corner
+====================  ==================================================
 
 Each timing model is written in a session of its own with only its corner's
 libraries loaded, because with both loaded the FF model would take the SS
@@ -133,48 +163,76 @@ files of the hand-off give, or the port budgets do not hold. The Liberty models 
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 28 14 18 10
+   :widths: 12 16 24 12 14 14 8
 
    * - Clock
      - Source
      - Tree in the block, from
      - Tree to match
-     - Latest sink, SS / FF (ps)
+     - Latest sink, base, SS / FF (ps)
+     - Latest sink, G12, SS / FF (ps)
      - Limit on the latest sink
    * - ``clk_lnk_f``
-     - PHY PLL, 1.125 GHz
+     - PHY PLL, 1.125 GHz, or 1.25 GHz in G12
      - link, ``u_clk_switch.u_nand_out``
      - PHY
      - 280.0 / 168.3
+     - 272.8 / 166.3
      - 380 ps
    * - ``clk_lnk_r``
      - PHY PLL, 750 MHz
      - link, ``u_clk_switch.u_nand_out``
      - PHY
      - 280.1 / 168.7
+     - 276.3 / 168.5
      - 380 ps
    * - ``clk_mesh``
      - mesh stop, 1.0 GHz
      - mesh, ``u_mesh_clk_mux.u_nand_out``
      - mesh stop
      - 255.9 / 155.2
+     - 261.3 / 158.0
      - 350 ps
    * - ``clk_cfg``
      - register network, 200 MHz
      - register, ``u_cfg_clk_mux.u_nand_out``
      - register network
      - 233.7 / 144.0
+     - 257.9 / 157.9
      - none
    * - ``clk_scan``
      - tester, 100 MHz
      - all three trees, in ``shift``
      - tester
      - 286.8 / 173.8
+     - 286.6 / 172.4
      - none
 
-The latest sinks come from the project's own clock-tree check on the
-released layout with the sign-off command's parasitics (run 12 in runs/).
-In ``shift`` the three trees end within 19 ps of each other at SS.
+The latest sinks come from the project's own clock-tree check on each grade's
+layout with the sign-off command's parasitics, run 12 in runs/ for the base
+and run 13 for G12. In ``shift`` the three base trees end within 19 ps of each
+other at SS.
+
+The mean arrivals of the block's link and mesh trees are given below. Those
+of G12 are held within 10 ps of the base's at SS and at FF (Hobby-LL clocking,
+reset and test, section Mean clock arrival), so trees balanced to the base
+serve either grade.
+
+=================================  =================  =================
+Tree, mode                         Base, SS / FF      G12, SS / FF
+                                   (ps)               (ps)
+=================================  =================  =================
+link, ``func_f``                   255.7 / 156.3      257.7 / 157.8
+link, ``func_r``                   255.7 / 156.6      261.3 / 160.0
+mesh, ``func_f`` and ``func_r``    240.9 / 147.3      244.3 / 149.6
+=================================  =================  =================
+
+The figures come from the project's own clock check on the final layouts with
+the sign-off command's parasitics (run 13 in runs/). The register tree of G12
+arrives later than the base's, by 23.4 ps at SS (251.4 against 228.0 ps) and
+11.9 ps at FF. No rule holds it to the base, because the register port's
+budgets are 2.0 ns of a 5.0 ns period, but a register network balanced to the
+base sees that shift.
 
 Both link clocks must run while either is selected, during reset included. The
 switch's synchronizers run on both, and a change of rate cannot finish while
@@ -244,7 +302,8 @@ RETRY_TIMEOUT must be longer than the round trip, which is about ``2L + 10``
 link clocks for a one-way PHY and channel latency of ``L`` link clocks. The
 reset value of 128 covers ``L`` up to about 55. A latency that is fixed in
 nanoseconds takes fewer link clocks in mode R, so a value chosen for mode F also
-holds in mode R.
+holds in mode R. In G12 the same latency takes about 11% more link clocks in
+mode F than in the base grade.
 
 To change the rate of a running link:
 
@@ -278,20 +337,22 @@ drop ahead of them, belongs to your grid. The static IR-drop limit is 3% on each
 rail for the whole path from your supply to the block's cells, and the block
 takes the share in the table.
 
-===========================================  ====================  ===========
-Figure                                       Previous layout       This
-                                             (run 09)              release
-                                                                   (run 12)
-===========================================  ====================  ===========
-static IR drop in the block, each rail       2.76% (19.3 mV)       2.75%
-                                                                   (19.3 mV)
-left for your grid ahead of the M7 pins      0.24% (1.7 mV)        0.25%
-                                                                   (1.7 mV)
-power of one copy                            116.5 mW              113.2 mW
-===========================================  ====================  ===========
+===========================================  ====================  ===========  ===========
+Figure                                       Previous layout       Base         G12
+                                             (run 09)              (run 12)     (run 13)
+===========================================  ====================  ===========  ===========
+static IR drop in the block, each rail       2.76% (19.3 mV)       2.75%        2.87%
+                                                                   (19.3 mV)    (20.1 mV)
+left for your grid ahead of the M7 pins      0.24% (1.7 mV)        0.25%        0.13%
+                                                                   (1.7 mV)     (0.9 mV)
+power of one copy                            116.5 mW              113.2 mW     119.6 mW
+===========================================  ====================  ===========  ===========
 
 The power figures assume 2.5 mW for each retry SRAM and 1.5 mW for each
 register file, plus the logic at the activity of the testbench's workload run.
+The link logic of G12 switches faster, so a G12 copy draws more, and its own
+M5 and M6 straps, if any, are described in Hobby-LL floorplan, section Speed
+grade G12. Budget your grid for the grade that you pick.
 
 Estimates and known limits
 --------------------------
@@ -319,3 +380,8 @@ empty.
 A peer reset drops up to four flits that the transmitter had picked but not yet
 sent, with their headers, and counts them in ERR_LOST together with its
 unacknowledged flits.
+
+G12 is signed off with one testbench run open. The ``credits`` run fails at
+the G12 period because its scenario depends on the phase of the clocks, not
+because of the block (Hobby-LL design review, finding G5), so the G12 sign-off
+run ends in SIGNOFF OPEN rather than SIGNOFF PASS.

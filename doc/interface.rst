@@ -19,7 +19,8 @@ functional clocks are asynchronous to each other.
 ==============  =========  =====  ================================================
 Name            Direction  Width  Meaning
 ==============  =========  =====  ================================================
-``clk_lnk_f``   in         1      link clock of mode F, 1.125 GHz, from the PHY PLL
+``clk_lnk_f``   in         1      link clock of mode F, 1.125 GHz (1.25 GHz in
+                                  G12), from the PHY PLL
 ``clk_lnk_r``   in         1      link clock of mode R, 750 MHz, from the PHY PLL
 ``clk_mesh``    in         1      mesh stop clock, 1.0 GHz
 ``clk_cfg``     in         1      register port clock, 200 MHz

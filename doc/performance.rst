@@ -17,22 +17,23 @@ one data class needs one header flit and three data flits per line, which is
 four link clocks. A stream that mixes DRS and NCB can put one header of each in
 a header flit, followed by six data flits, which is 3.5 link clocks per line.
 
-============================  ==============  ==============
-Figure                        ``func_f``      ``func_r``
-============================  ==============  ==============
-link clock                    1.125 GHz       750 MHz
-payload rate                  198 Gb/s        132 Gb/s
-one class, per line           4 link clocks,  4 link clocks,
-                              3.56 mesh       5.33 mesh
-                              clocks          clocks
-one class, line data          144 Gb/s        96 Gb/s
-DRS and NCB mixed, per line   3.5 link        3.5 link
-                              clocks, 3.11    clocks, 4.67
-                              mesh clocks     mesh clocks
-DRS and NCB mixed, line data  165 Gb/s        110 Gb/s
-mesh port, per line           2 mesh clocks   2 mesh clocks
-mesh port, line data          256 Gb/s        256 Gb/s
-============================  ==============  ==============
+============================  ==============  ==============  ==============
+Figure                        ``func_f``      ``func_f``,     ``func_r``
+                                              G12
+============================  ==============  ==============  ==============
+link clock                    1.125 GHz       1.25 GHz        750 MHz
+payload rate                  198 Gb/s        220 Gb/s        132 Gb/s
+one class, per line           4 link clocks,  4 link clocks,  4 link clocks,
+                              3.56 mesh       3.2 mesh        5.33 mesh
+                              clocks          clocks          clocks
+one class, line data          144 Gb/s        160 Gb/s        96 Gb/s
+DRS and NCB mixed, per line   3.5 link        3.5 link        3.5 link
+                              clocks, 3.11    clocks, 2.8     clocks, 4.67
+                              mesh clocks     mesh clocks     mesh clocks
+DRS and NCB mixed, line data  165 Gb/s        183 Gb/s        110 Gb/s
+mesh port, per line           2 mesh clocks   2 mesh clocks   2 mesh clocks
+mesh port, line data          256 Gb/s        256 Gb/s        256 Gb/s
+============================  ==============  ==============  ==============
 
 One line per two mesh clocks is therefore the rate of the mesh ports, not of
 the link. A sustained line stream runs at the link's rate, and the ports reach

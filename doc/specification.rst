@@ -6,8 +6,9 @@ between the link PHY on its east side and the mesh stop on its west side. On
 the PHY side it moves one 192-bit flit per link clock in each direction. On the
 mesh side it moves 48-bit headers and 64-byte lines, as 256-bit beats, in each
 direction. The processor has four links, and each link has its own copy of the
-block beside its PHY. The block is one hardened level, ``hobby_ll``, built on
-ASAP7 and signed off flat.
+block beside its PHY. The block is one hardened module, ``hobby_ll``, built on
+ASAP7 and signed off flat at two speed grades, which differ only in the period
+of the fast link clock (section Speed grades).
 
 The protocol basis is the Intel QuickPath Interconnect presentation at Hot
 Chips 21 (sections Link Layer, Virtual Channels Mapping Function, Interleaving
@@ -19,14 +20,15 @@ Size
 
 The block was first estimated at about 50,000 placed instances of the final
 layout. Built from this specification with ``STAGE_DEPTH`` = 6, the largest
-accepted depth and the nearest to the estimate, the final layout holds 42,119
-standard cells and 13 macros, 42,132 placed instances in all, counted without
-taps and fill (run 12 in runs/). Synthesis gives 35,195 cells, as the sign-off
-command counts them. The layout of
-run 08, before the clock gates, held 48,103 standard cells. The gates replaced
-the load-enable multiplexers of about 2,800 register bits, and the memory
-clocks removed about 2,000 hold buffers. No logic was added to reach the
-estimate.
+accepted depth and the nearest to the estimate, the final layout of the base
+grade holds 42,119 standard cells and 13 macros, 42,132 placed instances in all,
+counted without taps and fill (run 12 in runs/). Synthesis gives 35,195 cells,
+as the sign-off command counts them. Grade G12 starts from the same netlist,
+and its final layout holds 42,129 standard cells and the same 13 macros. The
+layout of run 08, before the clock gates, held 48,103 standard cells. The
+gates replaced the load-enable multiplexers of about 2,800 register bits, and
+the memory clocks removed about 2,000 hold buffers. No logic was added to
+reach the estimate.
 
 Message classes and headers
 ---------------------------
@@ -423,6 +425,36 @@ phase, so no pulse at its output is shorter than the shorter of the two
 clocks' high and low phases. Flits lost while the clock changes are recovered
 by retry. Both ends of a link change rate together, under the PHY's control,
 and the block has no notion of the peer's rate.
+
+Speed grades
+------------
+
+The block is signed off at two speed grades of the same RTL. The base grade,
+``hobby_ll``, runs ``clk_lnk_f`` at 1.125 GHz. Grade G12, ``hobby_ll_g12``,
+runs it at 1.25 GHz in mode F, for a PHY at 12.0 GT/s on 20 lanes over short
+board channels. Every other clock, mode and target is the same in both grades,
+and so are the protocol and every port budget outside the PHY port in mode F.
+
+In mode F the PHY input delay is 45% of the fast period and the output delay
+47%, and every crossing bound that uses the fast link clock follows that
+period. No pulse at the switch output may be shorter than 40% of the fast
+period. The items that follow from the period are these:
+
+================================================  ===============  ===============
+Item                                              Base             G12
+================================================  ===============  ===============
+``clk_lnk_f`` period                              888.9 ps         800.0 ps
+PHY input delay in ``func_f``, max / min          400.0 / 40 ps    360.0 / 40 ps
+PHY output delay in ``func_f``, max / min         417.8 / -30 ps   376.0 / -30 ps
+PHY input pin to first register, less setup       458.9 ps         410.0 ps
+register clock to PHY output pin                  441.1 ps         394.0 ps
+bound on crossings to and from ``clk_lnk_f``      888.9 ps         800.0 ps
+shortest pulse at the switch output               355.6 ps         320.0 ps
+================================================  ===============  ===============
+
+Both grades keep the outline, the pins and the abstract, so either can take
+the place of the other at the chip. What G12 shares with the base and what it
+may change is given in Hobby-LL floorplan, section Speed grade G12.
 
 Registers
 ---------

@@ -16,3 +16,6 @@ database, with the stage's own figures on placement estimates. Run 12 is the
 released layout. ``signoff.csv`` holds the figures that the sign-off command
 wrote for that layout with ``--record``, against which every later run is
 compared.
+
+Run 13 is speed grade G12: the released layout timed at 800 ps, and the first
+sign-off run of the G12 layout, which wrote G12's rows of ``signoff.csv``.

@@ -20,3 +20,5 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,synth_cell_area_um2,time,no
 10_hold_repair,clock trees,19.7,0.0,15.0,,,5667.0,2026-12-20 11:10,RTL of 670e85a; memory clocks from own buffers two levels above the leaf and scan_in hold waived in functional modes: hold buffers 3763 to 1763 at the tree stage
 11_clock_gates,clock trees,28.1,0.0,15.0,,,5338.5,2026-12-20 12:15,RTL of c5f6443 with 48 clock gates; gated trees built first; memory clocks timed 25 ps early; SLVT gates: 3082 hold buffers on the experiments' placed database
 12_release,full sign-off (release),27.9,0.0,11.9,0 after global routing,0,5338.5,2026-12-20 14:41,make signoff from a clean checkout of c2ddf5f; SIGNOFF PASS with --release (31 passed; frozen antenna levels not applicable); own checks and their fault cases pass
+13_released_at_800ps,timing of the released layout,-18.4,-184.1,11.9,,,5338.5,2026-12-20 17:05,release 1.0 layout timed by the sign-off command at the G12 period: 31 failing endpoints in five classes; SLVT on their paths moves the worst to +6.9 ps
+13_speed_grade_g12,full sign-off (record),34.9,0.0,6.9,0 after global routing,0,5338.5,2026-12-20 18:40,G12 layout of commit 3046cd1 with --record: coverage and mutants stopped by the credits run and rebuilt short of the G12 switch results; bench and gatesim open on the credits run; every timing and layout check passes
