@@ -19,6 +19,9 @@ LIMIT_SHARE = 0.4
 PAIR_SCOPES = ("hobby_ll_switch_tb.g_end[0].u_end", "hobby_ll_switch_tb.g_end[1].u_end")
 FIRST_STAGE = r"\.(sync|reset)_stage1(\[\d+\])?\$"
 PHY_CAPTURE = r"\.u_rx_path\.u_front\.in_(valid|flit(\[\d+\])?)\$"
+RESET_SECOND_STAGE = r"\.reset_stage2\$"
+# The register clock's period, within which a reset synchronizer's second stage still sees the release
+RELEASE_WINDOW_NS = 5.0
 SCAN_INPUT_CHECK = re.compile(r"\s*\((SETUP|HOLD|SETUPHOLD) \((posedge|negedge) SI\) ")
 # Read the timing-check reports in ticks of the benches' 10 fs precision
 TICKS_PER_NS = 100000
@@ -225,10 +228,17 @@ def read_pair_violations(path, release_ns):
     running = [row for row in rows[1:] if int(row[0]) >= release]
     first_stage = [row for row in running if re.search(FIRST_STAGE, row[1])]
     phy_capture = [row for row in running if re.search(PHY_CAPTURE, row[1])]
-    elsewhere = [row for row in running if row not in first_stage and row not in phy_capture]
+
+    # The bench releases the resets at any phase of the register clock. A reset synchronizer's second
+    # stage then sees the release as its first stage does, but its data input still holds the reset
+    # value, so it keeps that value whichever side of the edge the release falls. Count its checks
+    # within one register clock of the release with the release.
+    window = release + round(RELEASE_WINDOW_NS * TICKS_PER_NS)
+    at_release = [row for row in running if int(row[0]) < window and re.search(RESET_SECOND_STAGE, row[1])]
+    elsewhere = [row for row in running if row not in first_stage and row not in phy_capture and row not in at_release]
     places = sorted({f"{re.sub(r'^hobby_ll_switch_tb[.]', '', row[1])} {row[3]}" for row in elsewhere})
     return {"in_reset": len(in_reset), "first_stage": len(first_stage), "phy_capture": len(phy_capture),
-            "elsewhere": len(elsewhere), "places": places}
+            "at_release": len(at_release), "elsewhere": len(elsewhere), "places": places}
 
 
 def drop_scan_input_checks(source, target):
@@ -488,8 +498,9 @@ def run_netlist(arguments):
         violations = run["violations"]
         text.append(f"Timing-check violations of the netlist pair at {run['corner']}: {violations['first_stage']} at "
                     f"the first synchronizer stages, {violations['phy_capture']} at the PHY capture registers, "
-                    f"{violations['elsewhere']} elsewhere, and {violations['in_reset']} before the reset release, "
-                    "which are not counted.")
+                    f"{violations['at_release']} at the reset synchronizers' second stages within one register "
+                    f"clock of the reset release, {violations['elsewhere']} elsewhere, and {violations['in_reset']} "
+                    "before the reset release, which are not counted.")
     for failure in failures:
         text.append(f"Failure: {failure}")
     os.makedirs(os.path.dirname(os.path.abspath(results_path)), exist_ok=True)
