@@ -286,8 +286,12 @@ which takes about 35 minutes a corner. A copy of each SDF file leaves out the
 scan inputs' unconditioned timing checks, because ``scan_en`` is held low and
 the lockup latches change those inputs at any phase. Timing-check violations
 are sorted by place: before the reset release, at the first stages of the
-switch's synchronizers, at the PHY capture registers of the receive front end,
-and elsewhere. Only those elsewhere fail the run. The PHY capture registers
+synchronizers, at the second stages of the reset synchronizers within one
+register clock (5 ns) of the reset release, at the PHY capture registers of the
+receive front end, and elsewhere. Only those elsewhere fail the run. The bench
+releases the resets at any phase of the register clock, and a reset
+synchronizer's second stage, whose data input still holds the reset value,
+keeps that value whichever side of the edge the release falls. The PHY capture registers
 see the other block's flits at any phase while the two blocks run at
 different rates during a switch, and the flits in error there are replayed.
 A run also fails on a phase under the limit and on a lost message.

@@ -16,7 +16,9 @@ Clock          Source      Frequency  Period (ps)  Setup        Hold         Clo
                                                    (ps)         (ps)
 =============  ==========  =========  ===========  ===========  ===========  ================================
 ``clk_lnk_f``  PHY PLL     1.125 GHz  888.9        30           10           ``func_f``, and the switch's
-                                                                             synchronizers in every mode
+                           (base),    (base),                                synchronizers in every mode
+                           1.25 GHz   800.0
+                           (G12)      (G12)
 ``clk_lnk_r``  PHY PLL     750 MHz    1333.3       30           10           ``func_r``, and the switch's
                                                                              synchronizers in every mode
 ``clk_mesh``   mesh stop   1.0 GHz    1000         30           10           ``func_f``, ``func_r``
@@ -41,6 +43,15 @@ In ``func_f`` and ``func_r`` the constraints set case analysis on the switch's
 enables so that exactly one link clock passes. In ``shift`` both enables are
 low.
 
+The block is signed off at two levels of the same module, one for each speed
+grade of the specification (section Speed grades). The base level,
+``hobby_ll``, is the layout released as 1.0, and level ``hobby_ll_g12`` runs
+``clk_lnk_f`` at 800.0 ps. Each level has its own sign-off configuration in
+``signoff/``, which sets the fast period for the constraints (Hobby-LL
+constraints, section Fast link period). You choose the level with ``LEVEL`` on
+the make command line (``hobby_ll`` when absent), and each level builds in
+``build/LEVEL``.
+
 Clock switch and scan muxes
 ---------------------------
 
@@ -64,9 +75,24 @@ Synthesis warns that ``en_f_q`` and ``en_r_q`` reach the link clock through
 gates and that a simulator may then see registers of the same edge race. Each
 enable changes only on the falling edge of its own clock, while its NAND2
 holds its input of the NAND3 high, so the change makes no edge of the link
-clock in the same time step. The switch results of the hand-off (the switch's
-own cells with the layout's delays, and two blocks on the RTL) show no pulse
-under 355.6 ps and no lost message in 200 switches.
+clock in the same time step.
+
+The specification limits the shortest pulse at the switch output to 40% of
+the fast period. The switch runs of each level use that level's periods, and
+their results are handed off with its views.
+
+=====  ================  ==============  ===================  ================
+Level  Link clocks (ps)  Limit (ps)      Shortest input       Shortest output
+                                         phase (ps)           phase (ps)
+=====  ================  ==============  ===================  ================
+base   888.9, 1333.3     355.6           444.4                440.1
+G12    800.0, 1333.3     320.0           400.0                397.5
+=====  ================  ==============  ===================  ================
+
+Each output figure is the shortest phase of the switch's own cells with the
+final layout's delays in 200 switches, and of two copies of the final netlist
+under traffic in 120 switches at SS and FF, where no message was lost (runs 12
+and 13 in runs/).
 
 The switch uses plain logic cells rather than an integrated clock gate, because
 static timing analysis passes no rising edge through a clock gate whose enable
@@ -92,6 +118,9 @@ insertion delay.
 Ports                          Modes             Clock          Input max / min (ps)   Output max / min (ps)
 =============================  ================  =============  =====================  ======================
 ``phy_rx_*``, ``phy_tx_*``     ``func_f``        ``clk_lnk_f``  400.0 / 40             417.8 / -30
+                               (base)
+``phy_rx_*``, ``phy_tx_*``     ``func_f``        ``clk_lnk_f``  360.0 / 40             376.0 / -30
+                               (G12)
 ``phy_rx_*``, ``phy_tx_*``     ``func_r``        ``clk_lnk_r``  600.0 / 40             626.7 / -30
 ``mesh_*``                     ``func_f``,       ``clk_mesh``   500 / 0                480 / 0
                                ``func_r``
@@ -110,8 +139,10 @@ is the budget inside the block.
 Path                                    Mode        Derivation (ps)                      Budget (ps)
 ======================================  ==========  ===================================  ==============
 PHY input pin to first register         ``func_f``  888.9 - 400.0 - 30                   458.9 - setup
+PHY input pin to first register, G12    ``func_f``  800.0 - 360.0 - 30                   410.0 - setup
 PHY input pin to first register         ``func_r``  1333.3 - 600.0 - 30                  703.3 - setup
 register clock to PHY output pin        ``func_f``  888.9 - 417.8 - 30                   441.1
+register clock to PHY output pin, G12   ``func_f``  800.0 - 376.0 - 30                   394.0
 register clock to PHY output pin        ``func_r``  1333.3 - 626.7 - 30                  676.6
 mesh input pin to first register        both        1000 - 500 - 30                      470 - setup
 register clock to mesh output pin       both        1000 - 480 - 30                      490
@@ -194,7 +225,30 @@ flop of their domain updates, in Verilator and in the four-state simulator.
 
 SLVT cells must stay at or below the specification's limit of 32% of all cells.
 They are used in the clock switch and scan muxes, the link tree and the packer's
-credit loop.
+credit loop. G12 also takes link paths near its period to SLVT (Hobby-LL
+floorplan, section Speed grade G12).
+
+Mean clock arrival
+------------------
+
+The port budgets count from the mean clock arrival at the block's registers,
+because the PHY's and the mesh stop's trees are balanced to it. A chip
+balances those trees once, so both grades must fit one arrival. The mean
+arrival of the G12 link tree and of its mesh tree must lie within 10 ps of the
+base's, at SS and at FF, in ``func_f`` and ``func_r``. A G12 link tree that
+arrives 15 ps early would move every PHY output 15 ps earlier at the chip, and
+the outputs that hold repair left with about 14 ps of slack would then fail
+hold there while the block itself signs off clean.
+
+``scripts/check_clocks.tcl`` prints the mean arrival of each tree over its
+sinks in every mode and at each corner. ``make check-arrivals
+LEVEL=hobby_ll_g12`` runs ``scripts/compare_arrivals.py`` on the clock-check
+results of both levels, fails on a difference of 10 ps or more or on a figure
+missing from either level, and writes both levels' arrivals to
+``build/checks/hobby_ll_g12/arrivals.txt``. Run it once the clock checks of
+both levels are done. ``make check-arrivals-faults LEVEL=hobby_ll_g12`` moves
+the G12 mesh arrivals 12 ps late and expects the comparison to fail. G12's
+``make checks`` and ``make check-faults`` include both targets.
 
 Resets and synchronizers
 ------------------------
@@ -254,8 +308,8 @@ and the lockup latches cover the chain crossings.
 Checks
 ------
 
-The specification's clocking and test targets are checked as follows. None of
-these checks has been run yet, and their results are recorded with the runs.
+The specification's clocking and test targets are checked as follows, on each
+level's layout. Their results are recorded with the runs.
 
 .. list-table::
    :header-rows: 1
@@ -276,9 +330,12 @@ these checks has been run yet, and their results are recorded with the runs.
    * - hold buffers at macro inputs
      - about one per input
      - count on the first layout with clock trees
+   * - mean arrival of the link and mesh trees of G12, SS and FF
+     - within 10 ps of the base's
+     - ``make check-arrivals`` on both layouts
    * - clock switch, 200 switches at random phase under traffic
-     - shortest output pulse at least 40% of the fast period (355.6 ps), no flit lost
-     - switch simulation
+     - shortest output pulse at least 40% of the fast period (355.6 ps in the base, 320.0 ps in G12), no flit lost
+     - switch simulation at the level's periods
    * - rate change, and register and link resets in mode R
      - rate kept, traffic resumes with nothing lost
      - testbench runs ``rate``, ``reset_cfg`` and ``reset_link``

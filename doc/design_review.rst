@@ -226,7 +226,7 @@ check that covers it.
      - medium
      - The released layout is first timed at 800 ps, and each failing class is listed with its lever and the gain expected. A trial placement must close every class before routing. An RTL change needs a G12 path that no implementation step closes, must keep the pick, debit and credit loop within one link clock and the acknowledge latency within 8 link clocks (5 in the base), and is made for both grades.
      - run 13: the released layout timed at 800 ps, and the trial placement
-     - closed: five classes and 31 endpoints at -18.4 ps on the released layout; SLVT after the trees and repair gave +28.7 ps at the tree stage and +34.9 ps at sign-off, every class over +38 ps, with no RTL change
+     - closed: five classes and 31 endpoints at -18.4 ps on the released layout; SLVT after the trees and repair gave +28.7 ps at the tree stage and +34.9 ps at sign-off, every class over +38 ps on the final layout, with no RTL change
    * - G2
      - The port budgets count from each level's own mean clock arrival. A G12 link tree whose mean arrives 15 ps before the base's, under a PHY balanced to the base, moves every PHY output 15 ps earlier, and the 95 outputs that hold repair left near +13.8 ps end near -1.2 ps at the chip while G12 signs off clean. The mesh header input at +27.9 ps fails the same way if the mesh tree moves 28 ps.
      - medium
