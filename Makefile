@@ -95,8 +95,16 @@ $(BUILD)/synth.v: $(KEYS)/synth.key
 	cp build/$(TOP)/synth.v $@
 	@echo "synth: $@ is the netlist of build/$(TOP)"
 
+# make signoff brings the base's netlist up to date once, before the levels start, and passes
+# BASE_SYNTH_READY=1, so that this level then only reads it and never checks or starts the base's
+# synthesis while the base level runs.
+ifeq ($(BASE_SYNTH_READY),1)
+build/$(TOP)/synth.v:
+	@test -s $@ || { echo "synth: BASE_SYNTH_READY=1 but $@ is missing"; exit 1; }
+else
 build/$(TOP)/synth.v: FORCE
 	$(MAKE) --no-print-directory LEVEL=$(TOP) synth
+endif
 endif
 
 $(BUILD)/1_floorplan.odb: $(KEYS)/floorplan.key | $(BUILD)/synth.v

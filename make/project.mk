@@ -25,6 +25,7 @@ include make/checks.mk
 
 # Rebuild both levels' layouts to GDS and their hand-off views, then judge them all. The base is
 # synthesized first, because G12 starts from its netlist; the two levels then run side by side,
+# G12 with BASE_SYNTH_READY=1, so that it reads that netlist without checking the base's synthesis again,
 # and G12's clock arrival is compared with the base's once both clock checks are done. Each level
 # has its layout cores for its simulations too, since its stages run one after the other.
 # The views and the switch results are built ahead of each sign-off run, which compares them with
@@ -36,7 +37,7 @@ G12_CHECK_CORES ?= 7-14
 signoff:
 	$(MAKE) --no-print-directory LEVEL=$(TOP) synth
 	$(MAKE) --no-print-directory LEVEL=$(TOP) CORES=$(BASE_CORES) CHECK_CORES=$(BASE_CHECK_CORES) signoff-level > build/signoff_$(TOP).log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory LEVEL=$(G12) CORES=$(G12_CORES) CHECK_CORES=$(G12_CHECK_CORES) signoff-level > build/signoff_$(G12).log 2>&1; g12=$$?; \
+	$(MAKE) --no-print-directory LEVEL=$(G12) BASE_SYNTH_READY=1 CORES=$(G12_CORES) CHECK_CORES=$(G12_CHECK_CORES) signoff-level > build/signoff_$(G12).log 2>&1; g12=$$?; \
 	wait $$base; base=$$?; \
 	tail -n 40 build/signoff_$(TOP).log build/signoff_$(G12).log; \
 	echo "signoff: $(TOP) exited $$base, $(G12) exited $$g12"; \
