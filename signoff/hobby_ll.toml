@@ -179,3 +179,7 @@ built = "build/hobby_ll/views/switch_results.txt"
 [[fault]]
 patch = "tests/faults/retry_timeout_reset.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/urgent_return_held.patch"
+fails = "bench"

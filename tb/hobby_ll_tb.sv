@@ -1306,16 +1306,17 @@ module hobby_ll_tb;
   endtask
 
   // Messages of one class from the peer held at the receive mesh port until the peer has no
-  // credit of their pools, while the block streams lines, then taken again. Returns the
-  // number of returns to the pool that the block inserted between data flits.
-  task automatic dry_while_streaming(int cls, bit vn, int pool, output longint inserted);
+  // credit of their pools, while the block streams lines, then taken again after 120 link
+  // clocks and the offset. Returns the number of returns to the pool that the block inserted
+  // between data flits.
+  task automatic dry_while_streaming(int cls, bit vn, int pool, int offset, output longint inserted);
     rx_hold[cls] = 1'b1;
     for (int i = 0; i < 40; i++) void'(peer.add_message(cls, vn));
     for (int i = 0; i < 40; i++) begin
       void'(mesh_message(3, 1'(i % 2)));
       void'(mesh_message(5, 1'(i % 2)));
     end
-    link_clocks(120);
+    link_clocks(120 + offset);
     if (peer.credits[pool] != 0 || peer.credits[VNA] != 0)
       fail($sformatf("the peer still holds %0d credits of pool %0d and %0d of VNA", peer.credits[pool], pool,
                      peer.credits[VNA]));
@@ -1326,24 +1327,43 @@ module hobby_ll_tb;
     drain();
   endtask
 
+  // An urgent return that falls due in the clock in which a header flit leaves rides that
+  // flit, and none is inserted. Header flits among data flits are at least four link clocks
+  // apart, so the release is moved by 0, 2 and 4 link clocks and one of the three must
+  // insert a return.
+  int release_offsets[3] = '{0, 2, 4};
+
   // HOM on VN0 dries pool 0 and VNA, so both returns are urgent. NDR on VN1 with a limit of
   // 0 for pool 8 dries VNA alone, and a VNA return is then urgent because pool 8 is empty.
   task automatic urgent_returns();
     longint inserted;
-    note("pool 0 and VNA run dry at the peer while the block streams lines");
-    dry_while_streaming(0, 1'b0, 0, inserted);
-    note($sformatf("block inserted %0d returns to pool 0 between data flits", inserted));
-    if (inserted == 0) fail("the block inserted no urgent return to pool 0 between data flits");
+    longint total;
 
-    note("VNA runs dry at the peer with pool 8 at a limit of 0");
-    cfg_write_reg(ADDR_CREDIT_LIMIT + 8'd8, 32'd0);
-    for (int i = 0; i < 4; i++) void'(peer.add_message(2, 1'b1));
-    drain();
-    link_clocks(100);
-    peer.limit_far[8] = 0;
-    dry_while_streaming(2, 1'b1, VNA, inserted);
-    note($sformatf("block inserted %0d returns to VNA between data flits", inserted));
-    if (inserted == 0) fail("the block inserted no urgent return to VNA between data flits");
+    // pool 0 and VNA dry
+    total = 0;
+    foreach (release_offsets[i]) begin
+      note($sformatf("pool 0 and VNA run dry at the peer while the block streams lines, release offset %0d",
+                     release_offsets[i]));
+      dry_while_streaming(0, 1'b0, 0, release_offsets[i], inserted);
+      note($sformatf("credits: urgent VN0 pool 0 offset %0d: %0d inserted", release_offsets[i], inserted));
+      total += inserted;
+    end
+    if (total == 0) fail("the block inserted no urgent return to pool 0 between data flits at any release offset");
+
+    // VNA dry with pool 8 at 0
+    total = 0;
+    foreach (release_offsets[i]) begin
+      note($sformatf("VNA runs dry at the peer with pool 8 at a limit of 0, release offset %0d", release_offsets[i]));
+      cfg_write_reg(ADDR_CREDIT_LIMIT + 8'd8, 32'd0);
+      for (int m = 0; m < 4; m++) void'(peer.add_message(2, 1'b1));
+      drain();
+      link_clocks(100);
+      peer.limit_far[8] = 0;
+      dry_while_streaming(2, 1'b1, VNA, release_offsets[i], inserted);
+      note($sformatf("credits: urgent VNA pool %0d offset %0d: %0d inserted", VNA, release_offsets[i], inserted));
+      total += inserted;
+    end
+    if (total == 0) fail("the block inserted no urgent return to VNA between data flits at any release offset");
     cfg_write_reg(ADDR_CREDIT_LIMIT + 8'd8, 32'd4);
     peer.limit_far[8] = 4;
   endtask
