@@ -45,10 +45,11 @@ sdf-%: FORCE
 	  $(CHECK_DELAYS) flow/sdf.tcl > $(SWITCH_SDF_DIR)/sdf_$*.log 2>&1
 	@grep "^sdf:" $(SWITCH_SDF_DIR)/sdf_$*.log
 
-# Two copies of the final netlist under traffic with the layout's delays at SS and FF, outside CI.
-# A corner of 120 switches takes about 35 minutes on three cores, where 200 would take an hour.
-SWITCH_TRAFFIC_SWITCHES ?= 120
-SWITCH_TRAFFIC_TIMEOUT ?= 5400
+# Two copies of the final netlist under traffic with the layout's delays at SS and FF, outside CI:
+# 200 switches at random phase, as the specification asks. A corner takes about an hour, and the
+# two corners run side by side.
+SWITCH_TRAFFIC_SWITCHES ?= 200
+SWITCH_TRAFFIC_TIMEOUT ?= 7200
 SWITCH_TRAFFIC_DIR = $(CHECK_DIR)/switch_traffic
 SWITCH_TRAFFIC_SUMMARY = $(SWITCH_TRAFFIC_DIR)/summary.json
 SWITCH_TRAFFIC_RUN = $(CHECK_SWITCH) --traffic --simulate-traffic "$(SIMULATE_TRAFFIC)" --netlist $(SWITCH_NETLIST) \
