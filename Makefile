@@ -275,9 +275,12 @@ equiv: $(BUILD)/6_detail_place.odb
 # Prove the final netlist of the level, and catch a planted fault in it
 include tools/equiv.mk
 
-# Run every sign-off check on the final layout, in all three modes at both corners. G12 keeps the locked
-# testbench's credits run open in tb/pending, and a release run allows nothing open, so G12 runs plain.
-SIGNOFF_FLAGS ?= $(if $(filter $(TOP),$(LEVEL)),--release)
+# Try to prove each surviving mutant equal to the RTL (outside CI)
+include tools/mutants.mk
+
+# Run every sign-off check on the final layout, in all three modes at both corners, with the release
+# bars at every level
+SIGNOFF_FLAGS ?= --release
 SIGNOFF_FULL := build/signoff/$(LEVEL)_full
 signoff-full: $(BUILD)/final.gds $(VIEWS)/$(TOP).lef
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL)
