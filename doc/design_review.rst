@@ -248,6 +248,6 @@ check that covers it.
    * - G5
      - At 800 ps the locked testbench's ``credits`` run fails, because the block inserts no urgent VNA credit return between data flits, while at 888.9 ps it inserts one.
      - high
-     - The cause was found in simulation first. The one urgent VNA return of the run's VNA case falls due in the clock in which a header flit leaves (7508.5 ns), so it rides that flit with two headers, which follows the specification's urgency rule, and no return is left to insert. With the receive-port hold released 2 to 7 link clocks later the block inserts 1 or 2 and the run passes. The fault lies in the run's scenario, which depends on the phase, and the RTL is not changed. Hobby-LL testbench, section The credits run at 800 ps, gives the change that would renew the run.
-     - ``credits`` in the G12 bench
-     - open: a scenario fault, listed with its cause in ``tb/pending`` for ``hobby_ll_g12`` until the testbench is renewed, so the G12 sign-off run ends in SIGNOFF OPEN
+     - The cause was found in simulation first. The one urgent VNA return of the run's VNA case falls due in the clock in which a header flit leaves (7508.5 ns), so it rides that flit with two headers, which follows the specification's urgency rule, and no return is left to insert. The fault lay in the run's scenario, which depends on the phase, and the RTL is not changed. The testbench now runs both urgent cases at release offsets of 0, 2 and 4 link clocks and fails a case only when no offset inserts a return (Hobby-LL testbench, section The credits run at 800 ps). A project fault that holds every urgent return for a header flit is planted at both periods, and the credits run catches it.
+     - ``credits`` in the G12 bench, and run 15 (release 1.2)
+     - closed: the credits run inserts 1, 0, 1 returns to pool 0 and 0, 1, 1 to VNA at 800 ps, G12's rows left ``tb/pending``, and both levels ended in SIGNOFF PASS with ``--release`` in run 15

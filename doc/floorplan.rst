@@ -388,10 +388,10 @@ check. About 2% more cell area already gives 52.6%. ``make check-floorplan
 LEVEL=hobby_ll_g12`` holds the G12 layout to the same checks as the base's.
 
 ``make signoff`` synthesizes the base first and then builds and judges both
-levels side by side, each with ``make signoff-level``. The base runs the
-sign-off command with ``--release`` and G12 without it, because G12 keeps its
-``credits`` testbench run open (Hobby-LL design review, finding G5) and a
-release run allows nothing open. ``make ci`` adds G12's function checks
+levels side by side, each with ``make signoff-level``, and both run the
+sign-off command with ``--release``. G12 reads the base's netlist without
+checking the base's synthesis again, so that the two levels never share a
+build step. ``make ci`` adds G12's function checks
 (``function-g12``) and its early sign-off run on its own placed DEF
 (``early-g12``).
 

@@ -381,7 +381,6 @@ A peer reset drops up to four flits that the transmitter had picked but not yet
 sent, with their headers, and counts them in ERR_LOST together with its
 unacknowledged flits.
 
-G12 is signed off with one testbench run open. The ``credits`` run fails at
-the G12 period because its scenario depends on the phase of the clocks, not
-because of the block (Hobby-LL design review, finding G5), so the G12 sign-off
-run ends in SIGNOFF OPEN rather than SIGNOFF PASS.
+Both grades are signed off with the release bars. G12 stayed open until the
+testbench's ``credits`` run was renewed, because the earlier run's scenario
+depended on the phase of the clocks (Hobby-LL design review, finding G5).

@@ -20,3 +20,5 @@ compared.
 Run 13 is speed grade G12: the released layout timed at 800 ps, and the first
 sign-off run of the G12 layout, which wrote G12's rows of ``signoff.csv``.
 Run 14 is release 1.1, ``make signoff`` of both levels from a clean checkout.
+Run 15 is release 1.2, in which both levels signed off with ``--release``
+after the testbench's ``credits`` run was renewed.

@@ -23,3 +23,4 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,synth_cell_area_um2,time,no
 13_released_at_800ps,timing of the released layout,-18.4,-184.1,11.9,,,5338.5,2026-12-20 17:05,release 1.0 layout timed by the sign-off command at the G12 period: 31 failing endpoints in five classes; SLVT on their paths moves the worst to +6.9 ps
 13_speed_grade_g12,full sign-off (record),34.9,0.0,6.9,0 after global routing,0,5338.5,2026-12-20 18:40,G12 layout of commit 3046cd1 with --record: coverage and mutants stopped by the credits run and rebuilt short of the G12 switch results; bench and gatesim open on the credits run; every timing and layout check passes
 14_release_1_1,full sign-off of both levels,27.9,0.0,11.9,0 after global routing,0,5338.5,2026-12-20 21:21,make signoff from a clean checkout of 1745265: hobby_ll SIGNOFF PASS with --release (31 passed); hobby_ll_g12 SIGNOFF OPEN (27 passed; bench coverage mutants gatesim open on the credits run; G12 figures +34.9 setup and +6.9 hold); own checks and fault cases pass on both
+15_release_1_2,full sign-off of both levels (release),27.9,0.0,11.9,0 after global routing,0,5338.5,2026-12-21 01:51,make signoff from a clean checkout of 57f2a72: hobby_ll and hobby_ll_g12 both SIGNOFF PASS with --release (31 passed each); credits run renewed with three release offsets; 200 gate-level switches a corner; own checks and fault cases pass on both
