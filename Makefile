@@ -8,13 +8,26 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-# Design and sign-off level: hobby_ll is the base grade, hobby_ll_g12 the 1.25 GHz grade of the same top
+# Design and sign-off level: hobby_ll is the base grade, hobby_ll_g12 the 1.25 GHz grade of the same top,
+# and hobby_ll_eco1 revision 2 of the base grade, made by a functional ECO on its routed layout
 TOP := hobby_ll
+ECO_LEVEL := hobby_ll_eco1
 LEVEL ?= $(TOP)
-LEVELS := hobby_ll hobby_ll_g12
+LEVELS := hobby_ll hobby_ll_g12 hobby_ll_eco1
 BUILD ?= build/$(LEVEL)
 STAGE_DEPTH ?= $(shell sed -n 's/.*parameter int STAGE_DEPTH *= *\([0-9]*\).*/\1/p' rtl/$(TOP).sv)
-RTL := rtl/hll_pkg.sv rtl/$(TOP).sv $(sort $(filter-out rtl/hll_pkg.sv,$(wildcard rtl/hll_*.sv)))
+RTL_RELEASE := rtl/hll_pkg.sv rtl/$(TOP).sv $(sort $(filter-out rtl/hll_pkg.sv,$(wildcard rtl/hll_*.sv)))
+TB_RELEASE := $(sort $(wildcard tb/*.sv tb/cells/*.sv))
+
+# The ECO level takes a patched copy of the RTL and the testbench; rtl/ and tb/ stay as released
+ECO_SOURCES := $(BUILD)/src
+ifeq ($(LEVEL),$(ECO_LEVEL))
+RTL := $(addprefix $(ECO_SOURCES)/,$(RTL_RELEASE))
+CHECK_RTL ?= $(ECO_SOURCES)/rtl
+else
+RTL := $(RTL_RELEASE)
+CHECK_RTL ?= rtl
+endif
 SDC := constraints/func_f.sdc
 SDC_PARTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/settings.tcl flow/levels/$(LEVEL).tcl flow/load.tcl
@@ -57,6 +70,10 @@ endef
 
 ifeq ($(LEVEL),$(TOP))
 $(eval $(call content_key,synth,,$(RTL) tools/synth.tcl $(SDC_PARTS),STAGE_DEPTH=$(STAGE_DEPTH) LINK_F_PERIOD_PS=$(LINK_F_PERIOD_PS) $(SYNTH_SETTINGS)))
+else ifeq ($(LEVEL),$(ECO_LEVEL))
+$(eval $(call content_key,eco_rtl,,$(RTL_RELEASE) eco/rtl.patch))
+$(eval $(call content_key,eco_tb,,$(TB_RELEASE) eco/tb.patch))
+$(eval $(call content_key,synth,$(KEYS)/eco_rtl.key,tools/synth.tcl $(SDC_PARTS),STAGE_DEPTH=$(STAGE_DEPTH) LINK_F_PERIOD_PS=$(LINK_F_PERIOD_PS) $(SYNTH_SETTINGS)))
 else
 $(eval $(call content_key,synth,build/$(TOP)/synth.v,$(SDC_PARTS),LINK_F_PERIOD_PS=$(LINK_F_PERIOD_PS)))
 endif
@@ -68,8 +85,12 @@ $(eval $(call content_key,scan_stitch,$(KEYS)/global_place.key,flow/scan_stitch.
 $(eval $(call content_key,detail_place,$(KEYS)/scan_stitch.key,flow/place_detail.tcl))
 $(eval $(call content_key,cts,$(KEYS)/detail_place.key,flow/cts.tcl flow/count_cells.tcl $(BACKEND_COMMON) $(SDC_PARTS),LINK_F_PERIOD_PS=$(LINK_F_PERIOD_PS)))
 $(eval $(call content_key,route,$(KEYS)/cts.key,flow/route.tcl flow/route_detail.tcl))
+ifeq ($(LEVEL),$(ECO_LEVEL))
+include make/eco.mk
+else
 $(eval $(call content_key,eco_parasitics,$(KEYS)/route.key,$(SIGNOFF_LIMITS) $(SDC_PARTS),LINK_F_PERIOD_PS=$(LINK_F_PERIOD_PS)))
 $(eval $(call content_key,eco,$(KEYS)/eco_parasitics.key,flow/eco.tcl flow/route_detail.tcl))
+endif
 $(eval $(call content_key,fill,$(KEYS)/eco.key,flow/fill.tcl))
 $(eval $(call content_key,gds,$(KEYS)/fill.key,scripts/def_to_gds.py,$(GDS_ALLOW_EMPTY)))
 $(eval $(call content_key,views,$(KEYS)/fill.key,flow/views.tcl flow/timing_view.tcl flow/load_corner.tcl flow/settings.tcl scripts/pin_order.py $(SDC_PARTS),$$(VIEW_TITLE) LINK_F_PERIOD_PS=$(LINK_F_PERIOD_PS)))
@@ -77,8 +98,8 @@ $(eval $(call content_key,views,$(KEYS)/fill.key,flow/views.tcl flow/timing_view
 # Keep a copy of the RTL as synthesized, which the equivalence check proves the layout against
 RTL_COPY := $(addprefix $(BUILD)/rtl/,$(notdir $(RTL)))
 
-ifeq ($(LEVEL),$(TOP))
-$(BUILD)/synth.v: $(KEYS)/synth.key
+ifneq ($(filter $(TOP) $(ECO_LEVEL),$(LEVEL)),)
+$(BUILD)/synth.v: $(KEYS)/synth.key $(if $(filter $(ECO_LEVEL),$(LEVEL)),$(ECO_SOURCES)/rtl.applied)
 	@echo "synth: STAGE_DEPTH=$(STAGE_DEPTH)"
 	rm -rf $(BUILD)/stages $(BUILD)/rtl
 	mkdir -p $(BUILD)/rtl
@@ -138,6 +159,7 @@ $(BUILD)/8_route.odb: $(KEYS)/route.key | $(BUILD)/7_cts.odb
 	$(FLOW_ENV) $(LAYOUT) flow/route.tcl > $(BUILD)/8_route.log 2>&1
 	@grep -E "^(route:|worst slack|tns|cells:)" $(BUILD)/8_route.log
 
+ifneq ($(LEVEL),$(ECO_LEVEL))
 # Time the routed layout with the sign-off command's own parasitics, which the ECO then reads.
 # The run fails on whatever the ECO is there to mend, so only its parasitics decide here.
 ECO_SIGNOFF := $(BUILD)/eco_signoff
@@ -151,6 +173,7 @@ $(ECO_SIGNOFF)/report.json: $(KEYS)/eco_parasitics.key | $(BUILD)/8_route.odb
 $(BUILD)/9_eco.odb: $(KEYS)/eco.key | $(ECO_SIGNOFF)/report.json
 	$(FLOW_ENV) FLOW_SPEF=$(ECO_SPEF) FLOW_SIGNOFF_DIR=$(ECO_SIGNOFF) $(LAYOUT) flow/eco.tcl > $(BUILD)/9_eco.log 2>&1
 	@grep -E "^(eco:|worst slack|tns|cells:)" $(BUILD)/9_eco.log
+endif
 
 $(BUILD)/10_fill.odb: $(KEYS)/fill.key | $(BUILD)/9_eco.odb
 	$(FLOW_ENV) $(LAYOUT) flow/fill.tcl > $(BUILD)/10_fill.log 2>&1
@@ -285,8 +308,10 @@ SIGNOFF_FULL := build/signoff/$(LEVEL)_full
 signoff-full: $(BUILD)/final.gds $(VIEWS)/$(TOP).lef
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL)
 
+ifneq ($(LEVEL),$(ECO_LEVEL))
 early: $(BUILD)/6_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
+endif
 
 # ---------------------------------------------------------------------------
 # Pictures and reports

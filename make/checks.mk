@@ -69,11 +69,11 @@ check-scan-faults: FORCE
 
 # Control outputs after reset, on the RTL and the synthesized netlist
 check-xprop: FORCE
-	python3 scripts/check_xprop.py --rtl rtl --simulate "$(SIMULATE_4STATE)" --out $(CHECK_DIR)/xprop_rtl
+	python3 scripts/check_xprop.py --rtl $(CHECK_RTL) --simulate "$(SIMULATE_4STATE)" --out $(CHECK_DIR)/xprop_rtl
 	python3 scripts/check_xprop.py --netlist $(CHECK_SYNTH) --simulate "$(SIMULATE_NETLIST)" --out $(CHECK_DIR)/xprop_synth
 
 check-xprop-faults: FORCE
-	python3 tests/cases/xprop_faults.py --rtl rtl --output $(CHECK_DIR)/xprop_faults/rtl
+	python3 tests/cases/xprop_faults.py --rtl $(CHECK_RTL) --output $(CHECK_DIR)/xprop_faults/rtl
 	@if python3 scripts/check_xprop.py --rtl $(CHECK_DIR)/xprop_faults/rtl --simulate "$(SIMULATE_4STATE)" \
 	    --out $(CHECK_DIR)/xprop_faults > $(CHECK_DIR)/xprop_faults/check.log 2>&1; then \
 	  echo "check-xprop-faults: the check passed an unreset poison flag"; exit 1; fi

@@ -4,7 +4,8 @@ SIGNOFF_OUT := build/signoff
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 G12 := hobby_ll_g12
 
-.PHONY: model function ci signoff signoff-level function-g12 early-g12 check-arrivals-g12 check-arrivals-faults-g12
+.PHONY: model function ci signoff signoff-level function-g12 early-g12 check-arrivals-g12 check-arrivals-faults-g12 \
+  function-eco1 early-eco1
 
 # Run the protocol models (outside CI)
 model:
@@ -17,31 +18,49 @@ function:
 function-g12 early-g12 check-arrivals-g12 check-arrivals-faults-g12:
 	$(MAKE) --no-print-directory LEVEL=$(G12) $(subst -g12,,$@)
 
+# The ECO level's function runs on its patched copy of the sources, without mutants, which the base's run covers
+function-eco1:
+	$(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) eco-sources
+	$(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) CI_FUNCTION_CHECKS=lock,design,bench function
+
+early-eco1:
+	$(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) early
+
 # Run every CI step, one after the other, and count them
 ci:
-	bash scripts/run_steps.sh function flow-ci equiv early function-g12 early-g12
+	bash scripts/run_steps.sh function flow-ci equiv early function-g12 early-g12 function-eco1 early-eco1
 
 include make/checks.mk
 
-# Rebuild both levels' layouts to GDS and their hand-off views, then judge them all. The base is
-# synthesized first, because G12 starts from its netlist; the two levels then run side by side,
-# G12 with BASE_SYNTH_READY=1, so that it reads that netlist without checking the base's synthesis again,
-# and G12's clock arrival is compared with the base's once both clock checks are done. Each level
-# has its layout cores for its simulations too, since its stages run one after the other.
-# The views and the switch results are built ahead of each sign-off run, which compares them with
-# the committed ones.
-BASE_CORES ?= 0-6
-BASE_CHECK_CORES ?= 0-6
-G12_CORES ?= 7-14
-G12_CHECK_CORES ?= 7-14
+# Rebuild the three levels' layouts to GDS and their hand-off views, then judge them all. The base is
+# synthesized first, because G12 starts from its netlist; G12 then runs with BASE_SYNTH_READY=1, so that
+# it reads that netlist without checking the base's synthesis again. The ECO edits the base's routed
+# layout: it takes the lock that the base holds while it builds that layout, and starts as soon as the
+# lock is free, with BASE_ROUTED_READY=1. G12's clock arrival is compared with the base's once both clock
+# checks are done. Each level has its own cores, for its simulations too, since its stages run one after
+# the other. The views and the switch results are built ahead of each sign-off run, which compares them
+# with the committed ones.
+BASE_CORES ?= 0-4
+BASE_CHECK_CORES ?= 0-4
+G12_CORES ?= 5-9
+G12_CHECK_CORES ?= 5-9
+ECO_CORES ?= 10-14
+ECO_CHECK_CORES ?= 10-14
+BASE_ROUTED_LOCK := build/base_routed.lock
 signoff:
 	$(MAKE) --no-print-directory LEVEL=$(TOP) synth
-	$(MAKE) --no-print-directory LEVEL=$(TOP) CORES=$(BASE_CORES) CHECK_CORES=$(BASE_CHECK_CORES) signoff-level > build/signoff_$(TOP).log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory LEVEL=$(G12) BASE_SYNTH_READY=1 CORES=$(G12_CORES) CHECK_CORES=$(G12_CHECK_CORES) signoff-level > build/signoff_$(G12).log 2>&1; g12=$$?; \
-	wait $$base; base=$$?; \
-	tail -n 40 build/signoff_$(TOP).log build/signoff_$(G12).log; \
-	echo "signoff: $(TOP) exited $$base, $(G12) exited $$g12"; \
-	test $$base -eq 0 -a $$g12 -eq 0
+	{ flock $(BASE_ROUTED_LOCK) $(MAKE) --no-print-directory LEVEL=$(TOP) CORES=$(BASE_CORES) fill && \
+	  $(MAKE) --no-print-directory LEVEL=$(TOP) CORES=$(BASE_CORES) CHECK_CORES=$(BASE_CHECK_CORES) signoff-level; } \
+	  > build/signoff_$(TOP).log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory LEVEL=$(G12) BASE_SYNTH_READY=1 CORES=$(G12_CORES) CHECK_CORES=$(G12_CHECK_CORES) signoff-level \
+	  > build/signoff_$(G12).log 2>&1 & g12=$$!; \
+	{ sleep 5; flock $(BASE_ROUTED_LOCK) $(MAKE) --no-print-directory LEVEL=$(TOP) CORES=$(BASE_CORES) fill && \
+	  $(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) BASE_ROUTED_READY=1 CORES=$(ECO_CORES) CHECK_CORES=$(ECO_CHECK_CORES) \
+	  signoff-level; } > build/signoff_$(ECO_LEVEL).log 2>&1; eco=$$?; \
+	wait $$base; base=$$?; wait $$g12; g12=$$?; \
+	tail -n 40 build/signoff_$(TOP).log build/signoff_$(G12).log build/signoff_$(ECO_LEVEL).log; \
+	echo "signoff: $(TOP) exited $$base, $(G12) exited $$g12, $(ECO_LEVEL) exited $$eco"; \
+	test $$base -eq 0 -a $$g12 -eq 0 -a $$eco -eq 0
 	bash scripts/run_steps.sh check-arrivals-g12 check-arrivals-faults-g12
 
 signoff-level:

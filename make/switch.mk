@@ -5,7 +5,7 @@
 # it fall back to another level's period.
 SWITCH_LIMIT = $(shell echo '$(LINK_F_PERIOD_PS)' | awk '/^[0-9]+(\.[0-9]+)?$$/ && $$1 > 0 { printf "%.1f", 0.4 * $$1 }')
 SWITCH_LEVEL_CHECK = @test -n "$(SWITCH_LIMIT)" || { echo "$@: LINK_F_PERIOD_PS ('$(LINK_F_PERIOD_PS)') is no period in ps"; exit 1; }
-CHECK_SWITCH = python3 scripts/check_switch.py --fast-period '$(LINK_F_PERIOD_PS)'
+CHECK_SWITCH = python3 scripts/check_switch.py --fast-period '$(LINK_F_PERIOD_PS)' $(if $(filter-out rtl,$(CHECK_RTL)),--rtl $(CHECK_RTL))
 
 .PHONY: check-switch check-switch-faults sdf switch-traffic switch-results switch-results-faults
 
@@ -16,7 +16,7 @@ check-switch: FORCE
 
 check-switch-faults: FORCE
 	$(SWITCH_LEVEL_CHECK)
-	python3 tests/cases/switch_faults.py --rtl rtl --output $(CHECK_DIR)/switch_faults/rtl
+	python3 tests/cases/switch_faults.py --rtl $(CHECK_RTL) --output $(CHECK_DIR)/switch_faults/rtl
 	@if $(CHECK_SWITCH) --rtl $(CHECK_DIR)/switch_faults/rtl --simulate "$(SIMULATE_4STATE)" \
 	    --switches 20 --out $(CHECK_DIR)/switch_faults > $(CHECK_DIR)/switch_faults/check.log 2>&1; then \
 	  echo "check-switch-faults: the check passed a switch that cuts pulses short"; exit 1; fi

@@ -1,0 +1,85 @@
+# Hobby-LL ECO 1 on the base's routed layout
+
+.DEFAULT_GOAL := eco-level
+.PHONY: eco-level eco-sources
+
+BASE_BUILD := build/$(TOP)
+ECO_START := $(BASE_BUILD)/10_fill.odb
+
+# Patch copies of the released RTL and testbench, which stay unchanged in rtl/ and tb/
+$(ECO_SOURCES)/rtl.applied: $(KEYS)/eco_rtl.key
+	rm -rf $(ECO_SOURCES)/rtl $@
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl $(ECO_SOURCES)/rtl
+	patch -p1 --forward --no-backup-if-mismatch -d $(ECO_SOURCES) < eco/rtl.patch
+	touch $@
+
+$(ECO_SOURCES)/tb.applied: $(KEYS)/eco_tb.key
+	rm -rf $(ECO_SOURCES)/tb $@
+	mkdir -p $(ECO_SOURCES)
+	cp -r tb $(ECO_SOURCES)/tb
+	patch -p1 --forward --no-backup-if-mismatch -d $(ECO_SOURCES) < eco/tb.patch
+	touch $@
+
+$(RTL): $(ECO_SOURCES)/rtl.applied ;
+
+eco-sources: $(ECO_SOURCES)/rtl.applied $(ECO_SOURCES)/tb.applied
+
+eco-level: eco-sources gds views final-picture
+
+# The endpoints whose cones the change touches, as REGISTER/PIN expressions: the credit limits, the retry
+# timeout and the pending transfer with their gates' enables, and the two read-data bits of the ID
+ECO_ENDPOINTS := 'u_regs\.limit_reg\[\d+\]/D' 'u_regs\.timeout_reg\[\d+\]/D' 'u_regs\.dirty/D' \
+  'u_regs\.g_limit\[\d+\]\.u_icg\.u_cell/ENA' 'u_regs\.u_timeout_icg\.u_cell/ENA' 'u_regs\.cfg_rdata\[[01]\]/D'
+
+# Bring the base's routed layout up to date, unless the caller has done so and says BASE_ROUTED_READY=1
+ifeq ($(BASE_ROUTED_READY),1)
+$(ECO_START) $(BASE_BUILD)/final.v:
+	@test -s $@ || { echo "eco: BASE_ROUTED_READY=1 but $@ is missing"; exit 1; }
+else
+$(ECO_START) $(BASE_BUILD)/final.v: FORCE
+	$(MAKE) --no-print-directory LEVEL=$(TOP) fill
+endif
+
+$(eval $(call content_key,eco,$(BUILD)/synth.v $(ECO_START) $(BASE_BUILD)/final.v,flow/eco_function.tcl scripts/eco_cones.py $(BACKEND_COMMON) flow/route_detail.tcl flow/count_cells.tcl $(SDC_PARTS),$(ECO_ENDPOINTS)))
+
+# Copy the changed cones from the ECO netlist into the base's routed layout, place, repair and route them
+$(BUILD)/9_eco.odb: $(KEYS)/eco.key
+	python3 scripts/eco_cones.py --base $(BASE_BUILD)/final.v --eco $(BUILD)/synth.v --lef $(CELL_LEF) $(MACRO_LEF) \
+	  --inserted-port scan_out $(addprefix --endpoint ,$(ECO_ENDPOINTS)) --out $(BUILD)/eco_edits.tcl \
+	  --summary $(BUILD)/eco_cones.json 2>&1 | tee $(BUILD)/eco_cones.log
+	$(FLOW_ENV) FLOW_START_DB=$(ECO_START) FLOW_EDITS=$(BUILD)/eco_edits.tcl $(LAYOUT) flow/eco_function.tcl > $(BUILD)/9_eco.log 2>&1
+	@grep -E "^(eco:|worst slack|tns|cells:)" $(BUILD)/9_eco.log
+
+# Print the cells that the sweep removed, for the except list of the frozen check
+.PHONY: eco-removed
+eco-removed: $(BUILD)/9_eco.odb
+	@grep "^eco: .* dead cells removed:" $(BUILD)/9_eco.log | sed 's/.*removed: //' | tr ' ' '\n' | sort | sed 's/.*/"&",/' | paste -sd ' '
+
+# Judge the constraints on the ECO netlist, since CI does not run the ECO stage
+early: $(BUILD)/synth.v
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/synth.v
+
+# Hold buffers by class against the base's: only the classes that the cones reach may change, by what the stage did
+.PHONY: check-hold-classes check-hold-classes-faults
+checks: check-hold-classes
+check-faults: check-hold-classes-faults
+
+check-hold-classes: FORCE
+	@mkdir -p $(CHECK_DIR)/hold
+	FLOW_DB=$(ECO_START) $(CHECK_LAYOUT_TOOL) flow/hold_classes.tcl > $(CHECK_DIR)/hold/base.log 2>&1
+	FLOW_DB=$(BUILD)/10_fill.odb $(CHECK_LAYOUT_TOOL) flow/hold_classes.tcl > $(CHECK_DIR)/hold/level.log 2>&1
+	python3 scripts/compare_hold_classes.py --base $(CHECK_DIR)/hold/base.log --level $(CHECK_DIR)/hold/level.log \
+	  --stage $(BUILD)/9_eco.log --out $(CHECK_DIR)/hold/compare.txt
+
+# Expect the comparison to fail on three scan hold buffers more than the base has
+check-hold-classes-faults: FORCE
+	@test -s $(CHECK_DIR)/hold/level.log || { echo "$@: run check-hold-classes first"; exit 1; }
+	awk '/^hold class: scan shift/ { sub(/ [0-9]+ buffers/, sprintf(" %d buffers", $$8 + 3)) } \
+	  /^hold classes:/ { $$3 = $$3 + 3 } { print }' $(CHECK_DIR)/hold/level.log > $(CHECK_DIR)/hold/faults.log
+	@if python3 scripts/compare_hold_classes.py --base $(CHECK_DIR)/hold/base.log --level $(CHECK_DIR)/hold/faults.log \
+	    --stage $(BUILD)/9_eco.log --out $(CHECK_DIR)/hold/faults.txt > $(CHECK_DIR)/hold/faults_check.log 2>&1; then \
+	  echo "$@: the comparison passed three scan hold buffers more"; exit 1; fi
+	@grep "^FAIL hold classes: scan shift" $(CHECK_DIR)/hold/faults_check.log \
+	  || { echo "$@: the scan class change was not caught"; exit 1; }
+	@echo "$@: scan class change caught"
