@@ -106,11 +106,38 @@ foreach boundary $eco_boundaries {
     }
   }
   dict set boundary_map $eco_net $best
+  dict set boundary_feeds $eco_net $endpoints
 }
 
 # Create the new cones' nets and cells, named after the ECO netlist's with a prefix
 set new_nets {}
 set new_insts {}
+
+# Feed the new cones from each boundary net through a buffer of their own, placed at the net's driver.
+# The base net then gains one small load and a short wire, since repair may not resize its driver,
+# and the new cones' wires and slew are the buffer's to drive.
+set tap_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set tap_count 0
+set tap_anchor {}
+dict for {eco_net base_net} $boundary_map {
+  incr tap_count
+  set tap_net [odb::dbNet_create $block ${eco_prefix}tap_$tap_count]
+  set tap [odb::dbInst_create $block $tap_buffer ${eco_prefix}tap_buffer_$tap_count]
+  [$tap findITerm A] connect $base_net
+  [$tap findITerm Y] connect $tap_net
+  dict set new_insts ${eco_prefix}tap_buffer_$tap_count {}
+  foreach iterm [$base_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set tap_anchor ${eco_prefix}tap_buffer_$tap_count [$iterm getInst]
+    }
+  }
+  if {![dict exists $tap_anchor ${eco_prefix}tap_buffer_$tap_count]} {
+    error "eco: the boundary net [$base_net getName] has no driving cell"
+  }
+  dict set new_nets ${eco_prefix}tap_$tap_count $tap_net
+  dict set boundary_map $eco_net $tap_net
+}
+puts "eco: $tap_count boundary nets feed the new cones through a buffer each"
 proc target_net {block name} {
   global boundary_map new_nets eco_prefix
   if {[dict exists $boundary_map $name]} {
@@ -196,8 +223,17 @@ while {[llength $work]} {
 }
 puts "eco: [llength $removed] dead cells removed: [lmap item $removed {lindex $item 0}]"
 
-# Put each new cell at the mean place of the endpoints and boundary drivers around it
+# Put each tap buffer at its driver, and each other new cell at the mean place of the endpoints and
+# drivers around it
+foreach {name anchor} $tap_anchor {
+  set inst [$block findInst $name]
+  $inst setLocation {*}[$anchor getLocation]
+  $inst setPlacementStatus PLACED
+}
 foreach {name endpoints} $new_insts {
+  if {[dict exists $tap_anchor $name]} {
+    continue
+  }
   set inst [$block findInst $name]
   set points {}
   foreach endpoint $endpoints {
@@ -244,7 +280,7 @@ lock_start $block 0
 check_placement -verbose
 
 # Repair slew, load, setup and hold on the changed nets alone: every other net and cell is kept as it is
-set changed_nets [lsort -unique [concat [dict values $new_nets] [dict values $boundary_map]]]
+set changed_nets [lsort -unique [dict values $new_nets]]
 foreach net [$block getNets] {
   $net setDoNotTouch 1
 }
@@ -260,7 +296,7 @@ estimate_parasitics -placement
 puts "eco: timing before repair, placement parasitics"
 report_worst_slack -max
 report_worst_slack -min
-repair_design -case_ports
+repair_design -case_ports -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
 foreach net [$block getNets] {

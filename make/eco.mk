@@ -56,9 +56,14 @@ $(BUILD)/9_eco.odb: $(KEYS)/eco.key
 eco-removed: $(BUILD)/9_eco.odb
 	@grep "^eco: .* dead cells removed:" $(BUILD)/9_eco.log | sed 's/.*removed: //' | tr ' ' '\n' | sort | sed 's/.*/"&",/' | paste -sd ' '
 
-# Judge the constraints on the ECO netlist, since CI does not run the ECO stage
-early: $(BUILD)/synth.v
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/synth.v
+# Judge the level's constraints early on the base's placed layout. The ECO places nothing of its own, and
+# CI does not run the ECO stage. Its own synthesized netlist has no scan chains, so the scan exceptions of
+# the constraints, which the ECO level shares with the base, match no path there.
+early: $(BASE_BUILD)/6_detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BASE_BUILD)/placed.def
+
+$(BASE_BUILD)/6_detail_place.odb: FORCE
+	$(MAKE) --no-print-directory LEVEL=$(TOP) place
 
 # Hold buffers by class against the base's: only the classes that the cones reach may change, by what the stage did
 .PHONY: check-hold-classes check-hold-classes-faults
