@@ -21,3 +21,6 @@ CHECK_DELAYS = taskset -c $(CHECK_CORES) laypnr -threads 1 -exit
 # the check fills in {delays}, {scope0}, {scope1}, {sdf} and {violations}
 SIMULATE_TRAFFIC = $(SIMULATE_4STATE) +no_notifier -sdf_macro fakeram_256x64,fakeregfile_128x64,fakeregfile_64x64 \
   -sdf {delays}:{scope0}={sdf} -sdf {delays}:{scope1}={sdf} -tchk_report {violations}
+
+# Read a layout database on the check cores
+CHECK_LAYOUT_DB = taskset -c $(CHECK_CORES) laypnr -threads 1 -exit
