@@ -72,8 +72,8 @@ check-faults: check-hold-classes-faults
 
 check-hold-classes: FORCE
 	@mkdir -p $(CHECK_DIR)/hold
-	FLOW_DB=$(ECO_START) $(CHECK_LAYOUT_TOOL) flow/hold_classes.tcl > $(CHECK_DIR)/hold/base.log 2>&1
-	FLOW_DB=$(BUILD)/10_fill.odb $(CHECK_LAYOUT_TOOL) flow/hold_classes.tcl > $(CHECK_DIR)/hold/level.log 2>&1
+	FLOW_DB=$(ECO_START) $(CHECK_LAYOUT_DB) flow/hold_classes.tcl > $(CHECK_DIR)/hold/base.log 2>&1
+	FLOW_DB=$(BUILD)/10_fill.odb $(CHECK_LAYOUT_DB) flow/hold_classes.tcl > $(CHECK_DIR)/hold/level.log 2>&1
 	python3 scripts/compare_hold_classes.py --base $(CHECK_DIR)/hold/base.log --level $(CHECK_DIR)/hold/level.log \
 	  --stage $(BUILD)/9_eco.log --out $(CHECK_DIR)/hold/compare.txt
 
