@@ -103,7 +103,11 @@
       "+test=rate",
       "+test=registers",
       "+test=peer_init",
-      "+test=window"
+      "+test=window",
+      "+test=limits_cfg",
+      "+test=limits_cfg_pending",
+      "+test=limits_link",
+      "+test=limits_both"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,131 @@
+Hobby-LL ECO 1 patches
+======================
+
+``make LEVEL=hobby_ll_eco1 eco-sources`` copies ``rtl/`` and ``tb/`` to
+``build/hobby_ll_eco1/src`` and applies the two patches of this folder, so
+that the released sources stay as they are. ``rtl.patch`` makes revision 2
+(Hobby-LL ECO 1, section The change). ``tb.patch`` adds the testbench runs
+below, and the ECO level's sign-off runs the patched copy.
+
+Limits through a reset
+----------------------
+
+Revision 2 keeps the CREDIT_LIMIT registers, RETRY_TIMEOUT and a write that
+still waits for its transfer to the link through a register reset alone. They
+reset only while ``rst_lnk_n`` and ``rst_cfg_n`` are both asserted, like the
+shadows. The ECO's test patch adds four runs and two peer checks for this.
+``make LEVEL=hobby_ll_eco1 eco-sources`` applies it to a copy of the bench,
+and the ECO level runs that copy. In the copy the ID is expected to read
+0x484C4C02, and ``reset_cfg`` expects the limits and RETRY_TIMEOUT written
+before the register reset (2, 10 and 100) where release 1.2 reads the reset
+values.
+
+Each run first writes 2 to every VN0 and VN1 pool, 17 to VNA and 200 to
+RETRY_TIMEOUT, before the link starts, and reads them back. These limits are
+legal (2 + 2 + 17 = 21 for each class), and the VN0 and VN1 limits lie below
+their reset value, so a block that falls back to its reset values grants more
+than was written. After 500 to 550 link clocks of traffic in both directions,
+one reset is asserted for 20 register clocks and released on a falling edge of
+``clk_cfg`` with a write in the same clock. Every CREDIT_LIMIT and
+RETRY_TIMEOUT is then read back to back and compared with the value last
+written, and a single error lists every difference. Once the traffic drains,
+a retry request is left unanswered and the block must repeat it after the
+RETRY_TIMEOUT last written, within the 4 clocks allowed in the registers run.
+Traffic then resumes with DRS held at the receive mesh port for 600 link
+clocks, so that the peer fills the DRS region up to the limits, and the run
+ends with the drain and credit checks of every run.
+
+===================  ===================================  ==========================  ================================
+Run                  Reset                                First write after release   Values read back
+===================  ===================================  ==========================  ================================
+limits_cfg           ``rst_cfg_n`` alone                  VNA to 17                   as written before the reset
+limits_cfg_pending   ``rst_cfg_n`` alone, in the clock    pool 3 raised to 6, legal   VNA 13, pool 3 at 6,
+                     after a VNA write of 13 is           only with VNA at 13         RETRY_TIMEOUT 180, the others
+                     acknowledged behind a                                            as written before
+                     RETRY_TIMEOUT write of 180
+limits_link          ``rst_lnk_n`` alone                  VNA lowered to 15           as written, VNA 15
+limits_both          ``rst_lnk_n`` and ``rst_cfg_n``      pool 3 raised to 5          reset values (4, 12 and 128),
+                                                                                      pool 3 at 5
+===================  ===================================  ==========================  ================================
+
+In ``limits_cfg_pending`` the register port completes a write every second
+register clock, while one transfer to the shadows takes about six. The VNA
+write therefore comes while the transfer of the RETRY_TIMEOUT write is still
+running, its own transfer waits, and the register reset asserts before that
+transfer can start. A block that drops the waiting transfer keeps VNA at 17 in
+the link while the register reads 13, and the raise of pool 3 then gives the
+DRS region 6 + 2 + 17 = 25 credits.
+
+Peer checks of the ECO runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two peer checks judge every run from its first clock:
+
+- At each grant, the credits of the pool that the peer holds and its headers
+  of that pool that the mesh stop has not yet taken must not exceed the limit
+  last written to the pool.
+- At every link clock, the headers of a class that the mesh stop has not yet
+  taken and the credits of its VN0 pool, its VN1 pool and VNA that the peer
+  holds must not exceed the 21 entries of the class's receive header region.
+
+Headers that a reset may have removed are left out of both sums, so neither
+sum can exceed the block's own count. The first fault of each check is an
+error that names the pool or class and the figures, and later ones are
+printed as notes. The peer keeps and uses credits granted past a limit, as a
+real link end would, so that an overrun reaches the region check.
+
+A raised limit counts from the request of its write, because the block may
+load the shadow before the handshake ends. A lowered limit counts from 10
+register clocks after the write, because a return granted under the old limit
+may still be on the link. The peer's own grants follow the other way round,
+lowered at once and raised after the 10 clocks. A reset of both domains
+returns the limits and RETRY_TIMEOUT to their reset values, so from its
+assertion the values last written are 4 for every VN0 and VN1 pool, 12 for
+VNA and 128, until the next write.
+
+On the ECO level these runs write limits under traffic after a register reset.
+The decision not to do so (Hobby-LL testbench, section Decisions) holds for
+the base and G12 only.
+
+Results of the ECO runs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+All sixteen runs of the ECO level pass on the revision 2 RTL at 0.8889 ns, in
+Verilator with seeds 1 to 8 and in the four-state simulator. With the patched
+bench on the release 1.2 RTL, both register-reset runs fail. The link and
+both-domain runs pass there too, because revision 1 behaves the same for those
+resets.
+
+===================  ==========  ==========  ===================================================
+Run                  Revision 2  Release     First faults on release 1.2
+                                 1.2
+===================  ==========  ==========  ===================================================
+limits_cfg           pass        fail        every VN0 and VN1 pool granted 3 or 4 against 2,
+                                             class regions filled to 22 to 25 of 21 entries,
+                                             every VN0 and VN1 limit reads 4 and RETRY_TIMEOUT
+                                             128, retry request repeated after 128 clocks
+limits_cfg_pending   pass        fail        VNA granted 14 to 16 against 13 while
+                                             ``rst_cfg_n`` is asserted, then as for
+                                             ``limits_cfg``, with VNA reading 12
+limits_link          pass        pass
+limits_both          pass        pass
+===================  ==========  ==========  ===================================================
+
+The project fault ``tests/faults/eco1_limit_register_reset.patch`` returns
+the limit registers of the ECO's copy to the register reset. It fails
+``reset_cfg``, ``limits_cfg`` and ``limits_cfg_pending``.
+
+Weaknesses of the ECO runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The bench cannot see at the ports that the VNA write of
+  ``limits_cfg_pending`` still waits when the reset asserts. The order follows
+  from the handshake. A copy of revision 2 with only the waiting transfer
+  returned to the register reset failed the run at each of seeds 1 to 8, with
+  VNA granted to 14 or 15 against 13, so the case is reached.
+- After a reset, headers that it may have removed are not counted until they
+  arrive or are passed over, so a grant past a limit by up to that number of
+  headers is not seen in that time.
+- In ``limits_both`` a block that kept the limits of 2 across the reset of
+  both would grant less than the reset values, which no grant check sees. Only
+  the credit count after the drain finds it.
