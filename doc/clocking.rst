@@ -267,13 +267,19 @@ Synchronizer                         Input, asserted while         Clock        
                                                                                            retry buffer control, credits
 ``u_mesh_rst_sync``                  ``rst_mesh_n``                ``clk_mesh``            ``hll_mesh_rx``, ``hll_mesh_tx``, the mesh side
                                                                                            of the register block
-``u_cfg_rst_sync``                   ``rst_cfg_n``                 ``clk_cfg``             register block
+``u_cfg_rst_sync``                   ``rst_cfg_n``                 ``clk_cfg``             the rest of the register block: access handshake,
+                                                                                           counter copies and clears, read data
 ``u_queue_lnk_rst_sync``             either link or mesh reset     link (switched)         link side of every two-clock queue, staged
                                                                                            transmit headers, staging FIFO, repacking buffer
 ``u_queue_mesh_rst_sync``            either link or mesh reset     ``clk_mesh``            mesh side of every two-clock queue
 ``u_both_lnk_rst_sync``              both link and register reset  link (switched)         link shadows of CREDIT_LIMIT and RETRY_TIMEOUT
-``u_both_cfg_rst_sync``              both link and register reset  ``clk_cfg``             rate-select flop
+``u_both_cfg_rst_sync``              both link and register reset  ``clk_cfg``             rate-select flop, shadow request and hold
+                                                                                           registers; in revision 2 also CREDIT_LIMIT,
+                                                                                           RETRY_TIMEOUT and the pending transfer
 ===================================  ============================  ======================  ==================================================
+
+In revision 1 (release 1.2 and G12) ``u_cfg_rst_sync`` also resets CREDIT_LIMIT,
+RETRY_TIMEOUT and the pending transfer (Hobby-LL integration, section Revisions).
 
 The switch's enable flops are reset directly while both ``rst_lnk_n`` and
 ``rst_cfg_n`` are asserted, so the switch passes ``clk_lnk_f`` from the start of

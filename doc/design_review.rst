@@ -251,3 +251,53 @@ check that covers it.
      - The cause was found in simulation first. The one urgent VNA return of the run's VNA case falls due in the clock in which a header flit leaves (7508.5 ns), so it rides that flit with two headers, which follows the specification's urgency rule, and no return is left to insert. The fault lay in the run's scenario, which depends on the phase, and the RTL is not changed. The testbench now runs both urgent cases at release offsets of 0, 2 and 4 link clocks and fails a case only when no offset inserts a return (Hobby-LL testbench, section The credits run at 800 ps). A project fault that holds every urgent return for a header flit is planted at both periods, and the credits run catches it.
      - ``credits`` in the G12 bench, and run 15 (release 1.2)
      - closed: the credits run inserts 1, 0, 1 returns to pool 0 and 0, 1, 1 to VNA at 800 ps, G12's rows left ``tb/pending``, and both levels ended in SIGNOFF PASS with ``--release`` in run 15
+
+Review of ECO 1
+---------------
+
+The first draft of ECO 1 loaded each shadow alone, from a pending bit for each
+register and a held mask. The review worked cases through it in ordinary
+operation, at resets and mode changes, and against the rules and budgets of
+an ECO. The plan was then changed to fix the cause, and the findings below
+are against that draft (Hobby-LL ECO 1 gives the change as made).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 16 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - With each register loaded alone, the registers read 4, 4 and 12 after a register reset alone while the link uses 2, 2 and 17. A driver that moves to 3, 3 and 15 from what it reads raises VN0 first, and with one field loaded the class stands at 3 + 2 + 17 = 22 against 21 entries until the VNA write lands. A write acknowledged but still waiting when the register reset comes is dropped, so a later legal raise of another pool gives a live sum of 25.
+     - high
+     - The CREDIT_LIMIT registers, RETRY_TIMEOUT and the pending transfer reset only with both resets, like the shadows. No write is lost, a read returns the live value, and the transfer of every register together stays correct. The per-register load was dropped.
+     - ``limits_cfg`` and ``limits_cfg_pending`` of the ECO's bench, with the peer's checks of each pool's limit and of 21 entries a class; both fail on the release 1.2 RTL (run 16)
+     - closed: both pass on revision 2 and fail on release 1.2, with 22 to 25 of 21 entries (run 16)
+   * - E2
+     - The shadows were taken to reset with the link reset alone, so that a later VNA write would reload them from stale registers.
+     - none
+     - The shadows reset only while both resets are asserted (Hobby-LL interface, section Registers), which the plan now states. Runs with a link reset alone and with both resets were added.
+     - ``limits_link`` and ``limits_both`` of the ECO's bench
+     - closed: both pass on revision 2 (run 16)
+   * - E3
+     - G12 has the same RTL and stays at revision 1, so the failing case still gives 25 against 21 on a G12 part.
+     - medium
+     - Hobby-LL integration, section Revisions, gives revision 1's rule: after a register reset alone, write every limit and RETRY_TIMEOUT again, VN0 and VN1 pools before VNA when lowering them. G12's own ECO is a later change on its routed database.
+     - the integration notes, and the ID test, which expects 0x484C4C01 on the base and G12 and 0x484C4C02 on the ECO level
+     - open for G12 parts until their own ECO; the rule is documented and the ID tests pass at all three levels
+   * - E4
+     - Document changes made as patches would hand the wrong behaviour to integration.
+     - low
+     - Only the RTL and scripts are frozen. The specification and the interface describe revision 2 directly, with revision 1 as a note, and only RTL and test changes are patches in ``eco/``.
+     - Hobby-LL specification and interface, section Registers
+     - closed
+   * - E5
+     - The first draft removed ``dirty`` and added 28 flops and perhaps lockup latches, which a list of added flops alone under the clock tree's exceptions would not pass.
+     - low
+     - No flop is added or removed, and the chains and trees are unchanged, so the clock tree is kept whole. Removed logic cells stand under the placement exceptions with their reason.
+     - the ECO level's ``frozen`` check
+     - closed: ``frozen`` passes with the clock tree kept whole and 67 removed logic cells listed (run 16)

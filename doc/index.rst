@@ -22,3 +22,4 @@ block, and how its sizes and margins were derived.
    checks
    protocol_models
    design_review
+   eco1

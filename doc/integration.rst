@@ -22,6 +22,52 @@ parasitics, given below, and by running ``clk_lnk_f`` at its period. Both
 grades' models and netlists describe a cell named ``hobby_ll``, so one chip
 takes one grade for all four copies.
 
+Revisions
+---------
+
+Revision 2 is a functional ECO of the base grade on the routed layout of
+release 1.2. It keeps the base grade's clock, outline, pins and abstract, and
+its cell is also named ``hobby_ll``. It changes only what a register reset
+alone does to CREDIT_LIMIT, RETRY_TIMEOUT and a write not yet sent to the link
+(Hobby-LL interface, section Registers), and the value of ID.
+
+=================  =====  =============================  ========  ==========
+Level              Grade  Built as                       Revision  ID
+=================  =====  =============================  ========  ==========
+``hobby_ll``       base   release 1.2                    1         0x484C4C01
+``hobby_ll_g12``   G12    release 1.2                    1         0x484C4C01
+``hobby_ll_eco1``  base   ECO 1 on release 1.2's layout  2         0x484C4C02
+=================  =====  =============================  ========  ==========
+
+Your driver tells the revisions apart by reading ID. On revision 2 a register
+reset alone leaves the limits and the timeout as you wrote them, and needs no
+action.
+
+On revision 1 the registers read their reset values after a register reset
+alone, while the link keeps the values written before, and a write that was
+in flight may have been dropped. Keep your own copy of every CREDIT_LIMIT and
+RETRY_TIMEOUT value that you write. As soon as the register domain leaves a
+register reset alone, write all of them again, RETRY_TIMEOUT first. Write the
+VN0 and VN1 pools before VNA when you lower them below 4 to give VNA more than
+12. In general, write every limit that lies below its reset value before any
+that lies above it.
+
+Every write sends all of these registers to the link together, and those not
+yet written still hold their reset values, 4 + 4 + 12 = 20 for each class.
+Writing the lowered limits first therefore keeps every class at 20 or less
+until the raised ones bring it to your own total of at most 21. Writing 17 to
+VNA first would send 4 + 4 + 17 = 25 (Hobby-LL specification, section Reset of
+one domain). RETRY_TIMEOUT goes first so that no write sends its reset value
+of 128 in place of a longer timeout.
+
+Note that the first write still moves every limit not yet written to its
+reset value for a moment. Where the kept VNA limit is above 12, the
+transmitter then clips the VNA credits that it holds above 12 and counts them
+in ERR_PROTO, and those credits stay lost until the link next initializes.
+
+Grade G12 gets its own ECO as a later change. Until then, follow the
+revision 1 rule on every part whose ID reads 0x484C4C01.
+
 Hand-off views
 --------------
 
@@ -268,12 +314,15 @@ when each port accepts its first transfer, is given in Hobby-LL interface,
 section Resets.
 
 At power-on, assert all three resets together, with every clock running, for
-at least 20 ns. The rate-select flop, the clock switch and the link's shadows
-of the registers are reset only while ``rst_lnk_n`` and ``rst_cfg_n`` are both
-asserted, and that brings the block up on ``clk_lnk_f`` with the reset credit
-limits. After power-on, you can assert any reset alone, and a reset alone never
-changes the rate. A link reset at one end is a peer reset at the other, with
-the loss given under known limits below.
+at least 20 ns. The rate-select flop, the clock switch, the CREDIT_LIMIT and
+RETRY_TIMEOUT registers and the link's shadows of them are reset only while
+``rst_lnk_n`` and ``rst_cfg_n`` are both asserted, and that brings the block up
+on ``clk_lnk_f`` with the reset credit limits. After power-on, you can assert
+any reset alone. A reset alone never changes the rate, and on revision 2 it
+never changes the credit limits or RETRY_TIMEOUT either. On revision 1 a
+register reset alone resets those registers but not the shadows, and section
+Revisions gives what you must then do. A link reset at one end is a peer reset
+at the other, with the loss given under known limits below.
 
 Programming
 -----------
@@ -293,6 +342,10 @@ link up as follows at both of its ends:
 5. Write 1 to CTRL bit 0 if the PHY starts in mode R.
 6. Release ``rst_lnk_n`` and ``rst_mesh_n``, in either order.
 7. Read STATUS until bit 0 (link ACTIVE) is set.
+
+The sequence is the same for both revisions. Because every register and
+shadow starts from its reset value and no credit is granted while the link is
+in reset, the order of the writes in steps 3 and 4 does not matter here.
 
 Write the same credit limits at both ends. A transmitter treats a grant that
 would raise a pool above its own limit as a protocol error, clips it and counts

@@ -197,7 +197,7 @@ ignored on write.
 =========  ===============  ======  ============  =====================================================
 Address    Name             Access  Reset value   Contents
 =========  ===============  ======  ============  =====================================================
-0x00       ID               RO      0x484C4C01    block identifier
+0x00       ID               RO      0x484C4C02    block identifier, revision 2
 0x01       CTRL             RW      0             bit 0: rate select, 0 for ``clk_lnk_f``, 1 for
                                                   ``clk_lnk_r``
 0x02       STATUS           RO      0             bit 0: link ACTIVE; bit 1: receiver in RETRY_WAIT;
@@ -218,15 +218,9 @@ RO registers ignore writes. The error counters (RC) are 16 bits wide and
 saturate, and a write of any value clears them. A read of a counter or of
 STATUS returns a copy kept in the register domain, which follows the link
 domain (the mesh domain for ERR_POISON) within about ten clocks of either
-domain.
-ERR_POISON counts in the mesh domain, so a mesh reset clears it, while the
-counters of the link domain are cleared only when the link and register
-resets are both asserted.
-
-A write to any CREDIT_LIMIT register or to RETRY_TIMEOUT sends every one of
-them to the link domain's shadow copies together. After a register reset
-alone, the first such write therefore also replaces the kept shadows with the
-registers' reset values, unless you write every limit again first.
+domain. A register reset clears every counter. ERR_POISON counts in the mesh
+domain, so a mesh reset also clears it, while a link reset alone leaves the
+counters of the link domain as they are.
 
 CTRL bit 0 is the rate-select flop itself. It is written only by a register
 write and is reset only while ``rst_lnk_n`` and ``rst_cfg_n`` are both
@@ -234,11 +228,25 @@ asserted. STATUS bit 3 shows the rate that the switch has in use, which follows
 CTRL bit 0 a few link clocks after a write.
 
 The link domain works from its own shadow copies of CREDIT_LIMIT and
-RETRY_TIMEOUT, which a write updates a few clocks later. The shadows are reset
-only while ``rst_lnk_n`` and ``rst_cfg_n`` are both asserted. After a register
-reset alone, the CREDIT_LIMIT and RETRY_TIMEOUT registers read their reset
-values while the link keeps using the values written before the reset, until
-you write them again.
+RETRY_TIMEOUT. A write to any of these registers sends all of them to the
+shadows in one transfer, a few clocks later, and the registers not written
+carry the values already in use, so only the written value changes. Every
+acknowledged write reaches the link, and a read returns the value in use once
+the transfer of the last write has completed. These registers, a pending
+transfer and the shadows are reset only while ``rst_lnk_n`` and ``rst_cfg_n``
+are both asserted, so a reset of one domain alone leaves the limits and the
+timeout as you wrote them.
+
+Revision 1 (grade G12 and the parts of release 1.2) reads 0x484C4C01 in ID
+and resets the CREDIT_LIMIT and RETRY_TIMEOUT registers and a pending
+transfer with the register reset alone, while the shadows keep their values.
+After a register reset alone those registers read their reset values while
+the link keeps using the values written before. The first write to any of
+them then sends every register, so every limit not written and the timeout
+return to their reset values in the link, and a write that was acknowledged
+but not yet sent is dropped. The Hobby-LL specification, section Reset of
+one domain, gives a case that overruns a receive header region, and Hobby-LL
+integration, section Revisions, gives the rule for these parts.
 
 Resets
 ------
@@ -257,15 +265,18 @@ Reset asserted                     Logic in reset                               
 ``rst_mesh_n`` alone               mesh domain, both sides of every two-clock queue,      link state, sequence numbers, retry buffer,
                                    the link-side staging FIFO, staged transmit            transmit credits, registers
                                    headers and repacking buffer
-``rst_cfg_n`` alone                register domain                                        shadows, rate-select flop, the link and its
-                                                                                          traffic
+``rst_cfg_n`` alone                register domain but for the registers kept, and        CTRL, RETRY_TIMEOUT, CREDIT_LIMIT, a pending
+                                   every error counter is cleared                         transfer, shadows, the link and its traffic
 ``rst_lnk_n`` and ``rst_cfg_n``    as for each alone, and also the rate-select flop       mesh domain state
-                                   (to ``clk_lnk_f``) and the shadows
+                                   (to ``clk_lnk_f``), RETRY_TIMEOUT, CREDIT_LIMIT, a
+                                   pending transfer and the shadows
 =================================  =====================================================  ==============================================
 
 A reset of one domain removes whole messages and never splits a header from its
 line. The table gives what happens to a message in each stage when a reset of
 one domain is asserted in mid-traffic. A register reset alone loses no message.
+On revision 1 it also resets RETRY_TIMEOUT, CREDIT_LIMIT and a pending
+transfer, but not the shadows (section Registers).
 
 .. list-table::
    :header-rows: 1
@@ -361,6 +372,8 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - The grant is clipped to the limit and counted in ERR_PROTO.
    * - a RETRY_REQ or an acknowledge due while new flits wait
      - Both come ahead of new flits. The RETRY_REQ is sent in the next free header-flit slot of the output.
+   * - a CREDIT_LIMIT or RETRY_TIMEOUT write acknowledged just before a register reset alone
+     - The write reaches the link, and the register keeps the written value. On revision 1 the write is dropped unless its transfer had started.
    * - a register write during a rate change
      - The last write wins. The switch follows the rate-select flop and ends at the rate of the last write. Flits lost while the clock changes are replayed.
    * - a counter write and an event of that counter in the same clock of the counter's domain

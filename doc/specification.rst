@@ -289,7 +289,7 @@ used as in NORMAL. A flit that fails its CRC is counted and dropped, and no
 request is sent for it. A REPLAY_START whose ``S`` equals the expected number
 returns the receiver to NORMAL, and one with another ``S`` is ignored. If none
 arrives within ``RETRY_TIMEOUT`` link clocks of the last RETRY_REQ (register
-RETRY_TIMEOUT, 128 after reset), the RETRY_REQ is sent again, because a
+RETRY_TIMEOUT, reset value 128), the RETRY_REQ is sent again, because a
 request can itself be lost to an error.
 
 A repeated request restarts the peer's replay, so ``RETRY_TIMEOUT`` must be
@@ -398,13 +398,29 @@ Mesh reset (``rst_mesh_n`` alone)
   on the link is finished with its remaining data flits poisoned and zero.
 
 Register reset (``rst_cfg_n`` alone)
-  The registers return to their reset values, but the link domain keeps its
-  shadow copies of the credit limits and of RETRY_TIMEOUT, and the rate-select
-  flop keeps its value. The link keeps running.
+  The error counters are cleared. CTRL, RETRY_TIMEOUT and every CREDIT_LIMIT
+  keep their values, and so do the link domain's shadow copies of them, so the
+  link keeps running with the limits and the timeout last written. A write
+  that was acknowledged before the reset still reaches the link.
 
-The rate-select flop is written only by a register write and is reset only
-while ``rst_lnk_n`` and ``rst_cfg_n`` are both asserted. Its reset value
-selects ``clk_lnk_f``.
+The rate-select flop, the CREDIT_LIMIT and RETRY_TIMEOUT registers, the
+pending transfer of their values to the link and the link's shadows change
+only through register writes, and are reset only while ``rst_lnk_n`` and
+``rst_cfg_n`` are both asserted. The rate-select flop's
+reset value selects ``clk_lnk_f``.
+
+Revision 1 (grade G12 and the parts of release 1.2) resets the CREDIT_LIMIT
+and RETRY_TIMEOUT registers and the pending transfer with ``rst_cfg_n``
+alone, while the shadows keep their values. After a register reset alone
+those registers read their reset values although the link still uses the
+values written before. The first write to any of them then sends every
+register to the link, which moves every limit not written and the timeout
+to its reset value, and a write that was acknowledged but whose transfer had
+not yet started is dropped. For example, with limits of 2 for every VN0 and
+VN1 pool and 17 for VNA, a register reset alone followed by a write of 17 to
+VNA gives live limits of 4, 4 and 17. Their sum of 25 exceeds the 21 entries
+of a receive header region, and the live RETRY_TIMEOUT goes back to 128.
+Hobby-LL integration, section Revisions, gives the rule for revision 1 parts.
 
 Every port holds its valid and ready outputs low while the logic behind it is
 in reset. They fall as soon as the reset is asserted, without waiting for a
@@ -456,6 +472,12 @@ Both grades keep the outline, the pins and the abstract, so either can take
 the place of the other at the chip. What G12 shares with the base and what it
 may change is given in Hobby-LL floorplan, section Speed grade G12.
 
+Revision 2 of the base grade, ``hobby_ll_eco1``, is a functional ECO on the
+routed layout of release 1.2. It changes only what a register reset alone
+does to the credit limits, RETRY_TIMEOUT and a pending write (section Reset
+of one domain), and the value of ID. This specification describes revision
+2. Both grades of release 1.2, G12 included, are revision 1.
+
 Registers
 ---------
 
@@ -469,7 +491,7 @@ A read of an unmapped address returns 0, and a write to one is ignored.
 =========  ===============  ======  =====================================================
 Address    Name             Access  Contents
 =========  ===============  ======  =====================================================
-0x00       ID               RO      0x484C4C01
+0x00       ID               RO      0x484C4C02 (0x484C4C01 on revision 1)
 0x01       CTRL             RW      bit 0: rate select, 0 for ``clk_lnk_f``, 1 for ``clk_lnk_r``
 0x02       STATUS           RO      bit 0: link ACTIVE; bit 1: receiver in RETRY_WAIT;
                                     bit 2: replay in progress; bit 3: rate in use
@@ -486,3 +508,9 @@ Address    Name             Access  Contents
 Counters are 16 bits and saturate. RC means that a write of any value clears
 the counter. A read returns a copy that follows the link domain within about
 ten clocks of either domain.
+
+A write to any CREDIT_LIMIT register or to RETRY_TIMEOUT sends all of them to
+the link domain's shadows in one transfer, a few clocks later. The registers
+not written hold the values already in use, so only the written value
+changes. Every acknowledged write reaches the link, and a read returns the
+value in use once the transfer of the last write has completed.

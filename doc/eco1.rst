@@ -1,0 +1,159 @@
+Hobby-LL ECO 1
+==============
+
+ECO 1 makes revision 2 of the base grade. It changes how the credit limits and
+the retry timeout behave through a register reset alone, and it is made on the
+routed layout of release 1.2, level ``hobby_ll``, without placing or routing
+the block again. The result is signed off as a third level,
+``hobby_ll_eco1``, beside the base and G12, which stay as released. G12 stays
+at revision 1 (Hobby-LL integration, section Revisions).
+
+The fault
+---------
+
+In revision 1 a register reset alone (``rst_cfg_n`` asserted, ``rst_lnk_n``
+not) returns the CREDIT_LIMIT registers and RETRY_TIMEOUT to their reset
+values, while the link domain keeps its shadow copies, which only the reset of
+both domains clears. The registers then no longer show the live limits. The
+next write to any of them sends every register to the shadows together, so it
+also moves every other live limit to its reset value. A write that was
+acknowledged but not yet launched when the register reset came is dropped.
+
+The failing case sets limits of 2 for every VN0 and VN1 pool and 17 for VNA,
+21 entries per class and legal. A register reset alone in mid-traffic is then
+followed by a write of 17 to VNA. The transfer carries 4 for every VN0 and VN1
+pool with it, so the live limits become 4, 4 and 17. Their sum of 25 exceeds
+the receive header region of 21 entries, and a peer that uses its credits
+overruns the region. The same write moves the live RETRY_TIMEOUT back to 128.
+
+The change
+----------
+
+The 13 CREDIT_LIMIT registers (5 bits each), RETRY_TIMEOUT (10 bits) and the
+transfer's pending flag (``dirty``) reset only while ``rst_lnk_n`` and
+``rst_cfg_n`` are both asserted, like the rate-select flop, the hold registers
+and the shadows. The reset term in the enables of their 14 clock gates changes
+the same way. ID reads 0x484C4C02. Every acknowledged write then reaches the
+link, and a read returns the live value once its transfer has completed. The
+error counters still clear after a register reset alone.
+
+No flop is added or removed. The clock trees, the scan chains and the
+clock-domain crossings stay as they are. The change is the patch
+``eco/rtl.patch``, which ``make`` applies to a copy of ``rtl/``. The released
+RTL, testbench, constraints and flow scripts are not edited, so ``make`` still
+rebuilds the databases of release 1.2 byte for byte.
+
+Cones that change
+-----------------
+
+The ECO stage compares the netlist of the base's routed layout with the
+netlist that synthesis makes from the patched RTL, with the same script and
+settings. It names each net by its structure, from registers, ports and
+memories through the logic, and sees through buffers, inverter pairs, sizes,
+thresholds and swaps of like pins. The base's synthesized netlist matches its
+own routed layout at every endpoint but the scan outputs, which the layout
+adds.
+
+Synthesis of the patched RTL restructures logic far from the change: 7,758
+further endpoints differ in structure, though not in function. The ECO
+therefore takes only the endpoints that the RTL change reaches, by register
+name, and the equivalence check proves that every other endpoint of the final
+netlist is unchanged in function.
+
+=============================================  =========  ==========
+Endpoints                                      Pins       New cells
+=============================================  =========  ==========
+CREDIT_LIMIT registers, D                      65         2
+RETRY_TIMEOUT register, D                      10         6
+``dirty``, D                                   1          2
+CREDIT_LIMIT clock gates, enable               13         19
+RETRY_TIMEOUT clock gate, enable               1          1
+Read data bits 0 and 1 (ID), D                 2          46
+Shared by several of the rows above                       28
+All                                            92         104
+=============================================  =========  ==========
+
+A new cone is traced back from each endpoint until it reaches a net that the
+base already has, 80 nets in all. The 104 new cells drive 104 new nets. The
+read-data bits take the most cells because synthesis arranged their read
+multiplexer differently from the base. Traced the other way, the old cones
+hold 85 cells of the base that drive nothing once the endpoints move, and 115
+nets of the base that keep other loads lose some. ``scripts/eco_cones.py``
+prints these counts (``make LEVEL=hobby_ll_eco1 eco`` runs it).
+
+Bounds
+------
+
+The bounds below are derived from the counts above and from the base's
+layout. They are the ECO level's own targets, as goals of its sign-off
+configuration.
+
+=====================  =======  ============================================================
+Figure                 Bound    Derivation
+=====================  =======  ============================================================
+Cells moved            0        every cell of the start is locked while new cells are placed
+Cells resized          0        repair may size only new cells
+Cells added            217      104 new cells, 80 tap buffers and 33 hold buffers
+Cells removed          85       the old cones
+Nets rerouted          1,250    three times the 412 nets whose pins change
+=====================  =======  ============================================================
+
+Each boundary net feeds the new cones through a tap buffer of its own, 80 in
+all. The hold buffers are twice the base's rate: its functional class holds
+1,711 hold buffers on 9,587 registers, 0.18 a register, or 16.4 for 92
+endpoints. The nets whose pins change are the 104 new nets, one net for each
+of the 113 buffers, the 80 boundary nets and the 115 nets that lose loads. The detailed router
+rips up neighbouring wires to clear conflicts with the new ones, and two
+neighbours are allowed for each changed net.
+
+The ECO stage
+-------------
+
+``make LEVEL=hobby_ll_eco1`` runs the ECO stage, ``flow/eco_function.tcl``, on
+the base's rebuilt routed database, ``build/hobby_ll/10_fill.odb``. The stage:
+
+1. Notes the place of every cell and the fillers, and takes the fillers out.
+2. Picks for each boundary net the base net of the same structure whose driver
+   is nearest the endpoints, passing over a port's own net where a buffered
+   copy exists, and hangs a tap buffer on it. The base net then gains one
+   small load, and its driver, which repair may not resize, keeps its slew.
+3. Creates the new cells and nets, named after the ECO netlist's with the
+   prefix ``eco1_``, and moves each endpoint to its new cone.
+4. Sweeps the old cones from the endpoints' old nets back, removing each cell
+   that drives nothing.
+5. Places each new cell at the mean place of its endpoints and drivers, and
+   legalizes it with every cell of the start locked.
+6. Repairs slew, load, setup and hold with every other net and cell marked
+   don't-touch, 10% inside the slew and load limits, and legalizes again.
+7. Puts back each filler that no new cell covers, takes the wires off every
+   net whose pins changed, and routes those nets again, globally and then in
+   detail. It repairs antennas if any are found.
+
+The fill, GDS and view stages of the base then run on the result unchanged.
+The views go into ``handoff/`` under the level's name, and the abstract must
+equal the base's, since neither the pins nor the outline change.
+
+Frozen table
+------------
+
+The ``[frozen]`` table of ``signoff/hobby_ll_eco1.toml`` starts from the
+routed layout of release 1.2 (``build/hobby_ll/final.def``).
+
+==============  =====================================================================
+Kept            Reason
+==============  =====================================================================
+ports           the ECO adds or removes no port
+pin_order       the chip's routes to the block stay as they are
+pins            the abstract must equal the base's
+outline         the die and core are the base's
+placement       no cell of the start moves; the old cones' removed cells are listed
+clock_tree      no flop is added or removed; the gates' enables change, not their clocks
+==============  =====================================================================
+
+Every ``except`` entry is a cell of the old cones, removed by the sweep of
+step 4 because it drives nothing once the new cones take its endpoints. The
+ECO stage's log lists them, and ``make LEVEL=hobby_ll_eco1 eco-removed``
+prints them in the form of the table. Fill cells are not judged by the check,
+so they need no entry. The netlist and logic are not kept, because the
+function changes, and the base layers are not kept, because new cells are
+placed.
