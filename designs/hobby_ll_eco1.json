@@ -103,11 +103,7 @@
       "+test=rate",
       "+test=registers",
       "+test=peer_init",
-      "+test=window",
-      "+test=limits_cfg",
-      "+test=limits_cfg_pending",
-      "+test=limits_link",
-      "+test=limits_both"
+      "+test=window"
     ]
   },
   "spec": "doc/specification.rst",

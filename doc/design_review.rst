@@ -275,13 +275,13 @@ are against that draft (Hobby-LL ECO 1 gives the change as made).
      - With each register loaded alone, the registers read 4, 4 and 12 after a register reset alone while the link uses 2, 2 and 17. A driver that moves to 3, 3 and 15 from what it reads raises VN0 first, and with one field loaded the class stands at 3 + 2 + 17 = 22 against 21 entries until the VNA write lands. A write acknowledged but still waiting when the register reset comes is dropped, so a later legal raise of another pool gives a live sum of 25.
      - high
      - The CREDIT_LIMIT registers, RETRY_TIMEOUT and the pending transfer reset only with both resets, like the shadows. No write is lost, a read returns the live value, and the transfer of every register together stays correct. The per-register load was dropped.
-     - ``limits_cfg`` and ``limits_cfg_pending`` of the ECO's bench, with the peer's checks of each pool's limit and of 21 entries a class; both fail on the release 1.2 RTL (run 16)
-     - closed: both pass on revision 2 and fail on release 1.2, with 22 to 25 of 21 entries (run 16)
+     - the cases ``limits_cfg`` and ``limits_cfg_pending`` of the ECO bench's ``reset_cfg`` run, with the peer's checks of each pool's limit and of 21 entries a class; the run fails on the release 1.2 RTL (run 16)
+     - closed: both cases pass on revision 2 and fail on release 1.2, with a class region at 22 of 21 entries in each (run 16)
    * - E2
      - The shadows were taken to reset with the link reset alone, so that a later VNA write would reload them from stale registers.
      - none
      - The shadows reset only while both resets are asserted (Hobby-LL interface, section Registers), which the plan now states. Runs with a link reset alone and with both resets were added.
-     - ``limits_link`` and ``limits_both`` of the ECO's bench
+     - the cases ``limits_link`` and ``limits_both`` of the ECO bench's ``reset_link`` run
      - closed: both pass on revision 2 (run 16)
    * - E3
      - G12 has the same RTL and stays at revision 1, so the failing case still gives 25 against 21 on a G12 part.

@@ -4,8 +4,9 @@ Hobby-LL ECO 1 patches
 ``make LEVEL=hobby_ll_eco1 eco-sources`` copies ``rtl/`` and ``tb/`` to
 ``build/hobby_ll_eco1/src`` and applies the two patches of this folder, so
 that the released sources stay as they are. ``rtl.patch`` makes revision 2
-(Hobby-LL ECO 1, section The change). ``tb.patch`` adds the testbench runs
-below, and the ECO level's sign-off runs the patched copy.
+(Hobby-LL ECO 1, section The change). ``tb.patch`` adds the testbench cases
+below to two runs of the bench, and the ECO level's sign-off runs the patched
+copy.
 
 Limits through a reset
 ----------------------
@@ -13,14 +14,13 @@ Limits through a reset
 Revision 2 keeps the CREDIT_LIMIT registers, RETRY_TIMEOUT and a write that
 still waits for its transfer to the link through a register reset alone. They
 reset only while ``rst_lnk_n`` and ``rst_cfg_n`` are both asserted, like the
-shadows. The ECO's test patch adds four runs and two peer checks for this.
-``make LEVEL=hobby_ll_eco1 eco-sources`` applies it to a copy of the bench,
-and the ECO level runs that copy. In the copy the ID is expected to read
-0x484C4C02, and ``reset_cfg`` expects the limits and RETRY_TIMEOUT written
-before the register reset (2, 10 and 100) where release 1.2 reads the reset
-values.
+shadows. The ECO's test patch adds four cases and two peer checks for this,
+and keeps the twelve runs of the base bench. In the copy the ID is expected to
+read 0x484C4C02, and ``reset_cfg`` expects the limits and RETRY_TIMEOUT
+written before the register reset (2, 10 and 100) where release 1.2 reads the
+reset values.
 
-Each run first writes 2 to every VN0 and VN1 pool, 17 to VNA and 200 to
+Each case first writes 2 to every VN0 and VN1 pool, 17 to VNA and 200 to
 RETRY_TIMEOUT, before the link starts, and reads them back. These limits are
 legal (2 + 2 + 17 = 21 for each class), and the VN0 and VN1 limits lie below
 their reset value, so a block that falls back to its reset values grants more
@@ -32,21 +32,21 @@ written, and a single error lists every difference. Once the traffic drains,
 a retry request is left unanswered and the block must repeat it after the
 RETRY_TIMEOUT last written, within the 4 clocks allowed in the registers run.
 Traffic then resumes with DRS held at the receive mesh port for 600 link
-clocks, so that the peer fills the DRS region up to the limits, and the run
+clocks, so that the peer fills the DRS region up to the limits, and the case
 ends with the drain and credit checks of every run.
 
-===================  ===================================  ==========================  ================================
-Run                  Reset                                First write after release   Values read back
-===================  ===================================  ==========================  ================================
-limits_cfg           ``rst_cfg_n`` alone                  VNA to 17                   as written before the reset
-limits_cfg_pending   ``rst_cfg_n`` alone, in the clock    pool 3 raised to 6, legal   VNA 13, pool 3 at 6,
-                     after a VNA write of 13 is           only with VNA at 13         RETRY_TIMEOUT 180, the others
-                     acknowledged behind a                                            as written before
-                     RETRY_TIMEOUT write of 180
-limits_link          ``rst_lnk_n`` alone                  VNA lowered to 15           as written, VNA 15
-limits_both          ``rst_lnk_n`` and ``rst_cfg_n``      pool 3 raised to 5          reset values (4, 12 and 128),
-                                                                                      pool 3 at 5
-===================  ===================================  ==========================  ================================
+==========  ===================  ===================================  ==========================  ================================
+Run         Case                 Reset                                First write after release   Values read back
+==========  ===================  ===================================  ==========================  ================================
+reset_cfg   limits_cfg           ``rst_cfg_n`` alone                  VNA to 17                   as written before the reset
+reset_cfg   limits_cfg_pending   ``rst_cfg_n`` alone, in the clock    pool 3 raised to 6, legal   VNA 13, pool 3 at 6,
+                                 after a VNA write of 13 is           only with VNA at 13         RETRY_TIMEOUT 180, the others
+                                 acknowledged behind a                                            as written before
+                                 RETRY_TIMEOUT write of 180
+reset_link  limits_link          ``rst_lnk_n`` alone                  VNA lowered to 15           as written, VNA 15
+reset_link  limits_both          ``rst_lnk_n`` and ``rst_cfg_n``      pool 3 raised to 5          reset values (4, 12 and 128),
+                                                                                                  pool 3 at 5
+==========  ===================  ===================================  ==========================  ================================
 
 In ``limits_cfg_pending`` the register port completes a write every second
 register clock, while one transfer to the shadows takes about six. The VNA
@@ -55,6 +55,25 @@ running, its own transfer waits, and the register reset asserts before that
 transfer can start. A block that drops the waiting transfer keeps VNA at 17 in
 the link while the register reads 13, and the raise of pool 3 then gives the
 DRS region 6 + 2 + 17 = 25 credits.
+
+Cases in a run
+~~~~~~~~~~~~~~
+
+The sign-off allows twelve runs, which the base bench already has, so the
+cases run inside existing runs after the run's own checks. ``reset_cfg`` runs
+the two register-reset cases. ``reset_link`` runs ``limits_link`` and
+``limits_both``, because both assert ``rst_lnk_n`` in mid-traffic and share
+that run's checks of the lines owed at a link reset, which must arrive
+poisoned, and of the link's new initialization.
+
+Each case starts as a run does. Every domain is reset for 22 register clocks,
+the bench is cleared, and a new reference model and peer are put in, so the
+peer checks judge the case from its first clock. A case has its own limit of
+10 errors. A case that reaches it is stopped and the run goes on with the next
+case, so a log shows the first faults of every case. Every line that a case
+prints begins with the run and the case, for example ``reset_cfg: case
+limits_cfg:``, and a closing line says whether the case passed, failed or was
+stopped.
 
 Peer checks of the ECO runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -83,37 +102,52 @@ returns the limits and RETRY_TIMEOUT to their reset values, so from its
 assertion the values last written are 4 for every VN0 and VN1 pool, 12 for
 VNA and 128, until the next write.
 
-On the ECO level these runs write limits under traffic after a register reset.
-The decision not to do so (Hobby-LL testbench, section Decisions) holds for
-the base and G12 only.
+The peer's check of urgent returns counts a VNA return as a return of every
+VN0 and VN1 pool. Once the block grants VNA it sees the peer holding a VNA
+credit, so no VN0 or VN1 return is urgent, even though the peer spends the
+credit in the clock it arrives. With limits of 2, several pools are often
+urgent at once after the DRS fill, and without this rule the check failed
+``limits_cfg_pending`` on revision 2 at seeds 4 and 38 of 40, with VNA
+returned twice during the 25 clocks counted.
+
+On the ECO level these cases write limits under traffic after a register
+reset. The decision not to do so (Hobby-LL testbench, section Decisions) holds
+for the base and G12 only.
 
 Results of the ECO runs
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-All sixteen runs of the ECO level pass on the revision 2 RTL at 0.8889 ns, in
-Verilator with seeds 1 to 8 and in the four-state simulator. With the patched
-bench on the release 1.2 RTL, both register-reset runs fail. The link and
-both-domain runs pass there too, because revision 1 behaves the same for those
+All twelve runs of the ECO level pass on the revision 2 RTL at 0.8889 ns, in
+Verilator with seeds 1 to 8 (``reset_cfg`` and ``reset_link`` also with seeds
+9 to 40) and in the four-state simulator with seeds 1 to 4. Together they take
+about 2.8 s in Verilator, against 2.6 to 2.8 s for the sixteen runs before the
+cases were folded in.
+
+With the patched bench on the release 1.2 RTL, both register-reset cases fail.
+``reset_cfg`` also fails on its own checks, which expect the ID of revision 2
+and the values kept through the register reset. ``reset_link``,
+``reset_mesh`` and ``registers`` fail on the ID alone, and the link and
+both-domain cases pass there, because revision 1 behaves the same for those
 resets.
 
-===================  ==========  ==========  ===================================================
-Run                  Revision 2  Release     First faults on release 1.2
-                                 1.2
-===================  ==========  ==========  ===================================================
-limits_cfg           pass        fail        every VN0 and VN1 pool granted 3 or 4 against 2,
-                                             class regions filled to 22 to 25 of 21 entries,
-                                             every VN0 and VN1 limit reads 4 and RETRY_TIMEOUT
-                                             128, retry request repeated after 128 clocks
-limits_cfg_pending   pass        fail        VNA granted 14 to 16 against 13 while
-                                             ``rst_cfg_n`` is asserted, then as for
-                                             ``limits_cfg``, with VNA reading 12
-limits_link          pass        pass
-limits_both          pass        pass
-===================  ==========  ==========  ===================================================
+==========  ===================  ==========  ==========  ===================================================
+Run         Case                 Revision 2  Release     First faults on release 1.2
+                                             1.2
+==========  ===================  ==========  ==========  ===================================================
+reset_cfg   limits_cfg           pass        fail        every VN0 and VN1 pool granted 3 or 4 against 2,
+                                                         class regions filled to 22 to 25 of 21 entries,
+                                                         every VN0 and VN1 limit reads 4 and RETRY_TIMEOUT
+                                                         128, retry request repeated after 128 clocks
+reset_cfg   limits_cfg_pending   pass        fail        VNA credits and headers at 15 against 13 while
+                                                         ``rst_cfg_n`` is asserted, then as for
+                                                         ``limits_cfg``, with VNA reading 12
+reset_link  limits_link          pass        pass
+reset_link  limits_both          pass        pass
+==========  ===================  ==========  ==========  ===================================================
 
 The project fault ``tests/faults/eco1_limit_register_reset.patch`` returns
 the limit registers of the ECO's copy to the register reset. It fails
-``reset_cfg``, ``limits_cfg`` and ``limits_cfg_pending``.
+``reset_cfg`` in its own checks and in both register-reset cases.
 
 Weaknesses of the ECO runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -121,11 +155,15 @@ Weaknesses of the ECO runs
 - The bench cannot see at the ports that the VNA write of
   ``limits_cfg_pending`` still waits when the reset asserts. The order follows
   from the handshake. A copy of revision 2 with only the waiting transfer
-  returned to the register reset failed the run at each of seeds 1 to 8, with
-  VNA granted to 14 or 15 against 13, so the case is reached.
+  returned to the register reset failed the case at each of seeds 1 to 8, with
+  VNA granted to 14 to 16 against 13, so the case is reached.
 - After a reset, headers that it may have removed are not counted until they
   arrive or are passed over, so a grant past a limit by up to that number of
   headers is not seen in that time.
 - In ``limits_both`` a block that kept the limits of 2 across the reset of
   both would grant less than the reset values, which no grant check sees. Only
   the credit count after the drain finds it.
+- A case starts at a later time than a run of its own, so its clocks meet in
+  other phases than they did when the cases were separate runs. A case that
+  reaches its error limit is stopped and skips its later checks, as a run of
+  its own was.

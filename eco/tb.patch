@@ -72,7 +72,30 @@
      // headers of this end that the far end holds or has in flight, by pool
      function void pools_in_use(ref int count[POOLS]);
        foreach (count[p]) count[p] = 0;
-@@ -1004,6 +1045,7 @@
+@@ -529,6 +570,7 @@
+     function void track_urgency();
+       int in_use[POOLS];
+       bit calm;
++      bit vna_returned;
+       for (int k = PICK_LAG - 1; k > 0; k--) credit_history[k] = credit_history[k - 1];
+       foreach (credits[p]) credit_history[0][p] = credits[p];
+ 
+@@ -542,8 +584,13 @@
+              !(far_waiting && clock - far_waiting_clock < 400) && clock - replay_done_clock > longint'(URGENT_SETTLE) &&
+              clock - own_replay_done > longint'(URGENT_SETTLE);
+       pools_in_use(in_use);
++
++      // A VNA return also ends the urgency of every VN0 and VN1 pool, because the far end then
++      // counts VNA credits held here, even when this end spends them in the clock they arrive.
++      vna_returned = returned[VNA];
+       for (int p = 0; p < POOLS; p++) begin
+-        if (calm && !returned[p] && limit_far[p] - credits[p] - in_use[p] > 0 && return_urgent(p, credits))
++        if (calm && !returned[p] && !(p != VNA && vna_returned) && limit_far[p] - credits[p] - in_use[p] > 0 &&
++            return_urgent(p, credits))
+           urgent_clocks[p]++;
+         else urgent_clocks[p] = 0;
+         returned[p] = 1'b0;
+@@ -1004,6 +1051,7 @@
          corrupted = 1'b1;
        end
        receive(far_valid, received, corrupted);
@@ -177,7 +200,7 @@
        if (carries_line(cls)) begin
 --- a/tb/hll_tb_pkg.sv
 +++ b/tb/hll_tb_pkg.sv
-@@ -36,7 +36,13 @@
+@@ -36,19 +36,29 @@
    localparam logic [7:0] ADDR_ERR_POISON = 8'h0C;
    localparam logic [7:0] ADDR_ERR_PROTO = 8'h0D;
    localparam logic [7:0] ADDR_CREDIT_LIMIT = 8'h10;
@@ -191,8 +214,27 @@
 +  localparam int RX_HEADER_REGION = 21;
  
    // error count of every checker
++  localparam int RUN_ERROR_LIMIT = 10;
    int errors = 0;
-@@ -93,6 +99,11 @@
+-  int error_limit = 10;
++  int error_limit = RUN_ERROR_LIMIT;
++
++  // name of the case that a run is in, put ahead of every line it prints
++  string case_label = "";
+ 
+   function automatic void fail(string message);
+     errors++;
+-    $display("[%t] ERROR %s", $realtime, message);
++    $display("[%t] ERROR %s%s", $realtime, case_label, message);
+   endfunction
+ 
+   function automatic void note(string message);
+-    $display("[%t] %s", $realtime, message);
++    $display("[%t] %s%s", $realtime, case_label, message);
+   endfunction
+ 
+   // CRC-16, polynomial 0x1021, from payload bit 175 down
+@@ -93,6 +103,11 @@
      endcase
    endfunction
  
@@ -219,7 +261,7 @@
      for (logic [7:0] a = ADDR_ERR_CRC; a <= ADDR_ERR_PROTO; a++) cfg_expect(a, 32'd0, "counter reset");
      cfg_expect(ADDR_STATUS, 32'h9, "link active at rate R");
      link_clocks(600);
-@@ -1725,12 +1725,234 @@
+@@ -1725,12 +1725,321 @@
    endtask
  
    // ---------------------------------------------------------------------
@@ -444,6 +486,93 @@
 +  endtask
 +
 +  // ---------------------------------------------------------------------
++  // cases folded into a run
++
++  // Start a case as a run starts, from a reset of every domain with a new model and peer.
++  // A stopped case can leave traffic running, so the mesh stop drops what it holds in the
++  // same step as the model goes.
++  task automatic restart_bench();
++    // stop traffic and hold every domain in reset
++    peer_feed = 1'b0;
++    tx_feed = 1'b0;
++    rst_lnk_n = 1'b0;
++    rst_mesh_n = 1'b0;
++    rst_cfg_n = 1'b0;
++    cfg_req = 1'b0;
++    cfg_write = 1'b0;
++
++    // empty the mesh stop
++    foreach (tx_pending[c]) tx_pending[c].delete();
++    tx_lines.delete();
++    tx_line_time.delete();
++    tx_beat = 0;
++    tx_header_on = 1'b0;
++    tx_data_on = 1'b0;
++    tx_blind = 1'b0;
++    tx_blind_class = -1;
++    tx_data_delay = 0;
++    tx_header_idle = 0;
++    tx_data_idle = 0;
++    rx_hold = '{default: 1'b0};
++    rx_hold_data = 1'b0;
++    rx_idle = 0;
++    rx_beat = 0;
++    rx_poison = 1'b0;
++
++    // clear what the checks of earlier steps left
++    owed_at_reset.delete();
++    cut_line = -1;
++    check_free_grants = 1'b0;
++    over_granted = '{default: 1'b0};
++    retry_request_clock = -1;
++    retry_intervals.delete();
++    release_mesh_clock = -1;
++    release_serial = -1;
++    release_header_clock = -1;
++    release_line_clock = -1;
++
++    // start again with a new model and peer
++    model = new();
++    peer = new("peer", model, 1);
++    limits_at_reset();
++    reset_all();
++  endtask
++
++  // A case has the error limit of a run of its own. One that reaches it is stopped, and the
++  // run goes on with the next case. The run's own limit is moved well past the case's,
++  // because one check can report a dozen errors in the same clock.
++  task automatic run_case(string name);
++    int errors_before = errors;
++    int case_limit;
++    bit finished = 1'b0;
++    note($sformatf("%s: case %s starts from a reset of every domain", test_name, name));
++    restart_bench();
++    case_label = $sformatf("%s: case %s: ", test_name, name);
++    case_limit = errors + RUN_ERROR_LIMIT;
++    error_limit = case_limit + 5 * RUN_ERROR_LIMIT;
++    fork
++      begin
++        case (name)
++          "limits_cfg": run_limits_cfg();
++          "limits_cfg_pending": run_limits_cfg_pending();
++          "limits_link": run_limits_link();
++          "limits_both": run_limits_both();
++          default: fail($sformatf("unknown case %s", name));
++        endcase
++        finished = 1'b1;
++      end
++      while (errors < case_limit) mesh_clocks(1);
++    join_any
++    disable fork;
++    case_label = "";
++    if (!finished)
++      note($sformatf("%s: case %s stopped after %0d errors", test_name, name, errors - errors_before));
++    else if (errors > errors_before)
++      note($sformatf("%s: case %s failed with %0d errors", test_name, name, errors - errors_before));
++    else note($sformatf("%s: case %s passed", test_name, name));
++  endtask
++
++  // ---------------------------------------------------------------------
  
    initial begin
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -454,14 +583,23 @@
      $display("run %s, link period %0.4f ns", test_name, period_f);
      reset_all();
      case (test_name)
-@@ -1746,6 +1968,10 @@
+@@ -1738,9 +2047,17 @@
+       "burst": run_burst();
+       "ack": run_ack();
+       "crc": run_crc();
+-      "reset_link": run_reset_link();
++      "reset_link": begin
++        run_reset_link();
++        run_case("limits_link");
++        run_case("limits_both");
++      end
+       "reset_mesh": run_reset_mesh();
+-      "reset_cfg": run_reset_cfg();
++      "reset_cfg": begin
++        run_reset_cfg();
++        run_case("limits_cfg");
++        run_case("limits_cfg_pending");
++      end
+       "credits": run_credits();
+       "rate": run_rate();
        "registers": run_registers();
-       "peer_init": run_peer_init();
-       "window": run_window();
-+      "limits_cfg": run_limits_cfg();
-+      "limits_cfg_pending": run_limits_cfg_pending();
-+      "limits_link": run_limits_link();
-+      "limits_both": run_limits_both();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
-     finish_run();
