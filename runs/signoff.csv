@@ -23,6 +23,30 @@ hobby_ll,setup_slack_ns,0.027874
 hobby_ll,synth_cells,35195
 hobby_ll,timed_endpoints,61291
 hobby_ll,wire_length_um,356503
+hobby_ll_eco1,bench_ack_latency_clk,5
+hobby_ll_eco1,bench_mesh_rx_header_to_beat_clk,5
+hobby_ll_eco1,bench_mesh_rx_line_clk,2
+hobby_ll_eco1,bench_mesh_rx_start_clk,7
+hobby_ll_eco1,bench_mesh_tx_line_clk,2
+hobby_ll_eco1,bench_mesh_tx_start_clk,1
+hobby_ll_eco1,bench_rx_flit_pct,100
+hobby_ll_eco1,bench_rx_line_rate_gbps,154.71
+hobby_ll_eco1,bench_tx_flit_pct,100
+hobby_ll_eco1,bench_tx_line_rate_gbps,151.83
+hobby_ll_eco1,bench_window_ns,2664
+hobby_ll_eco1,cell_area_um2,6725.45
+hobby_ll_eco1,core_area_um2,19270.2
+hobby_ll_eco1,die_area_um2,20560.4
+hobby_ll_eco1,excepted_endpoints,41116
+hobby_ll_eco1,exceptions,53
+hobby_ll_eco1,hold_slack_ns,0.011639
+hobby_ll_eco1,max_delays_ns,19.1111
+hobby_ll_eco1,period_ns,0.8889
+hobby_ll_eco1,power_mw,113.26
+hobby_ll_eco1,setup_slack_ns,0.027142
+hobby_ll_eco1,synth_cells,35260
+hobby_ll_eco1,timed_endpoints,61295
+hobby_ll_eco1,wire_length_um,362612
 hobby_ll_g12,bench_ack_latency_clk,5
 hobby_ll_g12,bench_mesh_rx_header_to_beat_clk,5
 hobby_ll_g12,bench_mesh_rx_line_clk,2
