@@ -129,7 +129,15 @@ the base's rebuilt routed database, ``build/hobby_ll/10_fill.odb``. The stage:
    net whose pins changed, and routes those nets again, globally and then in
    detail. It repairs antennas if any are found.
 
-The fill, GDS and view stages of the base then run on the result unchanged.
+The fill, GDS and view stages of the base then run on the result unchanged,
+and ``make LEVEL=hobby_ll_eco1 final-picture`` draws the layout below. The
+ECO's 186 cells are too few and too small to tell apart from the base's at
+this scale.
+
+.. image:: images/hobby_ll_eco1.png
+   :width: 480
+   :alt: Routed layout of hobby_ll_eco1
+
 The views go into ``handoff/`` under the level's name, and the abstract must
 equal the base's, since neither the pins nor the outline change.
 
