@@ -22,3 +22,8 @@ sign-off run of the G12 layout, which wrote G12's rows of ``signoff.csv``.
 Run 14 is release 1.1, ``make signoff`` of both levels from a clean checkout.
 Run 15 is release 1.2, in which both levels signed off with ``--release``
 after the testbench's ``credits`` run was renewed.
+
+Run 16 is ECO 1, revision 2 of the base made on the routed layout of release
+1.2: its test on the release 1.2 RTL, its layouts and the sign-off run that
+wrote the ECO level's rows of ``signoff.csv``. Its area is that of the ECO
+netlist, of which the layout takes only the changed cones.
