@@ -91,3 +91,25 @@ check-hold-classes-faults: FORCE
 	@grep "^FAIL hold classes: scan shift" $(CHECK_DIR)/hold/faults_check.log \
 	  || { echo "$@: the scan class change was not caught"; exit 1; }
 	@echo "$@: scan class change caught"
+
+# Floorplan and scan settings on the ECO's final layout, against the base's floorplan
+.PHONY: check-floorplan-final check-floorplan-final-faults
+checks: check-floorplan-final
+check-faults: check-floorplan-final-faults
+
+check-floorplan-final: FORCE
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(BASE_BUILD)/1_floorplan.def \
+	  --placed $(BUILD)/final.def --lef $(CELL_LEF) $(MACRO_LEF)
+
+# Expect the check to fail on the faults of tests/cases planted in the final layout
+check-floorplan-final-faults: FORCE
+	@mkdir -p $(CHECK_DIR)/floorplan_faults
+	FAULT_INPUT=$(BUILD)/final.def FAULT_OUTPUT=$(CHECK_DIR)/floorplan_faults/faults.def \
+	  $(CHECK_LAYOUT_TOOL) tests/cases/floorplan_faults.tcl > $(CHECK_DIR)/floorplan_faults/faults.log 2>&1
+	@if python3 scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(BASE_BUILD)/1_floorplan.def \
+	    --placed $(CHECK_DIR)/floorplan_faults/faults.def --lef $(CELL_LEF) $(MACRO_LEF) \
+	    > $(CHECK_DIR)/floorplan_faults/check.log 2>&1; then \
+	  echo "$@: the check passed a layout with faults"; exit 1; fi
+	@for item in macro_orientation register_file_columns phy_pin_order chains_traced; do \
+	  grep -q "^FAIL $$item:" $(CHECK_DIR)/floorplan_faults/check.log || { echo "$@: $$item was not caught"; exit 1; }; \
+	  echo "$@: $$item caught"; done

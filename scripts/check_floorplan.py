@@ -266,10 +266,15 @@ def check_thresholds(report, settings, placed):
                  f"SLVT {100 * share:.1f}% of {cells} cells, at most {100 * float(settings['slvt_share_max']):.0f}%")
 
 
+def cell_function(master):
+    return re.sub(r"x[0-9p]+f?_ASAP7_75t_[A-Z]+$", "", master)
+
+
 def check_chains(report, settings, placed):
     print("check: scan chains", flush=True)
     components = placed["components"]
-    lockup = settings["lockup_latch"]
+    # Match the lockup latch by its function, since repair may resize it on the routed layout
+    lockup = cell_function(settings["lockup_latch"])
     exclude = re.compile(settings["scan_exclude"])
     loads = {}
     for net, connections in placed["nets"].items():
@@ -293,7 +298,7 @@ def check_chains(report, settings, placed):
                     reached |= pin == port
                     continue
                 master = components[owner]["master"]
-                if (pin == "SI" and master.startswith("SDFH")) or (pin == "D" and master == lockup):
+                if (pin == "SI" and master.startswith("SDFH")) or (pin == "D" and cell_function(master) == lockup):
                     elements.append(owner)
                 elif re.match(r"(BUF|INV|HB)", master) and pin == "A":
                     following = output_net.get((owner, "Y"))
