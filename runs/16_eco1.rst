@@ -113,7 +113,12 @@ Every own check passed on the second layout with the sign-off extraction of
 its views: clock insertion and skew in every domain, mode and corner, the 16
 chains of 575 to 576 flops flushed by the shift simulation, the SLVT share,
 the four-state reset simulation of the patched RTL and of the ECO netlist, the
-clock switch of two RTL blocks, and the pin orders. Hold buffers by class
+clock switch of two RTL blocks, the pin orders, and the floorplan and scan
+settings on the final layout against the base's floorplan. That last check
+first lost chains 12 to 15 on the final layout, of the base as well as of the
+ECO, because it matched the lockup latch by its exact master and repair had
+resized some latches. It now matches the latch by its function and passes on
+both final layouts and on the base's placed layout. Hold buffers by class
 equal the base's but in the functional class, which lost the 5 of the old
 cones. Each check's fault case failed as it should, the hold-class comparison
 on a copy with three scan hold buffers more among them.
