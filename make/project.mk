@@ -26,9 +26,10 @@ function-eco1:
 early-eco1:
 	$(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) early
 
-# Run every CI step, one after the other, and count them
+# Run every CI step and count them. G12's and the ECO level's function checks each run beside their
+# level's early run, which builds in another folder, to keep CI near 20 minutes.
 ci:
-	bash scripts/run_steps.sh function flow-ci equiv early function-g12 early-g12 function-eco1 early-eco1
+	bash scripts/run_steps.sh function flow-ci equiv early function-g12+early-g12 function-eco1+early-eco1
 
 include make/checks.mk
 

@@ -8,10 +8,15 @@ failed_names=()
 steps=build/steps/${FLOW_LEVEL:-all}
 mkdir -p "$steps"
 
-for target in "$@"; do
-  echo "step $target: started $(date -u +%H:%M:%S)"
-  start=$(date +%s)
-  if make --no-print-directory "$target" > "$steps/$target.log" 2>&1; then
+# Run one target into its own log, and give its exit status
+run_target() {
+  make --no-print-directory "$1" > "$steps/$1.log" 2>&1
+}
+
+# Count one finished target and show the end of its log if it failed
+count_target() {
+  local target=$1 status=$2 start=$3
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "step $target: passed in $(( $(date +%s) - start )) s"
   else
@@ -20,6 +25,23 @@ for target in "$@"; do
     echo "step $target: FAILED in $(( $(date +%s) - start )) s, last lines of $steps/$target.log:"
     tail -25 "$steps/$target.log" | sed 's/^/    /'
   fi
+}
+
+# A step of targets joined by + runs them side by side; they must share no build folder
+for step in "$@"; do
+  start=$(date +%s)
+  IFS=+ read -r -a targets <<< "$step"
+  pids=()
+  for target in "${targets[@]}"; do
+    echo "step $target: started $(date -u +%H:%M:%S)"
+    run_target "$target" &
+    pids+=($!)
+  done
+  for index in "${!targets[@]}"; do
+    status=0
+    wait "${pids[$index]}" || status=$?
+    count_target "${targets[$index]}" "$status" "$start"
+  done
 done
 
 if [ "$failed" -gt 0 ]; then
