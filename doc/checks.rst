@@ -24,8 +24,8 @@ You run every check with ``make checks`` and every fault case with ``make
 check-faults``, from the project root. The switch run with the layout's delays
 is the exception. Its results are handed off, so ``make switch-results`` runs
 it on its own, and ``make signoff`` and ``make handoff`` call it. The checks
-take the level that ``LEVEL`` names (``hobby_ll`` unless you set it, or
-``hobby_ll_g12``), and from its build folder ``build/LEVEL`` the newest layout
+take the level that ``LEVEL`` names (``hobby_ll`` unless you set it,
+``hobby_ll_g12`` or ``hobby_ll_eco1``), and from its build folder ``build/LEVEL`` the newest layout
 (``final.def``, or the last routed or clock-tree stage before it), the final
 netlist ``final.v`` (``placed.v`` until it exists) and the synthesized netlist
 ``synth.v``. Their own files go to ``build/checks/LEVEL``. The simulations and the timer sessions run on
@@ -395,3 +395,21 @@ reaches. ``tools/README.rst`` gives the settings and what the checker cannot
 do on this netlist. The fault case ``make equiv-final-faults`` turns the XOR
 gate one level behind ``u_rx_path.u_front.crc_target[3]`` into an XNOR in a
 copy of the netlist and expects the proof to fail.
+
+Checks of the ECO level
+-----------------------
+
+With ``LEVEL=hobby_ll_eco1``, every check above runs on the ECO's final
+layout, and the RTL checks read the patched copy in
+``build/hobby_ll_eco1/src/rtl``. The final netlist is proven against that copy.
+Two checks are added to ``make checks``:
+
+- ``check-hold-classes`` counts the hold buffers by class on the base's and the
+  ECO's final layouts. The ECO's cones reach registers and the register port's
+  inputs, so every class other than ``functional`` and ``port input`` must
+  equal the base's, and the total must change by exactly the hold buffers that
+  the ECO stage added and removed, as its log gives them. The fault case adds
+  three buffers to the scan class in a copy of the ECO's counts.
+- ``check-floorplan-final`` runs the floorplan and scan settings check on the
+  ECO's final layout against the base's floorplan. The fault case plants the
+  four faults of the placed layout's case in a copy of the final layout.
