@@ -1,8 +1,8 @@
 Run 15: release 1.2
 ===================
 
-Commit 57f2a72 was cloned into a clean checkout beside ``../shared``, with an
-empty build folder, and ``make signoff`` was run once. It synthesized the
+Commit 57f2a72 was cloned into a clean checkout beside the sign-off command's
+lock folder, with an empty build folder, and ``make signoff`` was run once. It synthesized the
 base, then built and judged both levels side by side, the base on cores 0 to
 6 and G12 on cores 7 to 14, and compared G12's clock arrival with the base's.
 The G12 level read the base's netlist without checking the base's synthesis
