@@ -155,6 +155,12 @@ faults planted in the ECO's copy (the limit registers back on the register
 reset, a RETRY_TIMEOUT reset value of 129, and urgent returns held for a
 header flit) each failed the bench.
 
+Last, ``make LEVEL=hobby_ll_eco1`` ran from an empty build folder of its own,
+beside the base's built layout, at commit 9207a9e. In 11 minutes it patched
+the copy, synthesized it, ran the ECO stage, fill, GDS, views and picture,
+and gave the same final DEF and the same abstract and twelve timing views as
+``handoff/``, byte for byte.
+
 Not settled here: the clean rebuild of the three levels from one checkout
 (release 1.3), the surviving mutants' proofs on the patched copy, which were
 not tried, and G12, which stays at revision 1.
