@@ -1,7 +1,9 @@
 # Hobby-LL mutant proofs
 
-MUTANT_PROOF = tools/mutant_proof.sh
-MUTANT_DIR := $(BUILD)/mutants
+MUTANT_PROOF = $(abspath tools/mutant_proof.sh)
+MUTANT_DIR := $(abspath $(BUILD)/mutants)
+# The proofs take the level's RTL: rtl/ itself, or at the ECO level the patched copy beside it
+MUTANT_SRC := $(patsubst %/,%,$(dir $(abspath $(CHECK_RTL))))
 MUTANTS := $(sort $(basename $(notdir $(wildcard tests/mutants/*.patch))))
 MUTANT_FAULTS := $(sort $(basename $(notdir $(wildcard tests/mutants/faults/*.patch))))
 
@@ -14,11 +16,12 @@ export MUTANT_CORES MUTANT_THREADS MUTANT_WALL_S
 
 .PHONY: mutant-proofs mutant-proofs-faults
 
-# Run the proofs of a list of patches side by side: DIR PATCH_DIR NAMES..
+# Run the proofs of a list of patches side by side, in the folder that holds the level's rtl/: DIR PATCH_DIR NAMES..
 define run_mutants
+	@test -d $(MUTANT_SRC)/rtl || { echo "mutant proofs: no RTL in $(MUTANT_SRC)"; exit 1; }
 	@mkdir -p $(1)
 	@printf '%s\n' $(3) | xargs -P $(MUTANT_JOBS) -I NAME sh -c \
-	  '$(MUTANT_PROOF) $(1)/NAME $(2)/NAME.patch 2>&1 | tee $(1)/NAME.log | grep --line-buffered "^mutant "' || true
+	  'cd $(MUTANT_SRC) && $(MUTANT_PROOF) $(1)/NAME $(abspath $(2))/NAME.patch 2>&1 | tee $(1)/NAME.log | grep --line-buffered "^mutant "' || true
 	@$(MUTANT_PROOF) --table $(1) $(3) | tee $(1)/summary.txt
 endef
 
