@@ -27,8 +27,8 @@ eco-sources: $(ECO_SOURCES)/rtl.applied $(ECO_SOURCES)/tb.applied
 
 eco-level: eco-sources gds views final-picture
 
-# The sign-off run and the checks read the patched copy, testbench included
-signoff-full checks check-faults: eco-sources
+# The sign-off run, the checks and the mutant proofs read the patched copy, testbench included
+signoff-full checks check-faults mutant-proofs mutant-proofs-faults: eco-sources
 
 # The endpoints whose cones the change touches, as REGISTER/PIN expressions: the credit limits, the retry
 # timeout and the pending transfer with their gates' enables, and the two read-data bits of the ID
