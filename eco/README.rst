@@ -167,3 +167,38 @@ Weaknesses of the ECO runs
   other phases than they did when the cases were separate runs. A case that
   reaches its error limit is stopped and skips its later checks, as a run of
   its own was.
+
+Surviving mutants in the patched copy
+-------------------------------------
+
+The mutant check of the ECO level draws from the patched copy, and the same
+four changes survive there as at the base and G12, numbered 24, 95, 107 and
+109. The four patches of ``tests/mutants`` and the caught mutant of
+``tests/mutants/faults`` apply to the copy without offset or fuzz, since
+none of them touches the lines that ``rtl.patch`` changes. ``make LEVEL=hobby_ll_eco1
+mutant-proofs`` runs their proofs in ``build/hobby_ll_eco1/src``, against the
+patched RTL, with the same reset, budget and judgement as at the base
+(Hobby-LL testbench, section Surviving mutants).
+
+Run 17 ran them at commit 42da97d, one thread each, beside the release run:
+
+=========================  ==========  ======  ================================================
+Mutant                     Result      Time    Checker's words on the RTL against the mutant
+=========================  ==========  ======  ================================================
+``rx_gray_sync_reset``     unproven    969 s   inconclusive, budget exhausted, no relation
+                                               between the registers found, 40,703 points
+                                               undecided
+``rx_init_valid_unreset``  unproven    977 s   inconclusive, budget exhausted, 1 point
+                                               undecided
+``rx_poison_each_half``    unproven    976 s   inconclusive, budget exhausted, no relation
+                                               found, 64 points undecided
+``select_chunk_unreset``   unproven    983 s   inconclusive, budget exhausted, no relation
+                                               found, 40,703 points undecided
+``cfg_access_dead``        differs     216 s   not equivalent at ``cfg_rdata[2]`` in frame 7
+(caught mutant)
+=========================  ==========  ======  ================================================
+
+In each of the four runs the second proof found the mutant's netlist
+equivalent to the mutated copy at 2,375 of 2,375 points, so the netlist is the
+mutant. None of the four is proven or killed in the patched copy, as at the
+base, and ``make mutant-proofs`` fails at the ECO level as it does there.
