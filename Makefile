@@ -302,11 +302,15 @@ include tools/equiv.mk
 include tools/mutants.mk
 
 # Run every sign-off check on the final layout, in all three modes at both corners, with the release
-# bars at every level
+# bars at every level. The run takes the level's check cores and no more jobs than it has cores there, so
+# that the three levels of make signoff each keep to their own cores. Left to itself, each run spread its
+# jobs over every core of the machine, and three of them side by side ran out of memory.
 SIGNOFF_FLAGS ?= --release
+SIGNOFF_CORES ?= $(CHECK_CORES)
 SIGNOFF_FULL := build/signoff/$(LEVEL)_full
 signoff-full: $(BUILD)/final.gds $(VIEWS)/$(TOP).lef
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL)
+	taskset -c $(SIGNOFF_CORES) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) \
+	  -j $$(taskset -c $(SIGNOFF_CORES) nproc) --out $(SIGNOFF_FULL)
 
 ifneq ($(LEVEL),$(ECO_LEVEL))
 early: $(BUILD)/6_detail_place.odb
