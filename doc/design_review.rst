@@ -276,19 +276,19 @@ are against that draft (Hobby-LL ECO 1 gives the change as made).
      - high
      - The CREDIT_LIMIT registers, RETRY_TIMEOUT and the pending transfer reset only with both resets, like the shadows. No write is lost, a read returns the live value, and the transfer of every register together stays correct. The per-register load was dropped.
      - the cases ``limits_cfg`` and ``limits_cfg_pending`` of the ECO bench's ``reset_cfg`` run, with the peer's checks of each pool's limit and of 21 entries a class; the run fails on the release 1.2 RTL (run 16)
-     - closed: both cases pass on revision 2 and fail on release 1.2, with a class region at 22 of 21 entries in each (run 16)
+     - closed: both cases pass on revision 2 and fail on release 1.2, with a class region at 22 of 21 entries in each (run 16); the ECO level's ``bench`` check passed them again in release 1.3 (run 17)
    * - E2
      - The shadows were taken to reset with the link reset alone, so that a later VNA write would reload them from stale registers.
      - none
      - The shadows reset only while both resets are asserted (Hobby-LL interface, section Registers), which the plan now states. Runs with a link reset alone and with both resets were added.
      - the cases ``limits_link`` and ``limits_both`` of the ECO bench's ``reset_link`` run
-     - closed: both pass on revision 2 (run 16)
+     - closed: both pass on revision 2 (run 16), and again in the ``bench`` check of release 1.3 (run 17)
    * - E3
      - G12 has the same RTL and stays at revision 1, so the failing case still gives 25 against 21 on a G12 part.
      - medium
      - Hobby-LL integration, section Revisions, gives revision 1's rule: after a register reset alone, write every limit and RETRY_TIMEOUT again, VN0 and VN1 pools before VNA when lowering them. G12's own ECO is a later change on its routed database.
      - the integration notes, and the ID test, which expects 0x484C4C01 on the base and G12 and 0x484C4C02 on the ECO level
-     - open for G12 parts until their own ECO; the rule is documented and the ID tests pass at all three levels
+     - open for G12 parts until their own ECO; the rule is documented and the ID tests pass at all three levels (run 17)
    * - E4
      - Document changes made as patches would hand the wrong behaviour to integration.
      - low
@@ -300,4 +300,4 @@ are against that draft (Hobby-LL ECO 1 gives the change as made).
      - low
      - No flop is added or removed, and the chains and trees are unchanged, so the clock tree is kept whole. Removed logic cells stand under the placement exceptions with their reason.
      - the ECO level's ``frozen`` check
-     - closed: ``frozen`` passes with the clock tree kept whole and 67 removed logic cells listed (run 16)
+     - closed: ``frozen`` passes with the clock tree kept whole and 67 removed logic cells listed (runs 16 and 17)

@@ -27,3 +27,8 @@ Run 16 is ECO 1, revision 2 of the base made on the routed layout of release
 1.2: its test on the release 1.2 RTL, its layouts and the sign-off run that
 wrote the ECO level's rows of ``signoff.csv``. Its area is that of the ECO
 netlist, of which the layout takes only the changed cones.
+
+Run 17 is release 1.3, ``make signoff`` of the three levels from a clean
+checkout, with the ECO stage started on the base's rebuilt routed database.
+Its figures in ``runs.csv`` are the ECO level's; the base's and G12's are
+those of run 15, which this run repeated.

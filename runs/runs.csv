@@ -25,3 +25,4 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,synth_cell_area_um2,time,no
 14_release_1_1,full sign-off of both levels,27.9,0.0,11.9,0 after global routing,0,5338.5,2026-12-20 21:21,make signoff from a clean checkout of 1745265: hobby_ll SIGNOFF PASS with --release (31 passed); hobby_ll_g12 SIGNOFF OPEN (27 passed; bench coverage mutants gatesim open on the credits run; G12 figures +34.9 setup and +6.9 hold); own checks and fault cases pass on both
 15_release_1_2,full sign-off of both levels (release),27.9,0.0,11.9,0 after global routing,0,5338.5,2026-12-21 01:51,make signoff from a clean checkout of 57f2a72: hobby_ll and hobby_ll_g12 both SIGNOFF PASS with --release (31 passed each); credits run renewed with three release offsets; 200 gate-level switches a corner; own checks and fault cases pass on both
 16_eco1,ECO stage and full sign-off of revision 2 (record and release),27.1,0.0,11.6,0 after incremental global route,0,5340.8,2026-12-21 06:08,ECO 1 on the routed layout of release 1.2: 104 cone cells and 80 tap buffers added (186 with repair) and 67 removed; 0 moved or resized; 693 nets rerouted; SIGNOFF PASS with --record (31 passed) and then with --release (32 passed); own checks and fault cases pass; release 1.3 not yet run
+17_release_1_3,full sign-off of all three levels (release),27.1,0.0,11.6,0 after incremental global route,0,5340.8,2026-12-21 14:46,make signoff from a clean checkout of 4ab8008 in 188 min: hobby_ll and hobby_ll_g12 SIGNOFF PASS with --release (31 passed each) and hobby_ll_eco1 SIGNOFF PASS with --release (32 passed); ECO from the rebuilt base database with 186 added 67 removed 0 moved or resized 693 nets rerouted; 42 hand-off files equal; own checks fault cases and final proofs pass at all three; figures are the ECO level's
