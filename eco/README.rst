@@ -180,7 +180,7 @@ mutant-proofs`` runs their proofs in ``build/hobby_ll_eco1/src``, against the
 patched RTL, with the same reset, budget and judgement as at the base
 (Hobby-LL testbench, section Surviving mutants).
 
-Run 17 ran them at commit 42da97d, one thread each, beside the release run:
+Run 17 ran them at commit 42da97d, one thread each, beside its second start:
 
 =========================  ==========  ======  ================================================
 Mutant                     Result      Time    Checker's words on the RTL against the mutant

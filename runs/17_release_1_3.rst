@@ -181,9 +181,11 @@ should.
 Mutant proofs in the ECO's copy
 -------------------------------
 
-Beside this run, on three cores that the ECO level did not yet use, ``make
-LEVEL=hobby_ll_eco1 mutant-proofs`` and ``mutant-proofs-faults`` ran at commit
-42da97d in a development build folder, against the patched RTL. Each of the
+Beside the second start, from 09:48 to 10:37 on cores 12 to 14, which that
+start's ECO level shared from about 10:00, ``make LEVEL=hobby_ll_eco1 mutant-proofs`` and ``mutant-proofs-faults``
+ran at commit 42da97d in a development build folder, against the patched
+RTL. Commit 4ab8008 differs from it only in the sign-off run's cores and
+in the record of these proofs. Each of the
 four surviving mutants' proofs ran out of its 900 s budget (969 to 983 s with
 synthesis), undecided, while its second proof found the mutant's netlist equal
 to the mutated copy at 2,375 of 2,375 points. The caught mutant was found
