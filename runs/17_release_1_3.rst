@@ -196,7 +196,9 @@ CI
 --
 
 ``.ci/run`` ran from a clean clone of commit 4ab8008 with an empty home folder
-while this run's own checks ran beside it, and exited 0 in 1,106 s.
+while this run's own checks ran beside it, and exited 0 in 1,106 s. It ran
+again from a clean clone of commit 1a31014, which adds this record, alone on
+the machine, and exited 0 in 1,135 s.
 
 Not settled here: the four surviving mutants at every level, which are
 neither proven nor killed, the flow's partial sign-off runs, which are not
