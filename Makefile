@@ -9,19 +9,24 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 # Design and sign-off level: hobby_ll is the base grade, hobby_ll_g12 the 1.25 GHz grade of the same top,
-# and hobby_ll_eco1 revision 2 of the base grade, made by a functional ECO on its routed layout
+# hobby_ll_eco1 revision 2 of the base grade, made by a functional ECO on its routed layout, and
+# hobby_ll_g12_eco1 revision 2 of G12, made by the same ECO on G12's routed layout
 TOP := hobby_ll
+G12 := hobby_ll_g12
 ECO_LEVEL := hobby_ll_eco1
+G12_ECO_LEVEL := hobby_ll_g12_eco1
+ECO_LEVELS := $(ECO_LEVEL) $(G12_ECO_LEVEL)
 LEVEL ?= $(TOP)
-LEVELS := hobby_ll hobby_ll_g12 hobby_ll_eco1
+LEVELS := $(TOP) $(G12) $(ECO_LEVELS)
+IS_ECO := $(filter $(ECO_LEVELS),$(LEVEL))
 BUILD ?= build/$(LEVEL)
 STAGE_DEPTH ?= $(shell sed -n 's/.*parameter int STAGE_DEPTH *= *\([0-9]*\).*/\1/p' rtl/$(TOP).sv)
 RTL_RELEASE := rtl/hll_pkg.sv rtl/$(TOP).sv $(sort $(filter-out rtl/hll_pkg.sv,$(wildcard rtl/hll_*.sv)))
 TB_RELEASE := $(sort $(wildcard tb/*.sv tb/cells/*.sv))
 
-# The ECO level takes a patched copy of the RTL and the testbench; rtl/ and tb/ stay as released
+# The ECO levels take a patched copy of the RTL and the testbench each; rtl/ and tb/ stay as released
 ECO_SOURCES := $(BUILD)/src
-ifeq ($(LEVEL),$(ECO_LEVEL))
+ifneq ($(IS_ECO),)
 RTL := $(addprefix $(ECO_SOURCES)/,$(RTL_RELEASE))
 CHECK_RTL ?= $(ECO_SOURCES)/rtl
 else
@@ -74,6 +79,10 @@ else ifeq ($(LEVEL),$(ECO_LEVEL))
 $(eval $(call content_key,eco_rtl,,$(RTL_RELEASE) eco/rtl.patch))
 $(eval $(call content_key,eco_tb,,$(TB_RELEASE) eco/tb.patch))
 $(eval $(call content_key,synth,$(KEYS)/eco_rtl.key,tools/synth.tcl $(SDC_PARTS),STAGE_DEPTH=$(STAGE_DEPTH) LINK_F_PERIOD_PS=$(LINK_F_PERIOD_PS) $(SYNTH_SETTINGS)))
+else ifeq ($(LEVEL),$(G12_ECO_LEVEL))
+$(eval $(call content_key,eco_rtl,,$(RTL_RELEASE) eco/rtl.patch))
+$(eval $(call content_key,eco_tb,,$(TB_RELEASE) eco/tb.patch))
+$(eval $(call content_key,synth,build/$(ECO_LEVEL)/synth.v,$(SDC_PARTS),LINK_F_PERIOD_PS=$(LINK_F_PERIOD_PS)))
 else
 $(eval $(call content_key,synth,build/$(TOP)/synth.v,$(SDC_PARTS),LINK_F_PERIOD_PS=$(LINK_F_PERIOD_PS)))
 endif
@@ -85,7 +94,7 @@ $(eval $(call content_key,scan_stitch,$(KEYS)/global_place.key,flow/scan_stitch.
 $(eval $(call content_key,detail_place,$(KEYS)/scan_stitch.key,flow/place_detail.tcl))
 $(eval $(call content_key,cts,$(KEYS)/detail_place.key,flow/cts.tcl flow/count_cells.tcl $(BACKEND_COMMON) $(SDC_PARTS),LINK_F_PERIOD_PS=$(LINK_F_PERIOD_PS)))
 $(eval $(call content_key,route,$(KEYS)/cts.key,flow/route.tcl flow/route_detail.tcl))
-ifeq ($(LEVEL),$(ECO_LEVEL))
+ifneq ($(IS_ECO),)
 include make/eco.mk
 else
 $(eval $(call content_key,eco_parasitics,$(KEYS)/route.key,$(SIGNOFF_LIMITS) $(SDC_PARTS),LINK_F_PERIOD_PS=$(LINK_F_PERIOD_PS)))
@@ -106,6 +115,25 @@ $(BUILD)/synth.v: $(KEYS)/synth.key $(if $(filter $(ECO_LEVEL),$(LEVEL)),$(ECO_S
 	cp $(RTL) $(BUILD)/rtl/
 	$(SYNTHESIZE) $(BUILD) $(STAGE_DEPTH) $(SDC) $(RTL_COPY) 2>&1 | tee $(BUILD)/synth.log
 	@head -4 $(BUILD)/synth_results.txt
+else ifeq ($(LEVEL),$(G12_ECO_LEVEL))
+# Take the netlist that the base's ECO level synthesizes from the patched RTL, with its stages and RTL copy,
+# since G12 was laid out from the base's netlist. The patched copy of this level's own folder serves its bench.
+$(BUILD)/synth.v: $(KEYS)/synth.key $(ECO_SOURCES)/rtl.applied
+	rm -rf $(BUILD)/stages $(BUILD)/rtl
+	mkdir -p $(BUILD)
+	cp -r build/$(ECO_LEVEL)/stages build/$(ECO_LEVEL)/rtl $(BUILD)/
+	cp build/$(ECO_LEVEL)/synth_results.txt $(BUILD)/
+	cp build/$(ECO_LEVEL)/synth.v $@
+	@echo "synth: $@ is the netlist of build/$(ECO_LEVEL)"
+
+# make signoff synthesizes the base's ECO level before the levels start and passes ECO_SYNTH_READY=1
+ifeq ($(ECO_SYNTH_READY),1)
+build/$(ECO_LEVEL)/synth.v:
+	@test -s $@ || { echo "synth: ECO_SYNTH_READY=1 but $@ is missing"; exit 1; }
+else
+build/$(ECO_LEVEL)/synth.v: FORCE
+	$(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) synth
+endif
 else
 # Start from the base level's synthesized netlist, so that both levels share it and its starting utilization
 $(BUILD)/synth.v: $(KEYS)/synth.key
@@ -159,14 +187,21 @@ $(BUILD)/8_route.odb: $(KEYS)/route.key | $(BUILD)/7_cts.odb
 	$(FLOW_ENV) $(LAYOUT) flow/route.tcl > $(BUILD)/8_route.log 2>&1
 	@grep -E "^(route:|worst slack|tns|cells:)" $(BUILD)/8_route.log
 
-ifneq ($(LEVEL),$(ECO_LEVEL))
+# The flow's own partial sign-off runs keep to the level's check cores, with as many jobs as there are
+# cores, like the whole run below. Their tools run one thread each, so the job count decides only how many
+# run at a time, never what they write. Where make signoff gives HEAVY_LOCK, a level waits for the lock
+# before such a run, so that no two of these memory-heavy runs of different levels overlap.
+PARTIAL_SIGNOFF = $(if $(HEAVY_LOCK),flock $(HEAVY_LOCK) )taskset -c $(SIGNOFF_CORES) signoff run \
+  -j $$(taskset -c $(SIGNOFF_CORES) nproc)
+
+ifeq ($(IS_ECO),)
 # Time the routed layout with the sign-off command's own parasitics, which the ECO then reads.
 # The run fails on whatever the ECO is there to mend, so only its parasitics decide here.
 ECO_SIGNOFF := $(BUILD)/eco_signoff
 $(ECO_SIGNOFF)/report.json: $(KEYS)/eco_parasitics.key | $(BUILD)/8_route.odb
 	mkdir -p $(ECO_SIGNOFF)
 	sed -e 's|^def *=.*|def = "$(BUILD)/8_route.def"|' -e '/^gds *=/d' $(SIGNOFF_CONFIG) > $(BUILD)/eco_signoff.toml
-	signoff run $(BUILD)/eco_signoff.toml --only slack,electrical --out $(ECO_SIGNOFF) > $(BUILD)/eco_signoff.log 2>&1 || true
+	$(PARTIAL_SIGNOFF) $(BUILD)/eco_signoff.toml --only slack,electrical --out $(ECO_SIGNOFF) > $(BUILD)/eco_signoff.log 2>&1 || true
 	@tail -1 $(BUILD)/eco_signoff.log
 	@test -f $(ECO_SPEF) || { echo "eco: the sign-off run wrote no parasitics"; rm -f $@; exit 1; }
 
@@ -201,7 +236,7 @@ VIEW_SPEF_DIR ?= $(VIEW_SIGNOFF)/parasitics
 $(VIEW_SIGNOFF)/report.json: $(KEYS)/views.key | $(BUILD)/10_fill.odb
 	mkdir -p $(VIEW_SIGNOFF)
 	sed -e 's|^def *=.*|def = "$(BUILD)/final.def"|' -e '/^gds *=/d' $(SIGNOFF_CONFIG) > $(BUILD)/views_signoff.toml
-	signoff run $(BUILD)/views_signoff.toml --only parasitics --out $(VIEW_SIGNOFF) > $(BUILD)/views_signoff.log 2>&1
+	$(PARTIAL_SIGNOFF) $(BUILD)/views_signoff.toml --only parasitics --out $(VIEW_SIGNOFF) > $(BUILD)/views_signoff.log 2>&1
 	@tail -1 $(BUILD)/views_signoff.log
 
 $(VIEWS)/$(TOP).lef: $(KEYS)/views.key $(VIEW_SIGNOFF)/report.json | $(BUILD)/10_fill.odb
@@ -312,7 +347,7 @@ signoff-full: $(BUILD)/final.gds $(VIEWS)/$(TOP).lef
 	taskset -c $(SIGNOFF_CORES) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) \
 	  -j $$(taskset -c $(SIGNOFF_CORES) nproc) --out $(SIGNOFF_FULL)
 
-ifneq ($(LEVEL),$(ECO_LEVEL))
+ifeq ($(IS_ECO),)
 early: $(BUILD)/6_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
 endif

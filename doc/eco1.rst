@@ -165,3 +165,101 @@ prints them in the form of the table. Fill cells are not judged by the check,
 so they need no entry. The netlist and logic are not kept, because the
 function changes, and the base layers are not kept, because new cells are
 placed.
+
+ECO 1 on G12
+------------
+
+The same change makes revision 2 of speed grade G12 as a fourth level,
+``hobby_ll_g12_eco1``, on the routed layout of G12 as released in 1.3. G12
+was laid out from the base's synthesized netlist, so this level takes the ECO
+netlist that ``hobby_ll_eco1`` synthesizes from the patched RTL, and applies
+the same patches of ``eco/`` to a copy of its own for its bench. No RTL or
+testbench patch is added. The released levels ``hobby_ll``, ``hobby_ll_g12``
+and ``hobby_ll_eco1`` stay as they are.
+
+Cones on G12's layout
+~~~~~~~~~~~~~~~~~~~~~
+
+The cone script runs on G12's routed netlist, ``build/hobby_ll_g12/final.v``,
+against the ECO netlist, with the endpoints given by register and pin name as
+for the base. It finds the cones, the boundary nets and the sweep on G12's
+own netlist by structure, never by the base's instance names. Its counts on
+G12's layout, from the script run before the first layout:
+
+=============================================  =========  ==========  ==========
+Endpoints                                      Pins       New cells   Base's
+=============================================  =========  ==========  ==========
+CREDIT_LIMIT registers, D                      65         2           2
+RETRY_TIMEOUT register, D                      10         6           6
+``dirty``, D                                   1          2           2
+CREDIT_LIMIT clock gates, enable               13         19          19
+RETRY_TIMEOUT clock gate, enable               1          1           1
+Read data bits 0 and 1 (ID), D                 2          46          46
+Shared by several of the rows above                       29          28
+All                                            92         105         104
+=============================================  =========  ==========  ==========
+
+The new cones reach 80 boundary nets of G12, as on the base. The old cones
+hold 84 cells that drive nothing once the endpoints move (85 on the base), and
+113 kept nets lose loads (115). Elsewhere 7,785 endpoints differ in structure
+only (7,758 on the base). They are left as they are, and the final netlist's
+proof against the patched RTL judges them. The shared cone has one cell more
+than on the base: an inverter of the ECO netlist whose output the base's
+netlist also had, so that the base took it as a boundary net, while G12's
+netlist has no net of that structure, so the script copies the inverter. The
+sweep's count comes from G12's own old cones, which were not compared with
+the base's cell by cell.
+
+Bounds on G12
+~~~~~~~~~~~~~
+
+G12's functional class holds 1,637 hold buffers on its 9,587 registers
+(``make LEVEL=hobby_ll_g12 hold-classes`` on its routed layout), 0.171 a
+register, or 15.7 for 92 endpoints. As for the base, the bound allows twice
+that rate, 32 hold buffers.
+
+=====================  =======  ============================================================
+Figure                 Bound    Derivation
+=====================  =======  ============================================================
+Cells moved            0        every cell of the start is locked while new cells are placed
+Cells resized          0        repair may size only new cells
+Cells added            217      105 new cells, 80 tap buffers and 32 hold buffers
+Cells removed          84       the old cones
+Nets rerouted          1,250    three times the 410 nets whose pins change, rounded up to the
+                                next 50 as for the base
+=====================  =======  ============================================================
+
+The nets whose pins change are the 105 new nets, one net for each of the 112
+buffers, the 80 boundary nets and the 113 nets that lose loads.
+
+The stage on G12
+~~~~~~~~~~~~~~~~
+
+``make LEVEL=hobby_ll_g12_eco1`` runs the ECO stage of the base, the same
+script with the same steps, on G12's rebuilt routed database,
+``build/hobby_ll_g12/10_fill.odb``. Its inputs are the level's: the start
+database, the edit list that the cone script writes from G12's netlist, and
+G12's settings, over which the level sets the same 10% slew and load margin
+for the new nets as ECO 1 on the base. The script itself is not changed, so
+``hobby_ll_eco1`` gives the same commands and rebuilds its layout and views
+as before. The fill, GDS and view stages follow unchanged, the views go into
+``handoff/`` as ``hobby_ll_g12_eco1_*``, and the abstract and pin orders must
+equal the base's.
+
+G12 is the tighter layout: its worst functional setup slack is +34.9 ps and
+its shift hold +6.9 ps at ``scan_in[0]``. The new cones lie in the register
+domain, clocked at 5 ns, and in the ID read path. No link-domain or
+mesh-domain cell is added or resized, so the 800 ps paths, the trees and the
+chains stay as in G12. A tap buffer adds one small load to each boundary net,
+whose driver repair may not resize.
+
+Frozen table on G12
+~~~~~~~~~~~~~~~~~~~
+
+The ``[frozen]`` table of ``signoff/hobby_ll_g12_eco1.toml`` starts from G12's
+routed layout (``build/hobby_ll_g12/final.def``) and keeps the ports, the pin
+order, the pins, the outline, the placement and the clock tree, for the
+reasons of the base's table. Its ``except`` entries are the cells of G12's old
+cones that the sweep removes, as the stage's log lists them
+(``make LEVEL=hobby_ll_g12_eco1 eco-removed``), with the same reason: they
+drive nothing once the new cones take their endpoints.

@@ -1,9 +1,11 @@
-# Hobby-LL ECO 1 on the base's routed layout
+# Hobby-LL ECO 1 on a routed layout: the base's for hobby_ll_eco1, G12's for hobby_ll_g12_eco1
 
 .DEFAULT_GOAL := eco-level
 .PHONY: eco-level eco-sources
 
-BASE_BUILD := build/$(TOP)
+# The level whose routed layout the ECO edits
+ECO_START_LEVEL := $(if $(filter $(G12_ECO_LEVEL),$(LEVEL)),$(G12),$(TOP))
+BASE_BUILD := build/$(ECO_START_LEVEL)
 ECO_START := $(BASE_BUILD)/10_fill.odb
 
 # Patch copies of the released RTL and testbench, which stay unchanged in rtl/ and tb/
@@ -35,18 +37,20 @@ signoff-full checks check-faults mutant-proofs mutant-proofs-faults: eco-sources
 ECO_ENDPOINTS := 'u_regs\.limit_reg\[\d+\]/D' 'u_regs\.timeout_reg\[\d+\]/D' 'u_regs\.dirty/D' \
   'u_regs\.g_limit\[\d+\]\.u_icg\.u_cell/ENA' 'u_regs\.u_timeout_icg\.u_cell/ENA' 'u_regs\.cfg_rdata\[[01]\]/D'
 
-# Bring the base's routed layout up to date, unless the caller has done so and says BASE_ROUTED_READY=1
+# Bring the start's routed layout up to date, unless the caller has done so and says BASE_ROUTED_READY=1
 ifeq ($(BASE_ROUTED_READY),1)
 $(ECO_START) $(BASE_BUILD)/final.v:
 	@test -s $@ || { echo "eco: BASE_ROUTED_READY=1 but $@ is missing"; exit 1; }
 else
 $(ECO_START) $(BASE_BUILD)/final.v: FORCE
-	$(MAKE) --no-print-directory LEVEL=$(TOP) fill
+	$(MAKE) --no-print-directory LEVEL=$(ECO_START_LEVEL) fill
 endif
 
 $(eval $(call content_key,eco,$(BUILD)/synth.v $(ECO_START) $(BASE_BUILD)/final.v,flow/eco_function.tcl scripts/eco_cones.py $(BACKEND_COMMON) flow/route_detail.tcl flow/count_cells.tcl $(SDC_PARTS),$(ECO_ENDPOINTS)))
 
-# Copy the changed cones from the ECO netlist into the base's routed layout, place, repair and route them
+# Copy the changed cones from the ECO netlist into the start's routed layout, place, repair and route them.
+# The cones, boundary nets and sweep are found on the start's own netlist and database, by structure
+# from the endpoints' register names, never by another layout's instance names.
 $(BUILD)/9_eco.odb: $(KEYS)/eco.key
 	python3 scripts/eco_cones.py --base $(BASE_BUILD)/final.v --eco $(BUILD)/synth.v --lef $(CELL_LEF) $(MACRO_LEF) \
 	  --inserted-port scan_out $(addprefix --endpoint ,$(ECO_ENDPOINTS)) --out $(BUILD)/eco_edits.tcl \
@@ -59,16 +63,16 @@ $(BUILD)/9_eco.odb: $(KEYS)/eco.key
 eco-removed: $(BUILD)/9_eco.odb
 	@grep "^eco: .* dead cells removed:" $(BUILD)/9_eco.log | sed 's/.*removed: //' | tr ' ' '\n' | sort | sed 's/.*/"&",/' | paste -sd ' '
 
-# Judge the level's constraints early on the base's placed layout. The ECO places nothing of its own, and
+# Judge the level's constraints early on the start's placed layout. The ECO places nothing of its own, and
 # CI does not run the ECO stage. Its own synthesized netlist has no scan chains, so the scan exceptions of
-# the constraints, which the ECO level shares with the base, match no path there.
+# the constraints, which the ECO level shares with its start, match no path there.
 early: $(BASE_BUILD)/6_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BASE_BUILD)/placed.def
 
 $(BASE_BUILD)/6_detail_place.odb: FORCE
-	$(MAKE) --no-print-directory LEVEL=$(TOP) place
+	$(MAKE) --no-print-directory LEVEL=$(ECO_START_LEVEL) place
 
-# Hold buffers by class against the base's: only the classes that the cones reach may change, by what the stage did
+# Hold buffers by class against the start's: only the classes that the cones reach may change, by what the stage did
 .PHONY: check-hold-classes check-hold-classes-faults
 checks: check-hold-classes
 check-faults: check-hold-classes-faults
@@ -92,7 +96,7 @@ check-hold-classes-faults: FORCE
 	  || { echo "$@: the scan class change was not caught"; exit 1; }
 	@echo "$@: scan class change caught"
 
-# Floorplan and scan settings on the ECO's final layout, against the base's floorplan
+# Floorplan and scan settings on the ECO's final layout, against the start's floorplan
 .PHONY: check-floorplan-final check-floorplan-final-faults
 checks: check-floorplan-final
 check-faults: check-floorplan-final-faults

@@ -2,7 +2,6 @@
 
 SIGNOFF_OUT := build/signoff
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
-G12 := hobby_ll_g12
 
 .PHONY: model function ci signoff signoff-level function-g12 early-g12 check-arrivals-g12 check-arrivals-faults-g12 \
   function-eco1 early-eco1
