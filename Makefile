@@ -340,10 +340,14 @@ include tools/mutants.mk
 # bars at every level. The run takes the level's check cores and no more jobs than it has cores there, so
 # that the three levels of make signoff each keep to their own cores. Left to itself, each run spread its
 # jobs over every core of the machine, and three of them side by side ran out of memory.
+# Where make signoff gives SIGNOFF_GATE, a level's run first waits at that gate (scripts/memory_gate.sh).
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_CORES ?= $(CHECK_CORES)
 SIGNOFF_FULL := build/signoff/$(LEVEL)_full
+SIGNOFF_GATE_SPACING_S ?= 600
+SIGNOFF_GATE_GB ?= 14
 signoff-full: $(BUILD)/final.gds $(VIEWS)/$(TOP).lef
+	$(if $(SIGNOFF_GATE),bash scripts/memory_gate.sh $(SIGNOFF_GATE) $(SIGNOFF_GATE_SPACING_S) $(SIGNOFF_GATE_GB) $(LEVEL))
 	taskset -c $(SIGNOFF_CORES) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) \
 	  -j $$(taskset -c $(SIGNOFF_CORES) nproc) --out $(SIGNOFF_FULL)
 

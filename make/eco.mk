@@ -117,3 +117,18 @@ check-floorplan-final-faults: FORCE
 	@for item in macro_orientation register_file_columns phy_pin_order chains_traced; do \
 	  grep -q "^FAIL $$item:" $(CHECK_DIR)/floorplan_faults/check.log || { echo "$@: $$item was not caught"; exit 1; }; \
 	  echo "$@: $$item caught"; done
+
+# The ECO's bench on the released RTL (revision 1) at the level's period: the register-reset cases of
+# reset_cfg must fail there, and the target prints their first error lines
+.PHONY: bench-revision1
+bench-revision1: eco-sources
+	@test -n "$(BENCH_PERIOD_NS)" || { echo "$@: LINK_F_PERIOD_PS ('$(LINK_F_PERIOD_PS)') is no period in ps"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/bench_revision1
+	@if taskset -c $(BENCH_CORES) python3 scripts/run_bench.py --rtl rtl --tb $(ECO_SOURCES)/tb --period $(BENCH_PERIOD_NS) \
+	    --run reset_cfg=1 --show-errors 40 --out $(CHECK_DIR)/bench_revision1 > $(CHECK_DIR)/bench_revision1/run.log 2>&1; then \
+	  cat $(CHECK_DIR)/bench_revision1/run.log; echo "$@: the ECO's bench passed on revision 1"; exit 1; fi
+	@cat $(CHECK_DIR)/bench_revision1/run.log
+	@for case in limits_cfg limits_cfg_pending; do \
+	  grep -Eq "reset_cfg: case $$case (failed|stopped)" $(CHECK_DIR)/bench_revision1/reset_cfg_1.log \
+	    || { echo "$@: case $$case did not fail on revision 1"; exit 1; }; \
+	  echo "$@: case $$case fails on revision 1"; done

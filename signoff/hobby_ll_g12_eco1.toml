@@ -185,6 +185,15 @@ built = "build/hobby_ll_g12_eco1/views/switch_results.txt"
 start = "build/hobby_ll_g12/final.def"
 keep = ["ports", "pin_order", "pins", "outline", "placement", "clock_tree"]
 except = [
+  "_39707_", "_39708_", "_39712_", "_39716_", "_39719_", "_39721_", "_39724_", "_39726_",
+  "_39728_", "_39730_", "_39734_", "_39737_", "_39740_", "_39742_", "_39746_", "_39748_",
+  "_39865_", "_39869_", "_39872_", "_39874_", "_39876_", "_39877_", "_39885_", "_39886_",
+  "_39888_", "_39891_", "_39895_", "_39896_", "_39897_", "_39898_", "_39899_", "_39900_",
+  "_39905_", "_39906_", "_39910_", "_39911_", "_39912_", "_39913_", "_39914_", "_39915_",
+  "_39916_", "_39917_", "_39997_", "_39998_", "_39999_", "_40000_", "_40001_", "_40002_",
+  "_40166_", "_40167_", "_40168_", "_40169_", "_40170_", "_40171_", "_61384_", "hold7340",
+  "hold7408", "hold7409", "hold7428", "hold7446", "rebuffer1327", "rebuffer1328", "rebuffer1397", "rebuffer1398",
+  "rebuffer2895", "rebuffer627", "rebuffer628",
 ]
 reason = "the old input cones of the credit limits, the retry timeout, the pending transfer, their gates' enables and the ID's read-data bits drive nothing once the new cones take their endpoints, so the ECO removes them"
 
