@@ -64,13 +64,15 @@ FLOW_ENV = FLOW_NETLIST=$(BUILD)/synth.v FLOW_SDC=$(SDC) FLOW_SDC_DIR=constraint
 #
 # Each stage has a key file that holds the hashes of its inputs and of the key
 # before it. A key is rewritten only when that content changes, so a stage is
-# redone after a change of content, never after a mere change of date.
+# redone after a change of content, never after a mere change of date. Each
+# check of a key writes a file of its own, so that two makes that check the
+# same key at once (CI's side-by-side steps do) cannot take each other's file.
 
 define content_key
 $(KEYS)/$(1).key: $(2) FORCE
 	@mkdir -p $(KEYS)
-	@{ sha256sum $(2) $(3); echo '$(4)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "key: $(1) changed"; fi
+	@new=$$$$(mktemp $$@.XXXXXX) && { sha256sum $(2) $(3); echo '$(4)'; } > $$$$new && \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "key: $(1) changed"; fi
 endef
 
 ifeq ($(LEVEL),$(TOP))
