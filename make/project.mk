@@ -73,16 +73,20 @@ signoff:
 	wait $$base && test $$eco -eq 0
 	{ while true; do echo "$$(date -u +%H:%M:%S) $$(free -m | awk '/^Mem:/ { print $$3 }') MB"; sleep 30; done; } \
 	  > $(MEMORY_LOG) 2>&1 & memory=$$!; \
-	{ flock $(BASE_ROUTED_LOCK) $(LEVEL_MAKE) LEVEL=$(TOP) CORES=$(BASE_CORES) CHECK_CORES=$(BASE_CORES) fill && \
+	{ echo "signoff: $(TOP) started at $$(date -u +%H:%M:%S)"; flock $(BASE_ROUTED_LOCK) $(LEVEL_MAKE) LEVEL=$(TOP) CORES=$(BASE_CORES) CHECK_CORES=$(BASE_CORES) fill && \
 	  $(LEVEL_MAKE) LEVEL=$(TOP) CORES=$(BASE_CORES) CHECK_CORES=$(BASE_CORES) signoff-level; } \
 	  > build/signoff_$(TOP).log 2>&1 & base=$$!; \
-	{ flock $(G12_ROUTED_LOCK) $(LEVEL_MAKE) LEVEL=$(G12) BASE_SYNTH_READY=1 CORES=$(G12_CORES) CHECK_CORES=$(G12_CORES) fill && \
+	{ echo "signoff: $(G12) started at $$(date -u +%H:%M:%S)"; \
+	  flock $(G12_ROUTED_LOCK) $(LEVEL_MAKE) LEVEL=$(G12) BASE_SYNTH_READY=1 CORES=$(G12_CORES) CHECK_CORES=$(G12_CORES) fill && \
 	  $(LEVEL_MAKE) LEVEL=$(G12) BASE_SYNTH_READY=1 CORES=$(G12_CORES) CHECK_CORES=$(G12_CORES) signoff-level; } \
 	  > build/signoff_$(G12).log 2>&1 & g12=$$!; \
-	{ sleep 5; flock $(BASE_ROUTED_LOCK) true && \
+	{ sleep 5; echo "signoff: $(ECO_LEVEL) waits for the base's routed layout at $$(date -u +%H:%M:%S)"; \
+	  flock $(BASE_ROUTED_LOCK) $(LEVEL_MAKE) LEVEL=$(TOP) CORES=$(BASE_CORES) CHECK_CORES=$(BASE_CORES) fill && \
 	  $(LEVEL_MAKE) LEVEL=$(ECO_LEVEL) BASE_ROUTED_READY=1 CORES=$(ECO_CORES) CHECK_CORES=$(ECO_CORES) signoff-level; } \
 	  > build/signoff_$(ECO_LEVEL).log 2>&1 & eco=$$!; \
-	{ sleep 5; flock $(G12_ROUTED_LOCK) true && \
+	{ sleep 5; echo "signoff: $(G12_ECO_LEVEL) waits for G12's routed layout at $$(date -u +%H:%M:%S)"; \
+	  flock $(G12_ROUTED_LOCK) $(LEVEL_MAKE) LEVEL=$(G12) BASE_SYNTH_READY=1 CORES=$(G12_CORES) \
+	  CHECK_CORES=$(G12_CORES) fill && \
 	  $(LEVEL_MAKE) LEVEL=$(G12_ECO_LEVEL) BASE_ROUTED_READY=1 ECO_SYNTH_READY=1 CORES=$(G12_ECO_CORES) \
 	  CHECK_CORES=$(G12_ECO_CORES) signoff-level; } > build/signoff_$(G12_ECO_LEVEL).log 2>&1; g12eco=$$?; \
 	wait $$base; base=$$?; wait $$g12; g12=$$?; wait $$eco; eco=$$?; kill $$memory; \
@@ -95,5 +99,8 @@ signoff:
 	  check-arrivals-faults-g12-eco1
 
 signoff-level:
+	@echo "signoff-level: $(LEVEL) started at $$(date -u +%H:%M:%S)"
 	$(MAKE) --no-print-directory gds views switch-results final-picture
+	@echo "signoff-level: $(LEVEL) has its layout, views and switch results at $$(date -u +%H:%M:%S)"
 	bash scripts/run_steps.sh signoff-full checks check-faults equiv-final-faults
+	@echo "signoff-level: $(LEVEL) ended at $$(date -u +%H:%M:%S)"
