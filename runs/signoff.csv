@@ -71,3 +71,27 @@ hobby_ll_g12,setup_slack_ns,0.034864
 hobby_ll_g12,synth_cells,35195
 hobby_ll_g12,timed_endpoints,61291
 hobby_ll_g12,wire_length_um,358317
+hobby_ll_g12_eco1,bench_ack_latency_clk,5
+hobby_ll_g12_eco1,bench_mesh_rx_header_to_beat_clk,5
+hobby_ll_g12_eco1,bench_mesh_rx_line_clk,2
+hobby_ll_g12_eco1,bench_mesh_rx_start_clk,7
+hobby_ll_g12_eco1,bench_mesh_tx_line_clk,2
+hobby_ll_g12_eco1,bench_mesh_tx_start_clk,1
+hobby_ll_g12_eco1,bench_rx_flit_pct,100
+hobby_ll_g12_eco1,bench_rx_line_rate_gbps,170.24
+hobby_ll_g12_eco1,bench_tx_flit_pct,100
+hobby_ll_g12_eco1,bench_tx_line_rate_gbps,167.68
+hobby_ll_g12_eco1,bench_window_ns,2400
+hobby_ll_g12_eco1,cell_area_um2,6691.67
+hobby_ll_g12_eco1,core_area_um2,19270.2
+hobby_ll_g12_eco1,die_area_um2,20560.4
+hobby_ll_g12_eco1,excepted_endpoints,41116
+hobby_ll_g12_eco1,exceptions,53
+hobby_ll_g12_eco1,hold_slack_ns,0.007524
+hobby_ll_g12_eco1,max_delays_ns,18.9333
+hobby_ll_g12_eco1,period_ns,0.8
+hobby_ll_g12_eco1,power_mw,119.579
+hobby_ll_g12_eco1,setup_slack_ns,0.034034
+hobby_ll_g12_eco1,synth_cells,35260
+hobby_ll_g12_eco1,timed_endpoints,61295
+hobby_ll_g12_eco1,wire_length_um,364429
