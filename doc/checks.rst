@@ -25,7 +25,7 @@ check-faults``, from the project root. The switch run with the layout's delays
 is the exception. Its results are handed off, so ``make switch-results`` runs
 it on its own, and ``make signoff`` and ``make handoff`` call it. The checks
 take the level that ``LEVEL`` names (``hobby_ll`` unless you set it,
-``hobby_ll_g12`` or ``hobby_ll_eco1``), and from its build folder ``build/LEVEL`` the newest layout
+``hobby_ll_g12``, ``hobby_ll_eco1`` or ``hobby_ll_g12_eco1``), and from its build folder ``build/LEVEL`` the newest layout
 (``final.def``, or the last routed or clock-tree stage before it), the final
 netlist ``final.v`` (``placed.v`` until it exists) and the synthesized netlist
 ``synth.v``. Their own files go to ``build/checks/LEVEL``. The simulations and the timer sessions run on
@@ -396,20 +396,35 @@ do on this netlist. The fault case ``make equiv-final-faults`` turns the XOR
 gate one level behind ``u_rx_path.u_front.crc_target[3]`` into an XNOR in a
 copy of the netlist and expects the proof to fail.
 
-Checks of the ECO level
------------------------
+Checks of the ECO levels
+------------------------
 
-With ``LEVEL=hobby_ll_eco1``, every check above runs on the ECO's final
-layout, and the RTL checks read the patched copy in
-``build/hobby_ll_eco1/src/rtl``. The final netlist is proven against that copy.
-Two checks are added to ``make checks``:
+With ``LEVEL=hobby_ll_eco1`` or ``LEVEL=hobby_ll_g12_eco1``, every check above
+runs on the ECO's final layout at the level's periods, and the RTL checks read
+the level's patched copy in ``build/LEVEL/src/rtl``. The final netlist is
+proven against that copy. The ECO's start is the base's routed layout for
+``hobby_ll_eco1`` and G12's for ``hobby_ll_g12_eco1``. Two checks are added to
+``make checks``:
 
-- ``check-hold-classes`` counts the hold buffers by class on the base's and the
-  ECO's final layouts. The ECO's cones reach registers and the register port's
-  inputs, so every class other than ``functional`` and ``port input`` must
-  equal the base's, and the total must change by exactly the hold buffers that
-  the ECO stage added and removed, as its log gives them. The fault case adds
-  three buffers to the scan class in a copy of the ECO's counts.
+- ``check-hold-classes`` counts the hold buffers by class on the start's and
+  the ECO's final layouts. The ECO's cones reach registers and the register
+  port's inputs, so every class other than ``functional`` and ``port input``
+  must equal the start's, and the total must change by exactly the hold
+  buffers that the ECO stage added and removed, as its log gives them. The
+  fault case adds three buffers to the scan class in a copy of the ECO's
+  counts. The comparison's column headed ``base`` holds the start's counts.
 - ``check-floorplan-final`` runs the floorplan and scan settings check on the
-  ECO's final layout against the base's floorplan. The fault case plants the
+  ECO's final layout against the start's floorplan. The fault case plants the
   four faults of the placed layout's case in a copy of the final layout.
+
+``make LEVEL=hobby_ll_g12_eco1 check-arrivals`` compares the G12 ECO's mean
+link and mesh arrival with the base's, as for G12.
+
+Outside ``make checks``, ``make bench-seeds`` and ``make bench-seeds-4state``
+run the level's bench at chosen seeds (``scripts/run_bench.py``): by default
+every run at seeds 1 to 8 and ``reset_cfg`` and ``reset_link`` also at 9 to 40
+in Verilator, and every run at seeds 1 to 4 in the four-state simulator, at
+the level's period. A run passes only with the bench's pass line, a zero exit
+and no error line. At an ECO level, ``make bench-revision1`` runs the patched
+bench's ``reset_cfg`` on the released RTL and fails unless both
+register-reset cases fail there.

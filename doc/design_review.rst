@@ -288,7 +288,7 @@ are against that draft (Hobby-LL ECO 1 gives the change as made).
      - medium
      - Hobby-LL integration, section Revisions, gives revision 1's rule: after a register reset alone, write every limit and RETRY_TIMEOUT again, VN0 and VN1 pools before VNA when lowering them. G12's own ECO is a later change on its routed database.
      - the integration notes, and the ID test, which expects 0x484C4C01 on the base and G12 and 0x484C4C02 on the ECO level
-     - open for G12 parts until their own ECO; the rule is documented and the ID tests pass at all three levels (run 17)
+     - revision 2 of G12, ``hobby_ll_g12_eco1``, signed off with ``--record`` in run 18; closed when release 1.4 signs off all four levels. The rule stays in force for every part whose ID reads 0x484C4C01, since the revision 1 levels stay built (E7)
    * - E4
      - Document changes made as patches would hand the wrong behaviour to integration.
      - low
@@ -301,3 +301,42 @@ are against that draft (Hobby-LL ECO 1 gives the change as made).
      - No flop is added or removed, and the chains and trees are unchanged, so the clock tree is kept whole. Removed logic cells stand under the placement exceptions with their reason.
      - the ECO level's ``frozen`` check
      - closed: ``frozen`` passes with the clock tree kept whole and 67 removed logic cells listed (runs 16 and 17)
+
+Review of ECO 1 on G12
+----------------------
+
+The plan's section on applying ECO 1 to G12's routed database, and on a
+release of four levels, was reviewed against the requirements and the plan,
+in ordinary operation, at resets and mode changes, and against the budgets.
+The changed logic, the credit case (25 against 21), G12's port budgets, the
+static drop, memory and run time were worked again and found consistent. The
+findings are against the plan as it then stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 16 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E6
+     - Setting every step's job count to a four-level share of the cores (4, 4, 4 and 3 against 5 each in release 1.3) changes the threads of placement and routing, whose results can depend on them, so an ECO would start from a layout that is not the released part while its frozen check still passes.
+     - medium
+     - Only the core sets change. Synthesis keeps 8 threads, every layout stage 8 and the equivalence check 8, whatever the cores; the sign-off runs alone, the flow's partial ones included, take their level's core count as their job count, and their extraction and timer sessions run one thread each. The ECO stage script is not changed, and both ECO levels give it their own start, edit list and settings.
+     - the ``rebuilt`` checks of all four levels in release 1.4; ``hobby_ll_eco1`` rebuilt from an empty folder with the four-level make (run 18)
+     - open until release 1.4: in run 18 ``hobby_ll_eco1``, rebuilt from an empty folder beside the release 1.3 base with the partial runs pinned to 7 cores, gave the same netlists, edit list, final DEF, abstract, pin orders and twelve timing views as ``handoff/``
+   * - E7
+     - Release 1.3 holds a revision 2 base part and a revision 1 G12 part, and the next release still builds both revision 1 levels, so a driver rule "for parts of releases 1.0 to 1.3" skips a revision 1 part built from the new release's views, where ECO 1's failing case gives 25 against 21 again.
+     - low
+     - The rule applies to every part whose ID reads 0x484C4C01, in Hobby-LL integration and interface, section Revisions and Registers, and each release names the hand-off level of each grade (Hobby-LL integration, section Revisions).
+     - the ID test on all four levels, and the integration notes
+     - closed: the notes and the interface tie the rule to the ID; the ID test expects 0x484C4C01 on ``hobby_ll`` and ``hobby_ll_g12`` (run 17) and 0x484C4C02 on ``hobby_ll_eco1`` (run 17) and ``hobby_ll_g12_eco1`` (run 18)
+   * - E8
+     - The three ECO fault cases were not named in the plan, and a fault that returns RETRY_TIMEOUT to the register reset cannot fail runs that never write it.
+     - not a fault
+     - The plan names the three faults (``eco1_limit_register_reset``, ``eco1_retry_timeout_reset``, ``eco1_urgent_return_held``), and the register-reset runs write RETRY_TIMEOUT to 100 before the reset and 200 or 180 in the cases, other than its reset value of 128.
+     - the G12 ECO level's ``faults`` check
+     - closed: in run 18 each of the three faults, planted in the G12 ECO's own copy, failed its bench at 800 ps, in both sign-off runs

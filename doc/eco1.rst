@@ -5,8 +5,9 @@ ECO 1 makes revision 2 of the base grade. It changes how the credit limits and
 the retry timeout behave through a register reset alone, and it is made on the
 routed layout of release 1.2, level ``hobby_ll``, without placing or routing
 the block again. The result is signed off as a third level,
-``hobby_ll_eco1``, beside the base and G12, which stay as released. G12 stays
-at revision 1 (Hobby-LL integration, section Revisions).
+``hobby_ll_eco1``, beside the base and G12, which stay as released. The same
+change makes revision 2 of G12 on G12's routed layout, as a fourth level
+(section ECO 1 on G12).
 
 The fault
 ---------
@@ -263,3 +264,21 @@ reasons of the base's table. Its ``except`` entries are the cells of G12's old
 cones that the sweep removes, as the stage's log lists them
 (``make LEVEL=hobby_ll_g12_eco1 eco-removed``), with the same reason: they
 drive nothing once the new cones take their endpoints.
+
+Result on G12
+~~~~~~~~~~~~~
+
+The stage ran once on G12's database (run 18), with the bounds above set
+before it. It added 185 cells, the 105 cone cells and 80 tap buffers, with no
+hold buffer; removed 67 cells, 5 hold buffers among them; resized and moved
+none; and the sign-off ``frozen`` check counted 694 nets rerouted. The
+``except`` list holds the 67 removed cells. G12's worst setup and hold paths
+are its own, at +34.0 ps and +7.5 ps against +34.9 ps and +6.9 ps before, and
+every own check of G12 passed on the result. ``make
+LEVEL=hobby_ll_g12_eco1 final-picture`` drew the layout below in run 18; as on
+the base, the ECO's cells are too few and too small to tell apart at this
+scale.
+
+.. image:: images/hobby_ll_g12_eco1.png
+   :width: 480
+   :alt: Routed layout of hobby_ll_g12_eco1

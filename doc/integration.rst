@@ -25,32 +25,56 @@ takes one grade for all four copies.
 Revisions
 ---------
 
-Revision 2 is a functional ECO of the base grade on the routed layout of
-release 1.2. It keeps the base grade's clock, outline, pins and abstract, and
-its cell is also named ``hobby_ll``. It changes only what a register reset
-alone does to CREDIT_LIMIT, RETRY_TIMEOUT and a write not yet sent to the link
-(Hobby-LL interface, section Registers), and the value of ID.
+Revision 2 is a functional ECO, ECO 1, made on a grade's routed layout. It
+keeps that grade's clock, outline, pins and abstract, and its cell is also
+named ``hobby_ll``. It changes only what a register reset alone does to
+CREDIT_LIMIT, RETRY_TIMEOUT and a write not yet sent to the link (Hobby-LL
+interface, section Registers), and the value of ID. Both grades have a
+revision 2 level, made by the same change: ``hobby_ll_eco1`` on the base's
+routed layout and ``hobby_ll_g12_eco1`` on G12's, each as released in 1.2 and
+rebuilt unchanged since. The revision 1 levels stay built, as the ECOs' starts
+and as released parts.
 
-=================  =====  =============================  ========  ==========
-Level              Grade  Built as                       Revision  ID
-=================  =====  =============================  ========  ==========
-``hobby_ll``       base   release 1.2                    1         0x484C4C01
-``hobby_ll_g12``   G12    release 1.2                    1         0x484C4C01
-``hobby_ll_eco1``  base   ECO 1 on release 1.2's layout  2         0x484C4C02
-=================  =====  =============================  ========  ==========
+=====================  =====  ===================================  ========  ==========
+Level                  Grade  Built as                             Revision  ID
+=====================  =====  ===================================  ========  ==========
+``hobby_ll``           base   release 1.2 layout                   1         0x484C4C01
+``hobby_ll_g12``       G12    release 1.2 layout                   1         0x484C4C01
+``hobby_ll_eco1``      base   ECO 1 on the base's layout           2         0x484C4C02
+``hobby_ll_g12_eco1``  G12    ECO 1 on G12's layout                2         0x484C4C02
+=====================  =====  ===================================  ========  ==========
 
-Your driver tells the revisions apart by reading ID. On revision 2 a register
-reset alone leaves the limits and the timeout as you wrote them, and needs no
-action.
+The hand-off level is the level whose views a release gives you to build
+with. Each release names it for each grade:
 
-On revision 1 the registers read their reset values after a register reset
-alone, while the link keeps the values written before, and a write that was
-in flight may have been dropped. Keep your own copy of every CREDIT_LIMIT and
-RETRY_TIMEOUT value that you write. As soon as the register domain leaves a
-register reset alone, write all of them again, RETRY_TIMEOUT first. Write the
-VN0 and VN1 pools before VNA when you lower them below 4 to give VNA more than
-12. In general, write every limit that lies below its reset value before any
-that lies above it.
+=======  ===================  =====================  ===============================
+Release  Base grade           G12                    Revision of the hand-off parts
+=======  ===================  =====================  ===============================
+1.0      ``hobby_ll``         none                   1
+1.1      ``hobby_ll``         none (not signed off)  1
+1.2      ``hobby_ll``         ``hobby_ll_g12``       1
+1.3      ``hobby_ll_eco1``    ``hobby_ll_g12``       2 for the base, 1 for G12
+1.4      ``hobby_ll_eco1``    ``hobby_ll_g12_eco1``  2
+=======  ===================  =====================  ===============================
+
+Release 1.4 has not yet been signed off; the row gives the hand-off levels it
+is built for. Every release from 1.4 also builds both revision 1 levels, whose
+views stay in ``handoff/`` under their own names, so a revision 1 part can
+still be built from a later release.
+
+Your driver tells the revisions apart by reading ID, never by the release. On
+revision 2 a register reset alone leaves the limits and the timeout as you
+wrote them, and needs no action.
+
+Every part whose ID reads 0x484C4C01 is revision 1, whatever release and grade
+it was built from, and needs the rule below. Its registers read their reset
+values after a register reset alone, while the link keeps the values written
+before, and a write that was in flight may have been dropped. Keep your own
+copy of every CREDIT_LIMIT and RETRY_TIMEOUT value that you write. As soon as
+the register domain leaves a register reset alone, write all of them again,
+RETRY_TIMEOUT first. Write the VN0 and VN1 pools before VNA when you lower
+them below 4 to give VNA more than 12. In general, write every limit that lies
+below its reset value before any that lies above it.
 
 Every write sends all of these registers to the link together, and those not
 yet written still hold their reset values, 4 + 4 + 12 = 20 for each class.
@@ -64,9 +88,6 @@ Note that the first write still moves every limit not yet written to its
 reset value for a moment. Where the kept VNA limit is above 12, the
 transmitter then clips the VNA credits that it holds above 12 and counts them
 in ERR_PROTO, and those credits stay lost until the link next initializes.
-
-Grade G12 gets its own ECO as a later change. Until then, follow the
-revision 1 rule on every part whose ID reads 0x484C4C01.
 
 Hand-off views
 --------------
@@ -93,7 +114,14 @@ parasitics       ``build/hobby_ll/views/hobby_ll_CORNER.spef``         ``build/h
 ===============  ====================================================  =================================================
 
 ``MODE`` is ``func_f``, ``func_r`` or ``shift`` and ``CORNER`` is ``SS`` or
-``FF``, so each grade has six timing models and six constraint files.
+``FF``, so each grade has six timing models and six constraint files. The
+revision 2 levels' views follow the same pattern under their own names:
+``handoff/hobby_ll_eco1_MODE_CORNER.lib`` and ``.sdc`` and
+``handoff/hobby_ll_eco1_switch_results.txt`` for the base grade,
+``handoff/hobby_ll_g12_eco1_MODE_CORNER.lib`` and ``.sdc`` and
+``handoff/hobby_ll_g12_eco1_switch_results.txt`` for G12, with the merged
+layout, netlist and parasitics in ``build/hobby_ll_eco1`` and
+``build/hobby_ll_g12_eco1``. They share the abstract and the pin tables.
 
 ====================  ==================================================
 View                  Contents

@@ -237,9 +237,10 @@ transfer and the shadows are reset only while ``rst_lnk_n`` and ``rst_cfg_n``
 are both asserted, so a reset of one domain alone leaves the limits and the
 timeout as you wrote them.
 
-Revision 1 (grade G12 and the parts of release 1.2) reads 0x484C4C01 in ID
-and resets the CREDIT_LIMIT and RETRY_TIMEOUT registers and a pending
-transfer with the register reset alone, while the shadows keep their values.
+Revision 1 is every part whose ID reads 0x484C4C01: the levels ``hobby_ll``
+and ``hobby_ll_g12``, whatever release built them. It resets the
+CREDIT_LIMIT and RETRY_TIMEOUT registers and a pending transfer with the
+register reset alone, while the shadows keep their values.
 After a register reset alone those registers read their reset values while
 the link keeps using the values written before. The first write to any of
 them then sends every register, so every limit not written and the timeout

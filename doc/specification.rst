@@ -472,11 +472,13 @@ Both grades keep the outline, the pins and the abstract, so either can take
 the place of the other at the chip. What G12 shares with the base and what it
 may change is given in Hobby-LL floorplan, section Speed grade G12.
 
-Revision 2 of the base grade, ``hobby_ll_eco1``, is a functional ECO on the
-routed layout of release 1.2. It changes only what a register reset alone
-does to the credit limits, RETRY_TIMEOUT and a pending write (section Reset
-of one domain), and the value of ID. This specification describes revision
-2. Both grades of release 1.2, G12 included, are revision 1.
+Revision 2 of each grade, ``hobby_ll_eco1`` for the base and
+``hobby_ll_g12_eco1`` for G12, is a functional ECO on that grade's routed
+layout. It changes only what a register reset alone does to the credit
+limits, RETRY_TIMEOUT and a pending write (section Reset of one domain), and
+the value of ID. This specification describes revision 2. The levels
+``hobby_ll`` and ``hobby_ll_g12`` are revision 1, in every release that
+builds them, and their ID reads 0x484C4C01.
 
 Registers
 ---------

@@ -168,6 +168,52 @@ Weaknesses of the ECO runs
   reaches its error limit is stopped and skips its later checks, as a run of
   its own was.
 
+The ECO runs on G12 at 800 ps
+-----------------------------
+
+``hobby_ll_g12_eco1`` applies the same two patches to a copy in
+``build/hobby_ll_g12_eco1/src`` and runs the same bench at G12's period,
+0.8 ns, so the ID is expected to read 0x484C4C02 there too. The bench of the
+base and G12 (``tb/``) still expects 0x484C4C01. ``make
+LEVEL=hobby_ll_g12_eco1 bench-seeds`` and ``bench-seeds-4state`` ran ECO 1's
+seeds on the copy at 0.8 ns (run 18):
+
+=====================  ==========================================  ==========
+Simulator              Runs and seeds                              Passed
+=====================  ==========================================  ==========
+Verilator              all twelve runs at seeds 1 to 8,            160 of 160
+                       ``reset_cfg`` and ``reset_link`` also at 9
+                       to 40
+four-state simulator   all twelve runs at seeds 1 to 4             48 of 48
+=====================  ==========================================  ==========
+
+The four cases passed in every ``reset_cfg`` and ``reset_link`` run among
+them. ``make LEVEL=hobby_ll_g12_eco1 bench-revision1`` runs the patched bench's
+``reset_cfg`` on the released RTL, revision 1, at 0.8 ns and seed 1, and
+expects both register-reset cases to fail. They did, ``limits_cfg`` with 16
+errors and ``limits_cfg_pending`` with 18, and the run's own checks failed on
+the ID and on the values kept through the register reset, as at 888.9 ps. The
+first error lines of each case:
+
+.. code-block:: text
+
+   [5453.737 ns] ERROR reset_cfg: case limits_cfg: peer: far end raised pool 9 (DRS VN1) to 4 credits, above its limit 2
+   [5493.737 ns] ERROR reset_cfg: case limits_cfg: peer: far end granted past the HOM receive header region,
+                 0 headers not yet taken at its mesh port and 4, 4 and 14 credits of pools 0, 6 and VNA held here make 22, above its 21 entries
+   [5586.709 ns] ERROR reset_cfg: case limits_cfg: read-back after the register reset and the VNA write,
+                 CREDIT_LIMIT 0 reads 4, written 2, ... CREDIT_LIMIT 11 reads 4, written 2, RETRY_TIMEOUT reads 128, written 200
+   [5820.137 ns] ERROR reset_cfg: case limits_cfg: retry request repeated after 128 link clocks, RETRY_TIMEOUT is 200
+   [8551.337 ns] ERROR reset_cfg: case limits_cfg_pending: peer: far end raised pool 12 (VNA) to 15 credits, above its limit 13
+   [8604.937 ns] ERROR reset_cfg: case limits_cfg_pending: peer: far end granted past the DRS receive header region,
+                 2 headers not yet taken at its mesh port and 5, 0 and 15 credits of pools 3, 9 and VNA held here make 22, above its 21 entries
+   [8736.709 ns] ERROR reset_cfg: case limits_cfg_pending: read-back after a register reset with the VNA write in flight,
+                 CREDIT_LIMIT 0 reads 4, written 2, ... CREDIT_LIMIT 12 reads 12, written 13, RETRY_TIMEOUT reads 128, written 180
+   [8970.537 ns] ERROR reset_cfg: case limits_cfg_pending: retry request repeated after 128 link clocks, RETRY_TIMEOUT is 180
+
+The credits run keeps its three release offsets at 800 ps. The three project
+faults of the ECO copy are planted in the G12 ECO's own copy by its sign-off
+configuration, and each must fail its bench there.
+
 Surviving mutants in the patched copy
 -------------------------------------
 

@@ -32,3 +32,10 @@ Run 17 is release 1.3, ``make signoff`` of the three levels from a clean
 checkout, with the ECO stage started on the base's rebuilt routed database.
 Its figures in ``runs.csv`` are the ECO level's; the base's and G12's are
 those of run 15, which this run repeated.
+
+Run 18 is ECO 1 on G12, revision 2 of speed grade G12 made on G12's routed
+layout: the bench at 800 ps on both revisions, the cone counts taken before
+the layout, the one layout of the ECO stage, its own checks, and the sign-off
+run that wrote the G12 ECO level's rows of ``signoff.csv``. Its area is that
+of the ECO netlist, as in run 16. Release 1.4, the four levels from a clean
+checkout, has not been run yet.
