@@ -185,6 +185,10 @@ caught 29 of 30 and 17 of 20, as at G12. The three ECO faults
 its bench. The frozen check allowed the 67 listed removals and found no other
 change of ports, pin order, pins, outline, placement or clock tree.
 
+CI (``.ci/run``) passed from a clean clone of commit 4422464 with an empty
+home folder in 1,122 s, its last step, the two ECO levels' function checks
+and early runs side by side, in 338 s.
+
 Not settled here: release 1.4, the four levels from a clean checkout with
 the four-level ``make signoff``, its memory gate and its core sets, which
 covers design review finding E6 in full and closes E3.
