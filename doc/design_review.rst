@@ -288,7 +288,7 @@ are against that draft (Hobby-LL ECO 1 gives the change as made).
      - medium
      - Hobby-LL integration, section Revisions, gives revision 1's rule: after a register reset alone, write every limit and RETRY_TIMEOUT again, VN0 and VN1 pools before VNA when lowering them. G12's own ECO is a later change on its routed database.
      - the integration notes, and the ID test, which expects 0x484C4C01 on the base and G12 and 0x484C4C02 on the ECO level
-     - revision 2 of G12, ``hobby_ll_g12_eco1``, signed off with ``--record`` in run 18; closed when release 1.4 signs off all four levels. The rule stays in force for every part whose ID reads 0x484C4C01, since the revision 1 levels stay built (E7)
+     - revision 2 of G12, ``hobby_ll_g12_eco1``, signed off with ``--record`` and then ``--release`` in run 18; closed when release 1.4 signs off all four levels. The rule stays in force for every part whose ID reads 0x484C4C01, since the revision 1 levels stay built (E7)
    * - E4
      - Document changes made as patches would hand the wrong behaviour to integration.
      - low

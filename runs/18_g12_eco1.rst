@@ -185,6 +185,21 @@ caught 29 of 30 and 17 of 20, as at G12. The three ECO faults
 its bench. The frozen check allowed the 67 listed removals and found no other
 change of ports, pin order, pins, outline, placement or clock tree.
 
+Last, a whole run with ``--release`` at commit 8bb9596, on the four cores
+and with the four jobs that ``make signoff`` gives this level (11-14), ended
+in SIGNOFF PASS with 32 checks passed, ``record`` among them (26 of 26
+figures within 2% of the rows just written). It took 97 minutes (5,842 s),
+against 52 on 8 cores; its ``clocks`` check alone ended at 5,130 s. Memory in
+use on the machine peaked at 12.5 GB during it, against 15.3 GB during the
+8-job run, which is what the memory gate of the four-level ``make signoff``
+allows for.
+
+.. code-block:: text
+
+   PASS  faults       3 of 3 items passed, 695 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS hobby_ll_g12_eco1: 32 passed; not applicable: antenna, levels
+
 CI (``.ci/run``) passed from a clean clone of commit 4422464 with an empty
 home folder in 1,122 s, its last step, the two ECO levels' function checks
 and early runs side by side, in 338 s.
