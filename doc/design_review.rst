@@ -288,7 +288,7 @@ are against that draft (Hobby-LL ECO 1 gives the change as made).
      - medium
      - Hobby-LL integration, section Revisions, gives revision 1's rule: after a register reset alone, write every limit and RETRY_TIMEOUT again, VN0 and VN1 pools before VNA when lowering them. G12's own ECO is a later change on its routed database.
      - the integration notes, and the ID test, which expects 0x484C4C01 on the base and G12 and 0x484C4C02 on the ECO level
-     - revision 2 of G12, ``hobby_ll_g12_eco1``, signed off with ``--record`` and then ``--release`` in run 18; closed when release 1.4 signs off all four levels. The rule stays in force for every part whose ID reads 0x484C4C01, since the revision 1 levels stay built (E7)
+     - closed: revision 2 of G12, ``hobby_ll_g12_eco1``, signed off with ``--record`` and then ``--release`` in run 18, and release 1.4 signed off all four levels with ``--release``, with ``hobby_ll_g12_eco1`` as G12's hand-off level (run 19). The rule stays in force for every part whose ID reads 0x484C4C01, since the revision 1 levels stay built (E7)
    * - E4
      - Document changes made as patches would hand the wrong behaviour to integration.
      - low
@@ -326,8 +326,8 @@ findings are against the plan as it then stood.
      - Setting every step's job count to a four-level share of the cores (4, 4, 4 and 3 against 5 each in release 1.3) changes the threads of placement and routing, whose results can depend on them, so an ECO would start from a layout that is not the released part while its frozen check still passes.
      - medium
      - Only the core sets change. Synthesis keeps 8 threads, every layout stage 8 and the equivalence check 8, whatever the cores; the sign-off runs alone, the flow's partial ones included, take their level's core count as their job count, and their extraction and timer sessions run one thread each. The ECO stage script is not changed, and both ECO levels give it their own start, edit list and settings.
-     - the ``rebuilt`` checks of all four levels in release 1.4; ``hobby_ll_eco1`` rebuilt from an empty folder with the four-level make (run 18)
-     - open until release 1.4: in run 18 ``hobby_ll_eco1``, rebuilt from an empty folder beside the release 1.3 base with the partial runs pinned to 7 cores, gave the same netlists, edit list, final DEF, abstract, pin orders and twelve timing views as ``handoff/``
+     - the ``rebuilt`` checks of all four levels in release 1.4 (run 19); ``hobby_ll_eco1`` rebuilt from an empty folder with the four-level make (run 18)
+     - closed: in release 1.4, with the four-level core sets, the ``rebuilt`` check passed at all four levels and all 55 files of ``handoff/`` came out byte for byte equal to the built ones (run 19). Before it, in run 18 ``hobby_ll_eco1``, rebuilt from an empty folder beside the release 1.3 base with the partial runs pinned to 7 cores, gave the same netlists, edit list, final DEF, abstract, pin orders and twelve timing views as ``handoff/``
    * - E7
      - Release 1.3 holds a revision 2 base part and a revision 1 G12 part, and the next release still builds both revision 1 levels, so a driver rule "for parts of releases 1.0 to 1.3" skips a revision 1 part built from the new release's views, where ECO 1's failing case gives 25 against 21 again.
      - low

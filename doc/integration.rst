@@ -57,8 +57,8 @@ Release  Base grade           G12                    Revision of the hand-off pa
 1.4      ``hobby_ll_eco1``    ``hobby_ll_g12_eco1``  2
 =======  ===================  =====================  ===============================
 
-Release 1.4 has not yet been signed off; the row gives the hand-off levels it
-is built for. Every release from 1.4 also builds both revision 1 levels, whose
+Release 1.4 signed off all four levels, and its row gives the hand-off levels
+it hands you. Every release from 1.4 also builds both revision 1 levels, whose
 views stay in ``handoff/`` under their own names, so a revision 1 part can
 still be built from a later release.
 

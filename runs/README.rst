@@ -37,5 +37,9 @@ Run 18 is ECO 1 on G12, revision 2 of speed grade G12 made on G12's routed
 layout: the bench at 800 ps on both revisions, the cone counts taken before
 the layout, the one layout of the ECO stage, its own checks, and the sign-off
 run that wrote the G12 ECO level's rows of ``signoff.csv``. Its area is that
-of the ECO netlist, as in run 16. Release 1.4, the four levels from a clean
-checkout, has not been run yet.
+of the ECO netlist, as in run 16.
+
+Run 19 is release 1.4, ``make signoff`` of the four levels from a clean
+checkout, each on its own cores, with both ECO stages started on their
+starts' rebuilt routed databases. Its figures in ``runs.csv`` are the G12 ECO
+level's; the other levels repeated runs 17 and 18.
