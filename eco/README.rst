@@ -248,3 +248,14 @@ In each of the four runs the second proof found the mutant's netlist
 equivalent to the mutated copy at 2,375 of 2,375 points, so the netlist is the
 mutant. None of the four is proven or killed in the patched copy, as at the
 base, and ``make mutant-proofs`` fails at the ECO level as it does there.
+
+The G12 ECO's copy, ``build/hobby_ll_g12_eco1/src``, holds the same patched
+RTL. After release 1.4 (run 19), ``make LEVEL=hobby_ll_g12_eco1
+mutant-proofs`` and ``mutant-proofs-faults`` ran there at commit 5bdf140,
+four proofs at a time on cores 0 to 7, one thread each, in the development
+build folder. The four surviving mutants' proofs ran out of the 900 s budget,
+undecided (900 to 934 s with synthesis), with the same points undecided as
+above, and each second proof again found the mutant's netlist equivalent to
+the mutated copy at 2,375 of 2,375 points. The caught mutant was found
+different at ``cfg_rdata[2]`` in frame 7, in 148 s. ``make mutant-proofs``
+fails at the G12 ECO level too.
