@@ -8,9 +8,10 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-# Design and sign-off level: hobby_ll is the base grade, hobby_ll_g12 the 1.25 GHz grade of the same top,
-# hobby_ll_eco1 revision 2 of the base grade, made by a functional ECO on its routed layout, and
-# hobby_ll_g12_eco1 revision 2 of G12, made by the same ECO on G12's routed layout
+# Design and sign-off level: hobby_ll is revision 1 of the base grade, hobby_ll_g12 revision 1 of the
+# 1.25 GHz grade of the same top, and hobby_ll_eco1 and hobby_ll_g12_eco1 revision 3 of each grade, laid out
+# from a patched copy of the RTL (make/revision.mk). The levels keep the names under which revision 2 was
+# made by ECO 1; that ECO's stage (make/eco.mk) runs at the commit of release 1.4 and is not built here.
 TOP := hobby_ll
 G12 := hobby_ll_g12
 ECO_LEVEL := hobby_ll_eco1
@@ -24,7 +25,7 @@ STAGE_DEPTH ?= $(shell sed -n 's/.*parameter int STAGE_DEPTH *= *\([0-9]*\).*/\1
 RTL_RELEASE := rtl/hll_pkg.sv rtl/$(TOP).sv $(sort $(filter-out rtl/hll_pkg.sv,$(wildcard rtl/hll_*.sv)))
 TB_RELEASE := $(sort $(wildcard tb/*.sv tb/cells/*.sv))
 
-# The ECO levels take a patched copy of the RTL and the testbench each; rtl/ and tb/ stay as released
+# The revision 3 levels take a patched copy of the RTL and the testbench each; rtl/ and tb/ stay as released
 ECO_SOURCES := $(BUILD)/src
 ifneq ($(IS_ECO),)
 RTL := $(addprefix $(ECO_SOURCES)/,$(RTL_RELEASE))
@@ -78,12 +79,12 @@ endef
 ifeq ($(LEVEL),$(TOP))
 $(eval $(call content_key,synth,,$(RTL) tools/synth.tcl $(SDC_PARTS),STAGE_DEPTH=$(STAGE_DEPTH) LINK_F_PERIOD_PS=$(LINK_F_PERIOD_PS) $(SYNTH_SETTINGS)))
 else ifeq ($(LEVEL),$(ECO_LEVEL))
-$(eval $(call content_key,eco_rtl,,$(RTL_RELEASE) eco/rtl.patch))
-$(eval $(call content_key,eco_tb,,$(TB_RELEASE) eco/tb.patch))
+$(eval $(call content_key,eco_rtl,,$(RTL_RELEASE) eco/rtl.patch eco/revision3_rtl.patch))
+$(eval $(call content_key,eco_tb,,$(TB_RELEASE) eco/tb.patch eco/revision3_tb.patch))
 $(eval $(call content_key,synth,$(KEYS)/eco_rtl.key,tools/synth.tcl $(SDC_PARTS),STAGE_DEPTH=$(STAGE_DEPTH) LINK_F_PERIOD_PS=$(LINK_F_PERIOD_PS) $(SYNTH_SETTINGS)))
 else ifeq ($(LEVEL),$(G12_ECO_LEVEL))
-$(eval $(call content_key,eco_rtl,,$(RTL_RELEASE) eco/rtl.patch))
-$(eval $(call content_key,eco_tb,,$(TB_RELEASE) eco/tb.patch))
+$(eval $(call content_key,eco_rtl,,$(RTL_RELEASE) eco/rtl.patch eco/revision3_rtl.patch))
+$(eval $(call content_key,eco_tb,,$(TB_RELEASE) eco/tb.patch eco/revision3_tb.patch))
 $(eval $(call content_key,synth,build/$(ECO_LEVEL)/synth.v,$(SDC_PARTS),LINK_F_PERIOD_PS=$(LINK_F_PERIOD_PS)))
 else
 $(eval $(call content_key,synth,build/$(TOP)/synth.v,$(SDC_PARTS),LINK_F_PERIOD_PS=$(LINK_F_PERIOD_PS)))
@@ -97,11 +98,10 @@ $(eval $(call content_key,detail_place,$(KEYS)/scan_stitch.key,flow/place_detail
 $(eval $(call content_key,cts,$(KEYS)/detail_place.key,flow/cts.tcl flow/count_cells.tcl $(BACKEND_COMMON) $(SDC_PARTS),LINK_F_PERIOD_PS=$(LINK_F_PERIOD_PS)))
 $(eval $(call content_key,route,$(KEYS)/cts.key,flow/route.tcl flow/route_detail.tcl))
 ifneq ($(IS_ECO),)
-include make/eco.mk
-else
+include make/revision.mk
+endif
 $(eval $(call content_key,eco_parasitics,$(KEYS)/route.key,$(SIGNOFF_LIMITS) $(SDC_PARTS),LINK_F_PERIOD_PS=$(LINK_F_PERIOD_PS)))
 $(eval $(call content_key,eco,$(KEYS)/eco_parasitics.key,flow/eco.tcl flow/route_detail.tcl))
-endif
 $(eval $(call content_key,fill,$(KEYS)/eco.key,flow/fill.tcl))
 $(eval $(call content_key,gds,$(KEYS)/fill.key,scripts/def_to_gds.py,$(GDS_ALLOW_EMPTY)))
 $(eval $(call content_key,views,$(KEYS)/fill.key,flow/views.tcl flow/timing_view.tcl flow/load_corner.tcl flow/settings.tcl scripts/pin_order.py $(SDC_PARTS),$$(VIEW_TITLE) LINK_F_PERIOD_PS=$(LINK_F_PERIOD_PS)))
@@ -196,7 +196,6 @@ $(BUILD)/8_route.odb: $(KEYS)/route.key | $(BUILD)/7_cts.odb
 PARTIAL_SIGNOFF = $(if $(HEAVY_LOCK),flock $(HEAVY_LOCK) )taskset -c $(SIGNOFF_CORES) signoff run \
   -j $$(taskset -c $(SIGNOFF_CORES) nproc)
 
-ifeq ($(IS_ECO),)
 # Time the routed layout with the sign-off command's own parasitics, which the ECO then reads.
 # The run fails on whatever the ECO is there to mend, so only its parasitics decide here.
 ECO_SIGNOFF := $(BUILD)/eco_signoff
@@ -210,7 +209,6 @@ $(ECO_SIGNOFF)/report.json: $(KEYS)/eco_parasitics.key | $(BUILD)/8_route.odb
 $(BUILD)/9_eco.odb: $(KEYS)/eco.key | $(ECO_SIGNOFF)/report.json
 	$(FLOW_ENV) FLOW_SPEF=$(ECO_SPEF) FLOW_SIGNOFF_DIR=$(ECO_SIGNOFF) $(LAYOUT) flow/eco.tcl > $(BUILD)/9_eco.log 2>&1
 	@grep -E "^(eco:|worst slack|tns|cells:)" $(BUILD)/9_eco.log
-endif
 
 $(BUILD)/10_fill.odb: $(KEYS)/fill.key | $(BUILD)/9_eco.odb
 	$(FLOW_ENV) $(LAYOUT) flow/fill.tcl > $(BUILD)/10_fill.log 2>&1
@@ -353,10 +351,8 @@ signoff-full: $(BUILD)/final.gds $(VIEWS)/$(TOP).lef
 	taskset -c $(SIGNOFF_CORES) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) \
 	  -j $$(taskset -c $(SIGNOFF_CORES) nproc) --out $(SIGNOFF_FULL)
 
-ifeq ($(IS_ECO),)
 early: $(BUILD)/6_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
-endif
 
 # ---------------------------------------------------------------------------
 # Pictures and reports

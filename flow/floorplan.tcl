@@ -22,11 +22,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core so that cells and macros fill the utilization target, then snap it to rows and sites
+# Size the core so that cells and macros fill the utilization target, snapped to rows and sites
 set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 set rows [expr {round(sqrt($core_target * $core_aspect) / $row_height)}]
+set sites [expr {round($core_target / ($rows * $row_height) / $site_width)}]
+puts [format "floorplan: the utilization target alone gives %d sites by %d rows" $sites $rows]
+
+# Take the frozen core, which later revisions keep although their cell area moves a little
+set rows $core_rows
+set sites $core_sites
 set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_target / $core_height / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%d rows), utilization %.2f%%" \

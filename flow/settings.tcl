@@ -2,6 +2,10 @@
 
 # Floorplan
 set core_utilization 0.52
+# Keep the core of the outline frozen with the first RTL (3631 sites by 364 rows), which every
+# revision shares with its abstract and pins
+set core_sites 3631
+set core_rows 364
 set core_aspect 0.5
 set core_margin 2.16
 set row_height 0.27

@@ -101,9 +101,10 @@ check-pins-faults: FORCE
 
 .PHONY: check-arrivals check-arrivals-faults
 
-# Mean link and mesh arrival of a level within 10 ps of the base's, from both levels' clock checks
+# Mean link and mesh arrival of a G12 level within 10 ps of its base grade's, from both levels' clock checks
+ARRIVAL_BASE := $(if $(filter $(G12_ECO_LEVEL),$(LEVEL)),$(ECO_LEVEL),$(TOP))
 check-arrivals: FORCE
-	python3 scripts/compare_arrivals.py --base build/checks/$(TOP)/clocks --level $(CHECK_DIR)/clocks \
+	python3 scripts/compare_arrivals.py --base build/checks/$(ARRIVAL_BASE)/clocks --level $(CHECK_DIR)/clocks \
 	  --out $(CHECK_DIR)/arrivals.txt
 
 # Expect the comparison to fail on the level's own results moved 12 ps late on the mesh tree
@@ -111,7 +112,7 @@ check-arrivals-faults: FORCE
 	@rm -rf $(CHECK_DIR)/arrival_faults && mkdir -p $(CHECK_DIR)/arrival_faults
 	@for file in $(CHECK_DIR)/clocks/func_*-*.txt; do \
 	  awk '/^INFO mesh_mean_arrival/ { $$3 = sprintf("%.1f", $$3 + 12) } { print }' $$file > $(CHECK_DIR)/arrival_faults/$$(basename $$file); done
-	@if python3 scripts/compare_arrivals.py --base build/checks/$(TOP)/clocks --level $(CHECK_DIR)/arrival_faults \
+	@if python3 scripts/compare_arrivals.py --base build/checks/$(ARRIVAL_BASE)/clocks --level $(CHECK_DIR)/arrival_faults \
 	    --out $(CHECK_DIR)/arrival_faults/arrivals.txt > $(CHECK_DIR)/arrival_faults/check.log 2>&1; then \
 	  echo "check-arrivals-faults: the comparison passed a mesh tree 12 ps late"; exit 1; fi
 	@grep "^FAIL arrivals mesh" $(CHECK_DIR)/arrival_faults/check.log

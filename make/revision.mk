@@ -1,0 +1,53 @@
+# Revision 3 levels: hobby_ll_eco1 for the base grade and hobby_ll_g12_eco1 for G12, laid out from a
+# patched copy of the released RTL. The copy takes ECO 1's change (eco/rtl.patch) and then the mends of
+# revision 3 (eco/revision3_rtl.patch); the testbench copy takes eco/tb.patch and eco/revision3_tb.patch.
+# rtl/ and tb/ stay as released for revision 1.
+
+REVISION_RTL_PATCHES := eco/rtl.patch eco/revision3_rtl.patch
+REVISION_TB_PATCHES := eco/tb.patch eco/revision3_tb.patch
+
+$(ECO_SOURCES)/rtl.applied: $(KEYS)/eco_rtl.key
+	rm -rf $(ECO_SOURCES)/rtl $@
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl $(ECO_SOURCES)/rtl
+	for file in $(REVISION_RTL_PATCHES); do \
+	  patch -p1 --forward --no-backup-if-mismatch -d $(ECO_SOURCES) < $$file || exit 1; done
+	touch $@
+
+$(ECO_SOURCES)/tb.applied: $(KEYS)/eco_tb.key
+	rm -rf $(ECO_SOURCES)/tb $@
+	mkdir -p $(ECO_SOURCES)
+	cp -r tb $(ECO_SOURCES)/tb
+	for file in $(REVISION_TB_PATCHES); do \
+	  patch -p1 --forward --no-backup-if-mismatch -d $(ECO_SOURCES) < $$file || exit 1; done
+	touch $@
+
+$(RTL): $(ECO_SOURCES)/rtl.applied ;
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)/rtl.applied $(ECO_SOURCES)/tb.applied
+
+# The sign-off run, the checks and the mutant proofs read the patched copy, testbench included
+signoff-full checks check-faults mutant-proofs mutant-proofs-faults function: eco-sources
+
+# The revision 3 bench on revision 2 (ECO 1's change alone) at the level's period: the cases that test the
+# mends must fail there, and the target prints their first error lines
+REVISION2_DIR := $(CHECK_DIR)/bench_revision2
+REVISION2_CASES ?= rate:lost_tail_idle rate:lost_all_traffic crc:retry_req_interval peer_init:retry_req_once \
+  reset_cfg:ack_mid_access reset_cfg:ack_power_up
+
+.PHONY: bench-revision2
+bench-revision2: eco-sources
+	@test -n "$(BENCH_PERIOD_NS)" || { echo "$@: LINK_F_PERIOD_PS ('$(LINK_F_PERIOD_PS)') is no period in ps"; exit 1; }
+	rm -rf $(REVISION2_DIR) && mkdir -p $(REVISION2_DIR)
+	cp -r rtl $(REVISION2_DIR)/rtl
+	patch -p1 --forward --no-backup-if-mismatch -d $(REVISION2_DIR) < eco/rtl.patch
+	@runs=$$(for item in $(REVISION2_CASES); do echo $${item%%:*}; done | sort -u | sed 's/$$/=1/' | sed 's/^/--run /'); \
+	if taskset -c $(BENCH_CORES) python3 scripts/run_bench.py --rtl $(REVISION2_DIR)/rtl --tb $(ECO_SOURCES)/tb \
+	    --period $(BENCH_PERIOD_NS) $$runs --show-errors 40 --out $(REVISION2_DIR)/runs > $(REVISION2_DIR)/run.log 2>&1; then \
+	  cat $(REVISION2_DIR)/run.log; echo "$@: the revision 3 bench passed on revision 2"; exit 1; fi
+	@cat $(REVISION2_DIR)/run.log
+	@for item in $(REVISION2_CASES); do run=$${item%%:*}; case=$${item#*:}; \
+	  grep -Eq "$$run: case $$case (failed|stopped)" $(REVISION2_DIR)/runs/$${run}_1.log \
+	    || { echo "$@: case $$case of run $$run did not fail on revision 2"; exit 1; }; \
+	  echo "$@: case $$case of run $$run fails on revision 2"; done
