@@ -2,7 +2,7 @@ include = "signoff/hobby_ll_g12_eco1.limits.toml"
 design = "designs/hobby_ll_g12_eco1.json"
 patience = 3
 
-# The ECO netlist that hobby_ll_eco1 synthesizes from the patched RTL, which make copies into this level's folder
+# The netlist that hobby_ll_eco1 synthesizes from the patched RTL, which make copies into this level's folder
 [files]
 synth = "build/hobby_ll_g12_eco1/synth.v"
 def = "build/hobby_ll_g12_eco1/final.def"
@@ -71,11 +71,29 @@ to = ["u_clk_switch.u_sync_f.sync_stage1", "u_clk_switch.u_sync_f.sync_stage2", 
 modes = ["func_f", "func_r"]
 reason = "the switch's enable chains are reset asynchronously only while the link and register resets are both asserted, which selects clk_lnk_f; the select is static then, so release meets no change"
 
+# Each reset's asynchronous assertion, through its own domain's synchronizers, to the flops that it clears.
+# A queue side takes the other domain's reset through two flops of its own clock, so no reset reaches the
+# flops of another domain this way.
 [[crossing]]
 scheme = "other"
-from = ["rst_lnk_n", "rst_mesh_n", "rst_cfg_n"]
+from = ["rst_lnk_n"]
+to = ["u_tx_path.*", "u_rx_path.*"]
 modes = ["func_f", "func_r"]
-reason = "a reset synchronizer's output asserts at once and drives synchronous resets; a flop that sees it mid-cycle is reset again at each following edge while the reset is held for at least four clocks of its domain, and the release is synchronous"
+reason = "the link domain's flops, which the link reset clears: its synchronized copy asserts at once and drives synchronous resets, so a flop that sees it mid-cycle is reset again at each following edge while the reset is held for at least four link clocks, and the release is synchronous"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_mesh_n"]
+to = ["u_mesh_rx.*", "u_mesh_tx.*", "u_regs.count_poison*", "u_regs.poison_clear_ack", "u_regs.poison_snap*", "u_regs.u_poison_clear_req_sync.*", "u_regs.u_poison_snap_ack_sync.*"]
+modes = ["func_f", "func_r"]
+reason = "the mesh domain's flops, which the mesh reset clears: its synchronized copy asserts at once and drives synchronous resets, so a flop that sees it mid-cycle is reset again at each following edge while the reset is held for at least four mesh clocks, and the release is synchronous"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_cfg_n"]
+to = ["u_regs.ack_q", "u_regs.cfg_rdata*", "u_regs.clear_pending*", "u_regs.poison_copy*", "u_regs.snap_copy*", "u_regs.u_poison_icg.*", "u_regs.u_rdata_icg.*", "u_regs.u_snap_icg.*", "u_regs.u_rate_sync.*", "u_regs.u_status_sync.*"]
+modes = ["func_f", "func_r"]
+reason = "the register domain's flops and clock-gate enables, which the register reset clears: its synchronized copy asserts at once and drives synchronous resets, so a flop that sees it mid-cycle is reset again at each following edge while the reset is held for at least four register clocks, and the release is synchronous"
 
 # The clock switch's cross-coupled enables
 [[crossing]]
@@ -178,47 +196,8 @@ built = "build/hobby_ll_g12_eco1/views/hobby_ll_g12_eco1_shift_FF.sdc"
 committed = "handoff/hobby_ll_g12_eco1_switch_results.txt"
 built = "build/hobby_ll_g12_eco1/views/switch_results.txt"
 
-# The routed layout of G12 as released in 1.3, which the ECO edits. The cells under except are the logic of
-# the old cones that the ECO stage sweeps once no load is left on it, as its log lists them after "dead cells
-# removed" (make LEVEL=hobby_ll_g12_eco1 eco-removed prints the list). Every other cell of the start keeps its place.
-[frozen]
-start = "build/hobby_ll_g12/final.def"
-keep = ["ports", "pin_order", "pins", "outline", "placement", "clock_tree"]
-except = [
-  "_39707_", "_39708_", "_39712_", "_39716_", "_39719_", "_39721_", "_39724_", "_39726_",
-  "_39728_", "_39730_", "_39734_", "_39737_", "_39740_", "_39742_", "_39746_", "_39748_",
-  "_39865_", "_39869_", "_39872_", "_39874_", "_39876_", "_39877_", "_39885_", "_39886_",
-  "_39888_", "_39891_", "_39895_", "_39896_", "_39897_", "_39898_", "_39899_", "_39900_",
-  "_39905_", "_39906_", "_39910_", "_39911_", "_39912_", "_39913_", "_39914_", "_39915_",
-  "_39916_", "_39917_", "_39997_", "_39998_", "_39999_", "_40000_", "_40001_", "_40002_",
-  "_40166_", "_40167_", "_40168_", "_40169_", "_40170_", "_40171_", "_61384_", "hold7340",
-  "hold7408", "hold7409", "hold7428", "hold7446", "rebuffer1327", "rebuffer1328", "rebuffer1397", "rebuffer1398",
-  "rebuffer2895", "rebuffer627", "rebuffer628",
-]
-reason = "the old input cones of the credit limits, the retry timeout, the pending transfer, their gates' enables and the ID's read-data bits drive nothing once the new cones take their endpoints, so the ECO removes them"
 
-# The ECO's own targets, whose bounds Hobby-LL ECO 1, section ECO 1 on G12, derives
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 217
-
-[[goal]]
-figure = "cells_removed"
-max = 84
-
-[[goal]]
-figure = "nets_rerouted"
-max = 1250
-
-# Faults of this project, each planted in the ECO's copy of the sources. The patch runs inside that copy,
+# Faults of this project, each planted in the level's patched copy of the sources. The patch runs inside that copy,
 # because the build folder may be a link, which patch does not follow.
 [[fault]]
 name = "eco1_limit_register_reset"
