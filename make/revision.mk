@@ -30,11 +30,14 @@ eco-sources: $(ECO_SOURCES)/rtl.applied $(ECO_SOURCES)/tb.applied
 # The sign-off run, the checks and the mutant proofs read the patched copy, testbench included
 signoff-full checks check-faults mutant-proofs mutant-proofs-faults function: eco-sources
 
-# The revision 3 bench on revision 2 (ECO 1's change alone) at the level's period: the cases that test the
-# mends must fail there, and the target prints their first error lines
-REVISION2_DIR := $(CHECK_DIR)/bench_revision2
-REVISION2_CASES ?= rate:lost_tail_idle rate:lost_all_traffic crc:retry_req_interval peer_init:retry_req_once \
-  reset_cfg:ack_mid_access reset_cfg:ack_power_up
+# The revision 3 bench on revision 2 (ECO 1's change alone) at the level's period: each run that tests the
+# mends must fail there, with the error line or case result given after its name ('.' stands for a space)
+REVISION2_DIR = $(CHECK_DIR)/bench_revision2
+REVISION2_EXPECT ?= 'rate|rate:.case.lost_header.failed' 'rate|rate:.case.lossy_traffic.failed' \
+  'crc|repeated.a.retry.request.[0-9]+.link.clocks.after.the.last' \
+  'peer_init|repeated.a.retry.request.[0-9]+.link.clocks.after.the.last' \
+  'reset_cfg|cfg_ack.is.1.when.rst_cfg_n.asserts.at.power-up' 'reset_cfg|cfg_ack.is.1.when.rst_cfg_n.asserts.in.a.read' \
+  'window|did.not.replay.its.stalled.window'
 
 .PHONY: bench-revision2
 bench-revision2: eco-sources
@@ -42,12 +45,12 @@ bench-revision2: eco-sources
 	rm -rf $(REVISION2_DIR) && mkdir -p $(REVISION2_DIR)
 	cp -r rtl $(REVISION2_DIR)/rtl
 	patch -p1 --forward --no-backup-if-mismatch -d $(REVISION2_DIR) < eco/rtl.patch
-	@runs=$$(for item in $(REVISION2_CASES); do echo $${item%%:*}; done | sort -u | sed 's/$$/=1/' | sed 's/^/--run /'); \
+	@runs=$$(for item in $(REVISION2_EXPECT); do echo "--run $${item%%|*}=1"; done | sort -u); \
 	if taskset -c $(BENCH_CORES) python3 scripts/run_bench.py --rtl $(REVISION2_DIR)/rtl --tb $(ECO_SOURCES)/tb \
 	    --period $(BENCH_PERIOD_NS) $$runs --show-errors 40 --out $(REVISION2_DIR)/runs > $(REVISION2_DIR)/run.log 2>&1; then \
 	  cat $(REVISION2_DIR)/run.log; echo "$@: the revision 3 bench passed on revision 2"; exit 1; fi
 	@cat $(REVISION2_DIR)/run.log
-	@for item in $(REVISION2_CASES); do run=$${item%%:*}; case=$${item#*:}; \
-	  grep -Eq "$$run: case $$case (failed|stopped)" $(REVISION2_DIR)/runs/$${run}_1.log \
-	    || { echo "$@: case $$case of run $$run did not fail on revision 2"; exit 1; }; \
-	  echo "$@: case $$case of run $$run fails on revision 2"; done
+	@for item in $(REVISION2_EXPECT); do run=$${item%%|*}; pattern=$${item#*|}; \
+	  grep -Eq "$$pattern" $(REVISION2_DIR)/runs/$${run}_1.log \
+	    || { echo "$@: run $$run did not fail with /$$pattern/ on revision 2"; exit 1; }; \
+	  echo "$@: run $$run fails on revision 2 with /$$pattern/"; done
