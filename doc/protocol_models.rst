@@ -3,8 +3,8 @@ Protocol models
 
 The credit, acknowledge, retry and initialization rules of Hobby-LL are
 checked with two Murphi models before their RTL is written. The message model
-(``model/link_messages.m``) follows the flits between two link ends with
-errors and one link reset injected. The pipeline model
+(``model/link_messages.m``) follows the flits between two link ends with one
+corrupted or vanished flit and one link reset injected. The pipeline model
 (``model/tx_pipeline.m``) steps the transmit pipeline one link clock at a
 time against the peer's staging FIFO and receive regions. Both are explored
 exhaustively by the model checker Rumur (Debian package ``rumur``).
@@ -13,15 +13,20 @@ You run both with ``make model`` from the top of the repository, or with
 ``make -C model``. The generated C and the verifiers go to ``build/model``,
 together with one log per model. The run is not part of CI.
 
-================================  ============================================
-Command                           Result
-================================  ============================================
-``make -C model``                 builds and runs both models
-``make -C model run-X``           builds and runs model ``X`` alone
-``make -C model early-timeout``   runs the message model with a retry timeout
-                                  shorter than the round trip, and fails
-                                  unless the model finds the fault
-================================  ============================================
+===================================  ============================================
+Command                              Result
+===================================  ============================================
+``make -C model``                    builds and runs both models
+``make -C model run-X``              builds and runs model ``X`` alone
+``make -C model early-timeout``      runs the message model with a retry timeout
+                                     shorter than the round trip, and fails
+                                     unless the model finds the fault
+``make -C model no-stall-replay``    runs the message model without the replay
+                                     on a stalled acknowledge, and fails unless
+                                     the model finds a deadlock, a liveness
+                                     violation or a failed assertion or
+                                     invariant
+===================================  ============================================
 
 A model fails the run when it finds an assertion or invariant violation, a
 liveness violation, a cover property that is never reached, or a deadlock, and
@@ -49,7 +54,8 @@ credit pools                own pool (limit 1) and VNA (limit 1)
 receive region at B         2 entries
 headers sent by A           3
 channel, each direction     2 flits
-errors in total             2, on any flit in either direction
+faults in total             1, corrupted or vanished, on any flit in
+                            either direction
 link resets                 1, of either end while it is ACTIVE
 ==========================  ==========================================
 
@@ -58,7 +64,13 @@ ends, its sequence number, whether it was the first flit after
 initialization, and the initialization epoch of its sender. A receiver
 accepts a sequenced flit only when it is the next one of the same chain, so a
 flit out of sequence or from before a reset fails as it would on the real
-CRC. A corrupted flit is delivered as a flit in error.
+CRC.
+
+A fault hits the flit at the head of a channel. A corrupted flit is delivered
+as a flit in error. A vanished flit (as when the PHY changes rate) is taken
+off the channel and the receiver never sees it. It can be of any kind and go
+in either direction. A vanished sequenced flit is found by the receiver only
+when the next sequenced flit fails the rolling CRC.
 
 The model checks the following.
 
@@ -68,7 +80,8 @@ The model checks the following.
 - The retry window never reaches the sequence space.
 - B's mesh stop takes every header once and in order. A header may be
   skipped only after a link reset.
-- An acknowledge never frees a flit that a running replay has still to send.
+- A replay reads only ring entries that still hold the flit sent at that
+  number.
 - From every reachable state, a state is reachable in which every header is
   delivered or lost, both ends are ACTIVE and in NORMAL, and A has nothing
   unacknowledged (a liveness property in Rumur's sense). Because the errors and
@@ -82,14 +95,13 @@ Cover                                       Case
 ==========================================  ==================================
 ``window full`` and ``window full at B``    acknowledges withheld until the
                                             retry window fills
-``lost RETRY_REQ repeated``                 an error on a RETRY_REQ, recovered
-                                            by the timeout
-``both ends in RETRY_WAIT``                 errors in both directions within
-                                            one round trip
 ``peer reset while a header is held``       a link reset while B holds
                                             undelivered headers
 ``replay while the region is full``         a replay toward B while B's region
                                             is full
+``vanished flit replayed on a stall``       a vanished flit recovered by the
+                                            stall replay, with all traffic
+                                            finished
 ``done after a reset``                      all traffic finished after a reset
 ==========================================  ==================================
 
@@ -98,6 +110,36 @@ previous request and any REPLAY_START answering it have left both channels.
 This is the specification's requirement that the timeout exceed the round
 trip. Setting ``TIMEOUT_AFTER_RTT`` to false lets the request repeat at any
 time in RETRY_WAIT (target ``early-timeout``).
+
+Both ends replay on a stalled acknowledge. The rule *acknowledge stall
+replay* may fire at an end that is ACTIVE, has unacknowledged flits and runs
+no replay (no REPLAY_START pending and no flit left to replay). It then acts
+exactly as a RETRY_REQ for the oldest unacknowledged number: REPLAY_START
+with ``S`` the oldest number and ``E`` the next new number, then the flits
+``S`` to ``E - 1``. The stall count is not modelled. The rule waits instead
+until nothing can move the end's acknowledge any more, which stands for a
+count that exceeds the round trip. That is the case when all of the
+following hold:
+
+- none of the end's own HDR flits is still in the channel,
+- no flit in the channel from the peer carries an acknowledge that would move
+  the window,
+- the peer, if ACTIVE, expects the oldest unacknowledged number or a number
+  outside the window.
+
+Setting ``STALL_REPLAY`` to false removes the rule (target
+``no-stall-replay``).
+
+The retry buffer is the block's ring of 256 entries, one per sequence number.
+An acknowledge moves the window at once, also during a replay, but the ring
+entry keeps the flit that was sent until a new flit is written at that
+number. No new flit is written while a replay runs, so a replay always reads
+the copy that was sent, even when the acknowledge has moved past it. The
+model frees an entry as soon as it lies neither in the window nor in the
+rest of a running replay, so that the kept copies add no states. A replayed
+flit that the receiver has already accepted is caught as in the block. The
+receiver sees a REPLAY_START whose ``S`` differs from its expected number,
+counts an error, enters RETRY_WAIT and asks for its expected number.
 
 The quiet period after a link reset is modelled as ending once the peer has
 received one of the reset end's INIT flits and every flit that the peer sent
@@ -110,6 +152,16 @@ What the message model leaves out
   present, and an HDR flit holds at most one header.
 - Headers from B to A, and grants from A to B.
 - A second link reset, and a reset of an end that is still in INIT.
+- A second fault of any kind. With two faults (two corrupted flits, or one
+  vanished and one corrupted) the model with the stall replay did not finish
+  within 300 seconds, at 30 million states and more. Cutting the headers to 2
+  did not help (21 million states at 200 seconds). Because of this, a lost
+  RETRY_REQ, errors in both directions within one round trip and a fault
+  during a recovery are not checked by the model. They are left to the
+  testbench cases ``retry_req_lost`` and ``errors_both_directions``.
+- A stall replay that fires while the end's own later HDR flits are still on
+  the link. The real count can expire then, when a flit goes out just before
+  it.
 - The error counters. An acknowledge or request outside the window is
   ignored but not counted.
 - NULL flits are sent only when the acknowledge has changed or the channel is
@@ -243,6 +295,21 @@ Retry timeout
   The requirement that ``RETRY_TIMEOUT`` exceed the round trip is kept, and
   the specification now gives the reason (see the third counterexample).
 
+Timing of the stall replay
+  The stall count restarts whenever the acknowledge moves, so the model lets
+  the replay fire only once no flit in flight and no state of the peer can
+  move the acknowledge (see the message model above). A replay that fires
+  while such an acknowledge is on its way only adds the race below.
+
+Fault budget
+  The model injects one fault, a corrupted or a vanished flit. With the stall
+  replay in place, any budget of two faults made the run too long.
+
+Acknowledged flits in the ring
+  An acknowledge moves the window during a replay, and the replay goes on
+  reading the kept copies. This is how the ring of the block behaves, and no
+  rule is added for it.
+
 Counterexamples
 ---------------
 
@@ -284,8 +351,7 @@ Flit in error while ending INIT
   RETRY_REQ for 0 follows and that the grants are replayed.
 
 Retry timeout shorter than the round trip
-  With the request allowed to repeat at any time (target ``early-timeout``),
-  the model stops with *acknowledge frees a flit still to be replayed*:
+  The request can repeat while the answer to the first one is on its way:
 
   1. A is in RETRY_WAIT and sends RETRY_REQ(0). B answers REPLAY_START(0, 0)
      and then sends a credit grant as flit 0.
@@ -293,12 +359,59 @@ Retry timeout shorter than the round trip
      again.
   3. A takes REPLAY_START, returns to NORMAL and accepts flit 0.
   4. B takes the second request and restarts a replay from 0. A's next flit
-     acknowledges 1 and frees flit 0, which B is about to replay.
+     acknowledges 1 while B still replays the kept copy of flit 0.
 
-  Testbench case ``retry_req_repeat_after_lost_replay_start``: with
-  RETRY_TIMEOUT just above the round trip, corrupt a REPLAY_START. Check that
-  the request repeats once, the replay completes, and ERR_PROTO stays 0.
-  Setting RETRY_TIMEOUT below the round trip is not supported.
+  A then sees REPLAY_START(0, 1) while it expects 1 and asks again. With the
+  ring's kept copies the model finds no fault in this case. With the request
+  allowed to repeat at any time (target ``early-timeout``) the run found no
+  error in 30.7 million states and did not finish within 300 seconds, so the
+  target fails with *did not finish* and no longer shows a reason for the
+  requirement. Testbench case ``retry_req_repeat_after_lost_replay_start``:
+  with RETRY_TIMEOUT just above the round trip, corrupt a REPLAY_START.
+  Check that the request repeats once, the replay completes, and ERR_PROTO
+  stays 0. Setting RETRY_TIMEOUT below the round trip is not supported.
+
+Vanished last flit
+  Without the stall replay (target ``no-stall-replay``), the liveness property
+  failed:
+
+  1. After a link reset of A, both ends initialize again and B grants a
+     credit. A sends its last header as HDR flit 0.
+  2. Flit 0 vanishes on the way to B. Only unsequenced flits from A follow,
+     so B never finds the loss and its expected number stays 0.
+  3. A holds flit 0 unacknowledged for good, and B never receives the
+     header.
+
+  Fix: the replay on a stalled acknowledge at both ends. Testbench case
+  ``vanished_last_flit``: drop the last HDR flit of a burst during a rate
+  change, once in each direction. Check that the sender replays after
+  RETRY_TIMEOUT clocks, ERR_REPLAY counts the replay, and the header is
+  delivered once.
+
+Stall replay racing a retry request
+  With an acknowledge that freed the ring entry at once, the model stopped
+  in the following trace. A copy of the model with the vanished flit as its
+  only fault and no link reset gives it:
+
+  1. B sends two credit returns as flits 0 and 1. Flit 0 vanishes.
+  2. Flit 1 fails the rolling CRC at A, and A sends RETRY_REQ(0).
+  3. B's acknowledge has not moved since flit 0, and its stall replay fires
+     before the request arrives. B sends REPLAY_START(0, 2) and flit 0.
+  4. A returns to NORMAL, accepts flit 0 and sends an HDR flit that
+     acknowledges 1.
+  5. B takes RETRY_REQ(0), which lies in its window, and restarts the replay
+     from 0. The acknowledge 1 then moves B's window past flit 0, which B
+     still has to replay.
+
+  The real count can expire in step 3 when flit 1 left less than a round
+  trip before it. The ring still holds flit 0, so B replays the copy that
+  was sent. A sees REPLAY_START(0, 2) while it expects 1, counts an error,
+  enters RETRY_WAIT and sends RETRY_REQ(1), and B replays from 1. The model
+  passes with the ring's kept copies (see the message model above).
+  Testbench case ``stall_replay_race_retry_req``: make one HDR flit vanish
+  and corrupt the next, with RETRY_TIMEOUT set so that the stall replay
+  fires before the RETRY_REQ arrives. Check that the receiver asks again
+  once, every header is delivered once, and ERR_PROTO stays 0.
 
 The pipeline model found no fault in the rules as amended. Its checks were
 seen to fail on deliberately broken copies (below). The following directed
@@ -346,8 +459,9 @@ Broken copy                             Result
 ======================================  =====================================
 no quiet period after a link reset      *header without a granted credit*
 errors in INIT dropped                  liveness property violated
-retry request repeated at any time      *acknowledge frees a flit still to
-                                        be replayed*
+ring entry freed by an acknowledge      *replay reads a freed ring entry*
+during a replay
+no replay on a stalled acknowledge      liveness property violated
 replayed flits not counted in ``T``     invariant *tokens cover the staging
                                         FIFO* failed
 credit return lost when a debit of      invariant *credit conservation*
@@ -362,31 +476,38 @@ run limit of 5 seconds                  *did not finish*, make exits
 Run results
 -----------
 
-The run below is ``make -C model`` on four threads, both models with the
-specification as amended. Every cover property was reached.
+Every run below used four threads pinned to three cores. The message model
+has the stall replay and one fault, corrupted or vanished. Every cover
+property of both models was reached. The times depend on the load of the
+machine. The same message model finished in 75 seconds in a run on a less
+loaded machine, so its margin to the 300-second limit is small.
 
-=================  ==========  ============  ===========  =========  ========
-Model              States      Rules fired   State size   Time       Result
-=================  ==========  ============  ===========  =========  ========
-``link_messages``  4,837,159   18,284,911    55 bytes     136 s      passed
-``tx_pipeline``    3,009,504   9,785,109     24 bytes     75 s       passed
-=================  ==========  ============  ===========  =========  ========
+=====================  ==========  ============  =========  ======================
+Run                    States      Rules fired   Time       Result
+=====================  ==========  ============  =========  ======================
+``run-link_messages``  7,993,589   29,176,189    215 s      passed
+``run-tx_pipeline``    3,009,504   9,785,109     65 s       passed
+``no-stall-replay``    932,787     3,460,225     23 s       liveness violated, as
+                                                            required
+``early-timeout``      30,720,000  39,149,387    300 s      no error found, did
+                       or more     or more                  not finish, make fails
+=====================  ==========  ============  =========  ======================
 
 The time includes the liveness proof that Rumur runs after the exploration,
 which takes about half of the message model's time. The verifiers print, for
 example::
 
   model: running link_messages (limit 300 s, 4 threads)
-  	cover "window full" hit 521534 times
-  	cover "lost RETRY_REQ repeated" hit 241985 times
-  	cover "peer reset while a header is held" hit 1135105 times
+  	cover "window full" hit 1078443 times
+  	cover "vanished flit replayed on a stall" hit 227251 times
+  	cover "done after a reset" hit 1117548 times
   	No error found.
-  	4837159 states, 18284911 rules fired in 136s.
+  	7993589 states, 29176189 rules fired in 215s.
   model: running tx_pipeline (limit 300 s, 4 threads)
   	cover "replayed header flit held for tokens" hit 45870 times
   	cover "credit return and debit of one pool in one clock" hit 660987 times
   	No error found.
-  	3009504 states, 9785109 rules fired in 75s.
+  	3009504 states, 9785109 rules fired in 65s.
 
 Larger pipeline models ran past or close to the five-minute limit and were
 cut down: with every class holding two headers, class 0 staged at any time

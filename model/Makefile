@@ -10,7 +10,7 @@ CC      := gcc
 CFLAGS  := -O2 -mcx16
 LDLIBS  := -lpthread
 
-.PHONY: all run clean early-timeout $(addprefix run-,$(MODELS))
+.PHONY: all run clean early-timeout no-stall-replay $(addprefix run-,$(MODELS))
 .SECONDARY:
 
 all: run
@@ -53,6 +53,25 @@ early-timeout: $(BUILD)/early_timeout
 	if [ $$rc -eq 0 ]; then echo "model: early timeout was not caught"; exit 1; fi; \
 	if [ $$rc -eq 124 ]; then echo "model: early timeout run did not finish"; exit 1; fi; \
 	echo "model: early timeout caught as expected"
+
+# Drop the replay on a stalled acknowledge, which must leave a vanished flit unrecovered.
+$(BUILD)/no_stall_replay.m: link_messages.m Makefile | $(BUILD)
+	sed -e 's/STALL_REPLAY: true;/STALL_REPLAY: false;/' \
+	    -e '/^cover "vanished flit replayed on a stall"/d' $< > $@
+	grep -q "STALL_REPLAY: false;" $@
+
+$(BUILD)/no_stall_replay.c: $(BUILD)/no_stall_replay.m
+	$(RUMUR) --output $@ $<
+
+no-stall-replay: $(BUILD)/no_stall_replay
+	@echo "model: running link_messages without the stall replay (must fail)"
+	@rc=0; timeout $(LIMIT) $< > $(BUILD)/no_stall_replay.log 2>&1 || rc=$$?; \
+	grep -E "Assertion failed|failed|violated|deadlock|not hit|states, " $(BUILD)/no_stall_replay.log | head -n 4; \
+	if [ $$rc -eq 124 ]; then echo "model: run without the stall replay did not finish"; exit 1; fi; \
+	if [ $$rc -eq 0 ]; then echo "model: vanished flit was not caught"; exit 1; fi; \
+	if ! grep -q -E "Assertion failed|invariant .* failed|liveness property .* violated|deadlock" \
+	    $(BUILD)/no_stall_replay.log; then echo "model: run failed without finding the fault"; exit 1; fi; \
+	echo "model: vanished flit caught as expected"
 
 clean:
 	rm -rf $(BUILD)

@@ -5,10 +5,12 @@ const
   WINDOW: 2;
   CHAN: 2;
   NHDR: 3;
-  MAXERR: 2;
+  MAXERR: 1;
+  MAXLOST: 1;
   MAXRESET: 1;
   REGION: 2;
   TIMEOUT_AFTER_RTT: true;
+  STALL_REPLAY: true;
 
 type
   Side: 0..1;
@@ -93,6 +95,7 @@ var
   picked: 0..NHDR;
   delivered: 0..NHDR;
   errors: 0..MAXERR;
+  lost: 0..MAXLOST;
   resets: 0..MAXRESET;
 
   -- drain of the flits sent toward a reset end before its peer saw the reset
@@ -101,9 +104,9 @@ var
   sentBefore: 0..CHAN;
 
   -- scenario marks for the cover properties
-  lostRequest: boolean;
   resetWhileHeld: boolean;
   replayIntoFullRegion: boolean;
+  stallReplayed: boolean;
 
 -- helpers
 
@@ -147,6 +150,33 @@ begin
     end;
   end;
   return false;
+end;
+
+-- Nothing in flight or at the peer can still move the acknowledge of end e.
+-- This stands for a stall count that exceeds the round trip.
+function ackStalled(e: Side): boolean;
+var a: Seq;
+begin
+  if kindInFlight(e, HDR) then
+    return false;
+  end;
+  for i: 0..CHAN-1 do
+    if i < ch[1-e].n then
+      if ch[1-e].q[i].kind != INITF then
+        a := ch[1-e].q[i].ack;
+        if a != node[e].oldest & inWindow(e, a) then
+          return false;
+        end;
+      end;
+    end;
+  end;
+  if node[1-e].st = SACTIVE then
+    a := node[1-e].expected;
+    if a != node[e].oldest & inWindow(e, a) then
+      return false;
+    end;
+  end;
+  return true;
 end;
 
 procedure push(e: Side; f: Flit);
@@ -211,27 +241,42 @@ begin
   node[e].rreqPending := true;
 end;
 
+-- ring entry still read by the window or a running replay
+function kept(e: Side; x: Seq): boolean;
+begin
+  if inRange(x, node[e].oldest, node[e].next) then
+    return true;
+  end;
+  if node[e].replaying then
+    return inRange(x, node[e].rptr, node[e].rend);
+  end;
+  return false;
+end;
+
+-- The ring keeps an acknowledged flit until a new flit is written at its
+-- number, and no new flit is written during a replay. Free an entry once
+-- nothing reads it, so that acknowledged copies add no states.
+procedure freeRing(e: Side);
+begin
+  for x: Seq do
+    if !kept(e, x) then
+      undefine node[e].rbuf[x];
+    end;
+  end;
+end;
+
 -- acknowledge in the transmit direction of end e
 procedure takeAck(e: Side; a: Seq);
 begin
   if inWindow(e, a) then
-    if node[e].replaying then
-      assert dist(node[e].oldest, a) <= dist(node[e].oldest, node[e].rptr)
-        "acknowledge frees a flit still to be replayed";
-    end;
-    while node[e].oldest != a do
-      undefine node[e].rbuf[node[e].oldest];
-      node[e].oldest := (node[e].oldest + 1) % NSEQ;
-    end;
+    node[e].oldest := a;
+    freeRing(e);
   end;
 end;
 
 procedure startReplay(e: Side; s: Seq);
 begin
-  while node[e].oldest != s do
-    undefine node[e].rbuf[node[e].oldest];
-    node[e].oldest := (node[e].oldest + 1) % NSEQ;
-  end;
+  node[e].oldest := s;
   node[e].rsPending := true;
   node[e].rsS := s;
   node[e].rsE := node[e].next;
@@ -243,6 +288,7 @@ begin
     undefine node[e].rptr;
     undefine node[e].rend;
   end;
+  freeRing(e);
   if e = 0 & node[1].regionN = REGION then
     replayIntoFullRegion := true;
   end;
@@ -437,13 +483,14 @@ startstate "link reset released"
   picked := 0;
   delivered := 0;
   errors := 0;
+  lost := 0;
   resets := 0;
   peerSaw := false;
   undefine drain;
   sentBefore := 0;
-  lostRequest := false;
   resetWhileHeld := false;
   replayIntoFullRegion := false;
+  stallReplayed := false;
 end;
 
 -- mesh stops
@@ -522,6 +569,8 @@ ruleset e: Side do
     & node[e].replaying & ch[e].n < CHAN
   ==>
   begin
+    assert !isundefined(node[e].rbuf[node[e].rptr].kind)
+      "replay reads a freed ring entry";
     push(e, node[e].rbuf[node[e].rptr]);
     node[e].rptr := (node[e].rptr + 1) % NSEQ;
     if node[e].rptr = node[e].rend then
@@ -529,6 +578,7 @@ ruleset e: Side do
       undefine node[e].rptr;
       undefine node[e].rend;
     end;
+    freeRing(e);
   end;
 
   ruleset p: Pool do
@@ -591,15 +641,21 @@ ruleset e: Side do
     ch[1-e].n > 0 & errors < MAXERR
   ==>
   begin
-    if ch[1-e].q[0].kind = RREQ then
-      lostRequest := true;
-    end;
     pop(1-e);
     errors := errors + 1;
     if !node[e].quiet & (node[e].st = SACTIVE | node[e].seen)
        & node[e].rmode = NORMAL then
       rxError(e);
     end;
+  end;
+
+  rule "flit vanishes"
+    ch[1-e].n > 0 & errors < MAXERR & lost < MAXLOST
+  ==>
+  begin
+    pop(1-e);
+    errors := errors + 1;
+    lost := lost + 1;
   end;
 
   rule "retry timeout"
@@ -611,6 +667,16 @@ ruleset e: Side do
   ==>
   begin
     node[e].rreqPending := true;
+  end;
+
+  -- replay from the oldest flit when the acknowledge stalls
+  rule "acknowledge stall replay"
+    STALL_REPLAY & node[e].st = SACTIVE & !node[e].rsPending
+    & !node[e].replaying & outstanding(e) > 0 & ackStalled(e)
+  ==>
+  begin
+    stallReplayed := true;
+    startReplay(e, node[e].oldest);
   end;
 
   rule "quiet period ends"
@@ -662,8 +728,7 @@ liveness "all headers delivered or lost and the link idle"
 
 cover "window full" outstanding(0) = WINDOW;
 cover "window full at B" outstanding(1) = WINDOW;
-cover "lost RETRY_REQ repeated" lostRequest & node[0].rmode = NORMAL & node[1].rmode = NORMAL & errors = MAXERR;
-cover "both ends in RETRY_WAIT" node[0].rmode = RWAIT & node[1].rmode = RWAIT;
 cover "peer reset while a header is held" resetWhileHeld & resets = 1;
 cover "replay while the region is full" replayIntoFullRegion;
+cover "vanished flit replayed on a stall" stallReplayed & lost = MAXLOST & issued = NHDR & picked = NHDR & node[1].regionN = 0 & outstanding(0) = 0 & node[0].rmode = NORMAL & node[1].rmode = NORMAL;
 cover "done after a reset" resets = 1 & issued = NHDR & picked = NHDR & node[1].regionN = 0 & node[0].st = SACTIVE & node[1].st = SACTIVE;
