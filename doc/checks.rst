@@ -3,8 +3,8 @@ Hobby-LL own checks
 
 The sign-off command judges timing, layout, function and equivalence, but some
 targets of the specification and of Hobby-LL clocking, reset and test lie
-outside it. The project's own checks cover them: the clock trees and, for
-G12, their mean arrival against the base's, the SLVT share, the scan chains in
+outside it. The project's own checks cover them: the clock trees and, for a
+G12 level, their mean arrival against the base grade's, the SLVT share, the scan chains in
 simulation, unknown control outputs after reset, the clock switch under
 traffic, the clock switch with the layout's delays, the pin orders, and the
 proof of the final netlist against the RTL. Two reports without limits count the hold
@@ -206,8 +206,9 @@ switch is shorter than the shorter high and low phase of the two link clocks.
 Hobby-LL clocking, reset and test, section Checks, sets the limit for this test
 at 40% of the fast period: 355.6 ps for the base and 320.0 ps for G12. The
 switch checks take the level's fast period from ``LINK_F_PERIOD_PS``, which
-make exports, and stop if it is missing or malformed. Flits lost while the clock changes are recovered by retry,
-so traffic must resume without loss. ``scripts/check_switch.py`` runs the
+make exports, and stop if it is missing or malformed. Flits lost while the
+clock changes are recovered by retry (Hobby-LL specification, section Clock
+switch), so traffic must resume without loss. ``scripts/check_switch.py`` runs the
 testbench ``tests/switch/hobby_ll_switch_tb.sv`` on the RTL in the four-state
 simulator and writes ``results.txt`` beside its log in
 ``build/checks/LEVEL/switch``.
@@ -372,59 +373,82 @@ Mean clock arrival of G12
 -------------------------
 
 The clock check prints the mean arrival of each tree over its register clock
-pins (``INFO link_mean_arrival/MODE/CORNER``). ``make check-arrivals
-LEVEL=hobby_ll_g12`` reads both levels' clock-check results and passes when
-the G12 link and mesh trees arrive within 10 ps of the base's in ``func_f``
-and ``func_r`` at SS and at FF, as Hobby-LL clocking, reset and test, section
-Mean clock arrival, requires. It writes both levels' figures to
-``build/checks/hobby_ll_g12/arrivals.txt``. ``make signoff`` runs it once both
-levels' clock checks are done. The fault case ``make check-arrivals-faults``
-moves G12's mesh arrivals 12 ps later in a copy of its results and expects
-the comparison to fail on the mesh tree.
+pins (``INFO link_mean_arrival/MODE/CORNER``). ``make check-arrivals`` at a
+G12 level reads its own clock-check results and those of the base grade's
+level of the same revision, and passes when the G12 link and mesh trees
+arrive within 10 ps of the base grade's in ``func_f`` and ``func_r`` at SS and
+at FF, as Hobby-LL clocking, reset and test, section Mean clock arrival,
+requires.
+
+=========================  ==============================
+G12 level                  Compared with
+=========================  ==============================
+``hobby_ll_g12_eco1``      ``hobby_ll_eco1`` (revision 3)
+``hobby_ll_g12``           ``hobby_ll`` (revision 1)
+=========================  ==============================
+
+The comparison writes both levels' figures to
+``build/checks/LEVEL/arrivals.txt``. ``make signoff`` runs it for
+``hobby_ll_g12_eco1`` once both revision 3 levels' clock checks are done. The
+fault case ``make check-arrivals-faults`` moves the G12 level's mesh arrivals
+12 ps later in a copy of its results and expects the comparison to fail on
+the mesh tree.
 
 Final netlist equivalence
 -------------------------
 
 ``make equiv-final`` proves the level's final netlist, with its trees, hold
-buffers, ECO cells and scan chains (``scan_en`` held low), against the RTL
+buffers and scan chains (``scan_en`` held low), against the RTL
 with the equivalence checker, and passes only when every compare point is
 proven and none rests on random simulation. The compare points are the
 block's outputs, the memories' pins and the register inputs that reach no
 other point; every other register is proven through the points that it
-reaches. ``tools/README.rst`` gives the settings and what the checker cannot
-do on this netlist. The fault case ``make equiv-final-faults`` turns the XOR
+reaches. Hobby-LL tools gives the settings and what the checker cannot do on
+this netlist. The fault case ``make equiv-final-faults`` turns the XOR
 gate one level behind ``u_rx_path.u_front.crc_target[3]`` into an XNOR in a
 copy of the netlist and expects the proof to fail.
 
-Checks of the ECO levels
-------------------------
+Checks of the revision 3 levels
+-------------------------------
 
-With ``LEVEL=hobby_ll_eco1`` or ``LEVEL=hobby_ll_g12_eco1``, every check above
-runs on the ECO's final layout at the level's periods, and the RTL checks read
-the level's patched copy in ``build/LEVEL/src/rtl``. The final netlist is
-proven against that copy. The ECO's start is the base's routed layout for
-``hobby_ll_eco1`` and G12's for ``hobby_ll_g12_eco1``. Two checks are added to
-``make checks``:
-
-- ``check-hold-classes`` counts the hold buffers by class on the start's and
-  the ECO's final layouts. The ECO's cones reach registers and the register
-  port's inputs, so every class other than ``functional`` and ``port input``
-  must equal the start's, and the total must change by exactly the hold
-  buffers that the ECO stage added and removed, as its log gives them. The
-  fault case adds three buffers to the scan class in a copy of the ECO's
-  counts. The comparison's column headed ``base`` holds the start's counts.
-- ``check-floorplan-final`` runs the floorplan and scan settings check on the
-  ECO's final layout against the start's floorplan. The fault case plants the
-  four faults of the placed layout's case in a copy of the final layout.
-
-``make LEVEL=hobby_ll_g12_eco1 check-arrivals`` compares the G12 ECO's mean
-link and mesh arrival with the base's, as for G12.
+``hobby_ll_eco1`` and ``hobby_ll_g12_eco1`` are revision 3 of the base grade
+and of G12. Every check above runs on the level's own final layout at its
+periods, and the RTL checks read the level's patched copy in
+``build/LEVEL/src/rtl``. The final netlist is proven against that copy. The
+levels are laid out by the same flow as revision 1, so ``make checks`` holds
+the same checks at every level.
 
 Outside ``make checks``, ``make bench-seeds`` and ``make bench-seeds-4state``
 run the level's bench at chosen seeds (``scripts/run_bench.py``): by default
 every run at seeds 1 to 8 and ``reset_cfg`` and ``reset_link`` also at 9 to 40
 in Verilator, and every run at seeds 1 to 4 in the four-state simulator, at
 the level's period. A run passes only with the bench's pass line, a zero exit
-and no error line. At an ECO level, ``make bench-revision1`` runs the patched
-bench's ``reset_cfg`` on the released RTL and fails unless both
-register-reset cases fail there.
+and no error line.
+
+At a revision 3 level, ``make bench-revision2`` (for example ``make
+LEVEL=hobby_ll_eco1 bench-revision2``) runs the revision 3 bench on revision
+2, a copy of ``rtl/`` with ECO 1's patch alone, at the level's period and
+seed 1 in Verilator. It runs ``rate``, ``crc``, ``peer_init``, ``reset_cfg``
+and ``window``, prints their first error lines, and fails unless each run
+fails there with the result below.
+
+=============  ============================================  ======================================
+Run            Result that must appear                       Fault of revision 2
+=============  ============================================  ======================================
+``rate``       cases ``lost_header`` and ``lossy_traffic``   a sequenced flit lost during a rate
+               failed                                        change, with no sequenced flit after
+                                                             it, is never replayed
+``crc``        a retry request repeated less than            RETRY_REQ repeats before
+               RETRY_TIMEOUT after the last (case            RETRY_TIMEOUT has run from its slot
+               ``request_slot_wait``)
+``peer_init``  the same (case ``request_after_init``)        extra RETRY_REQ flits when the block
+                                                             becomes ACTIVE
+``reset_cfg``  ``cfg_ack`` high when ``rst_cfg_n`` asserts   ``cfg_ack`` stays high until the next
+               at power-up and in a read                     ``clk_cfg`` edge after ``rst_cfg_n``
+                                                             asserts
+``window``     no replay of the stalled window               the same as ``rate``
+=============  ============================================  ======================================
+
+The hold-buffer comparison by class and the floorplan check of the final
+layout against the start belong to ECO 1's stage, and so does ``make
+bench-revision1``. They run at commit bb3b490 (Hobby-LL ECO 1).

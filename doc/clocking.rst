@@ -254,8 +254,9 @@ Resets and synchronizers
 ------------------------
 
 The three resets are active low, asserted asynchronously and released through a
-two-flop synchronizer in each domain that they reach. While ``test_mode`` is
-high, each synchronizer passes its input straight through, so the tester
+two-flop synchronizer in each domain that they reach. The asynchronous
+assertion of a reset reaches only flops that it clears. While ``test_mode`` is
+high, each synchronizer passes its inputs straight through, so the tester
 controls reset. Every scanned flop has a synchronous reset, because no ASAP7
 scan flop has an asynchronous one. A domain's clock must therefore run while its
 reset is asserted.
@@ -269,17 +270,30 @@ Synchronizer                         Input, asserted while         Clock        
                                                                                            of the register block
 ``u_cfg_rst_sync``                   ``rst_cfg_n``                 ``clk_cfg``             the rest of the register block: access handshake,
                                                                                            counter copies and clears, read data
-``u_queue_lnk_rst_sync``             either link or mesh reset     link (switched)         link side of every two-clock queue, staged
-                                                                                           transmit headers, staging FIFO, repacking buffer
-``u_queue_mesh_rst_sync``            either link or mesh reset     ``clk_mesh``            mesh side of every two-clock queue
+``u_queue_lnk_rst_sync``             ``rst_lnk_n`` (clear),        link (switched)         link side of every two-clock queue, staged
+                                     ``rst_mesh_n`` (sampled)                              transmit headers, staging FIFO, repacking buffer
+``u_queue_mesh_rst_sync``            ``rst_mesh_n`` (clear),       ``clk_mesh``            mesh side of every two-clock queue
+                                     ``rst_lnk_n`` (sampled)
 ``u_both_lnk_rst_sync``              both link and register reset  link (switched)         link shadows of CREDIT_LIMIT and RETRY_TIMEOUT
 ``u_both_cfg_rst_sync``              both link and register reset  ``clk_cfg``             rate-select flop, shadow request and hold
-                                                                                           registers; in revision 2 also CREDIT_LIMIT,
-                                                                                           RETRY_TIMEOUT and the pending transfer
+                                                                                           registers, CREDIT_LIMIT, RETRY_TIMEOUT and the
+                                                                                           pending transfer
 ===================================  ============================  ======================  ==================================================
 
+A two-clock queue is in reset while either of its domains is. Each side takes
+the other domain's reset through two flops of its own clock, so that logic of a
+domain that is not being reset changes only at edges of its own clock.
+``u_queue_lnk_rst_sync`` and ``u_queue_mesh_rst_sync`` are cleared
+asynchronously by their own domain's reset and sample the other domain's raw
+reset as data. The side of a domain that is not being reset therefore enters
+reset at the second edge of its own clock after the assertion, and the mesh
+ports' valid and ready outputs fall at an edge of ``clk_mesh`` after
+``rst_lnk_n`` alone.
+
 In revision 1 (release 1.2 and G12) ``u_cfg_rst_sync`` also resets CREDIT_LIMIT,
-RETRY_TIMEOUT and the pending transfer (Hobby-LL integration, section Revisions).
+RETRY_TIMEOUT and the pending transfer, and ``u_both_cfg_rst_sync`` does not
+(Hobby-LL integration, section Revisions). In revisions 1 and 2 both queue
+synchronizers are cleared asynchronously by either reset.
 
 The switch's enable flops are reset directly while both ``rst_lnk_n`` and
 ``rst_cfg_n`` are asserted, so the switch passes ``clk_lnk_f`` from the start of

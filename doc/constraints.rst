@@ -110,6 +110,10 @@ one Gray-coded pointer or handshake word within one capture cycle of each other,
 and the synchronizers deal with metastability. The resets are bounded at two
 mesh periods because a raw reset also holds the port valids and readies low
 through logic, and a reset is always held for many cycles.
+The path from ``rst_cfg_n`` to ``cfg_ack`` gets 4000 ps. ``cfg_ack`` falls
+without a clock edge when the register reset asserts, and the bound gives this
+path the same 2000 ps inside the block as every other reset path, on top of the
+port's output delay of 2000 ps.
 
 Note that ``test_mode`` and ``scan_en`` are held by case analysis in every mode,
 so they carry neither a port delay nor a bound. In ``shift`` the resets are

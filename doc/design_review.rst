@@ -340,3 +340,51 @@ findings are against the plan as it then stood.
      - The plan names the three faults (``eco1_limit_register_reset``, ``eco1_retry_timeout_reset``, ``eco1_urgent_return_held``), and the register-reset runs write RETRY_TIMEOUT to 100 before the reset and 200 or 180 in the cases, other than its reset value of 128.
      - the G12 ECO level's ``faults`` check
      - closed: in run 18 each of the three faults, planted in the G12 ECO's own copy, failed its bench at 800 ps, in both sign-off runs
+
+Faults of revisions 1 and 2
+---------------------------
+
+Each finding below is a fault that revisions 1 and 2 keep and revision 3
+mends, or the sign-off setting that let one of them pass, with the run or
+check that covers it. The rules of revision 3 are in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 16 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M1
+     - The PHY changes rate as a burst ends, and the last sequenced flit is lost in the switch's gap. Only unsequenced flits follow it, so no later flit fails the rolling CRC and the receiver never asks for it. The sender holds the flit unacknowledged for good, its header is never delivered, and the link deadlocks.
+     - high
+     - While ACTIVE, not replaying and holding unacknowledged flits, the transmitter counts the link clocks in which its acknowledge does not move. At ``RETRY_TIMEOUT`` it replays from the oldest unacknowledged flit as if a RETRY_REQ for it had arrived, and ERR_REPLAY counts the replay (Hobby-LL specification, section Replay).
+     - ``rate`` (``lost_header``, ``lossy_traffic``) and ``window``, the message model's vanished flit, and ``make -C model no-stall-replay``, which must find the deadlock without the rule
+     - covered by revision 3 (run 20). The message model passes with the stall replay at a fault budget of one (Hobby-LL protocol models)
+   * - M2
+     - A link reset alone cleared the mesh side of the two-clock queues through an asynchronous reset that reached mesh-domain flops at any phase of ``clk_mesh`` without resetting them, and a mesh reset alone did the same on the link side. A pool count, a grant count or a data flit could then be split between two decisions, giving data corrupt under a good CRC, a queue overrun or lost lines, and the mesh ports' outputs fell without a mesh clock edge after ``rst_lnk_n`` alone.
+     - high
+     - Each queue side takes the other domain's reset through two flops of its own clock (``u_queue_lnk_rst_sync``, ``u_queue_mesh_rst_sync``), so it enters reset at the second edge of its own clock, and the mesh ports' outputs fall at an edge of ``clk_mesh``.
+     - the sign-off ``crossings`` check with the entries of M5, on the placed layouts of revision 3 and revision 1
+     - covered by revision 3 (run 20)
+   * - M3
+     - RETRY_REQ repeats too early. A slot that carried no control flit still held a RETRY_REQ payload, so extra RETRY_REQ flits left when the block became ACTIVE. The repeat timer started when a request was raised, not when it took its slot, so a request that waited for a slot repeated less than ``RETRY_TIMEOUT`` after it left, which can restart a replay within the round trip.
+     - medium
+     - A slot that is not used carries a NULL payload. The repeat timer holds while a raised request waits and restarts when the packer takes the RETRY_REQ into a slot, so two RETRY_REQ flits of one RETRY_WAIT leave at least ``RETRY_TIMEOUT`` apart (Hobby-LL specification, section Receiver rules).
+     - ``crc`` (``request_slot_wait``), ``peer_init`` (``request_after_init``), and the peer's check of the interval between RETRY_REQ flits in every run
+     - covered by revision 3 (run 20)
+   * - M4
+     - ``rst_cfg_n`` asserts while ``cfg_ack`` is high, in mid-access or at power-up with the acknowledge flop unknown. ``cfg_ack`` stays high until the next ``clk_cfg`` edge, so the register master sees an acknowledge from a block in reset.
+     - low
+     - ``cfg_ack`` is the acknowledge flop gated with the register domain's synchronized reset, so it is low in the time step in which ``rst_cfg_n`` asserts. The constraints bound ``rst_cfg_n`` to ``cfg_ack`` at 4000 ps, 2000 ps in the block on top of the port's output delay.
+     - ``reset_cfg`` (``rst_cfg_n`` asserted in a read and at power-up), and the check that ``cfg_ack`` falls in the same time step at every register reset of every run
+     - covered by revision 3 (run 20)
+   * - M5
+     - The crossing entry of scheme ``other`` took all three resets to every flop, so the asynchronous paths of M2 from ``rst_lnk_n`` into ``u_mesh_rx`` and ``u_mesh_tx`` passed the ``crossings`` check as reset crossings.
+     - medium
+     - One entry per reset, listing only the flops that the reset clears: ``u_tx_path.*`` and ``u_rx_path.*`` for the link reset, ``u_mesh_rx.*``, ``u_mesh_tx.*`` and the mesh-side poison counters and handshakes of ``u_regs`` for the mesh reset, and the register domain's flops and clock-gate enables of ``u_regs`` for the register reset.
+     - the sign-off ``crossings`` check on the placed layouts of revision 3, where it must pass, and of revision 1, where it must fail on 1,728 crossings from ``rst_lnk_n`` into ``u_mesh_rx`` and ``u_mesh_tx`` in each functional mode. On revision 1 the link reset's entry takes the link-domain flops that the mesh reset also reached, so only the ``rst_lnk_n`` half is reported.
+     - covered by revision 3 (run 20)

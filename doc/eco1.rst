@@ -4,10 +4,18 @@ Hobby-LL ECO 1
 ECO 1 makes revision 2 of the base grade. It changes how the credit limits and
 the retry timeout behave through a register reset alone, and it is made on the
 routed layout of release 1.2, level ``hobby_ll``, without placing or routing
-the block again. The result is signed off as a third level,
-``hobby_ll_eco1``, beside the base and G12, which stay as released. The same
-change makes revision 2 of G12 on G12's routed layout, as a fourth level
-(section ECO 1 on G12).
+the block again. The result is the level ``hobby_ll_eco1`` of releases 1.3
+and 1.4. The same change makes revision 2 of G12 on G12's routed layout, the
+level ``hobby_ll_g12_eco1`` of release 1.4 (section ECO 1 on G12).
+
+The ECO stage, its scripts and patches, its frozen tables and its bounds run
+at commit bb3b490 (release 1.4), whose ``make signoff`` rebuilds both
+revision 1 levels and makes both revision 2 levels from them. Every command
+in this document is given for that commit. From release 1.5 the two level
+names hold revision 3, which is laid out afresh, not by ECO, from a copy of
+``rtl/`` with this ECO's patch and the patch of revision 3 applied (Hobby-LL
+ECO 1 patches). Revision 3 keeps the change of revision 2 and has neither a
+frozen table nor the bounds below.
 
 The fault
 ---------
@@ -41,8 +49,8 @@ error counters still clear after a register reset alone.
 No flop is added or removed. The clock trees, the scan chains and the
 clock-domain crossings stay as they are. The change is the patch
 ``eco/rtl.patch``, which ``make`` applies to a copy of ``rtl/``. The released
-RTL, testbench, constraints and flow scripts are not edited, so ``make`` still
-rebuilds the databases of release 1.2 byte for byte.
+RTL, testbench, constraints and flow scripts are not edited, so ``make`` at
+commit bb3b490 still rebuilds the databases of release 1.2 byte for byte.
 
 Cones that change
 -----------------

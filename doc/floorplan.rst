@@ -13,16 +13,16 @@ transmit output stage that reads them.
 Outline
 -------
 
-The core is sized from the netlist as it leaves synthesis. The starting
-utilization is the standard-cell area of that netlist plus the area of the 13
-macros, over the core area, and it must be 52%. Taps, endcaps and the growth
-from scan flops, lockup latches and repair buffers are not counted, because
-they come later.
+The core was sized from the netlist of the first RTL as it left synthesis.
+The starting utilization is the standard-cell area of the netlist plus the
+area of the 13 macros, over the core area, and the target is 52%. Taps,
+endcaps and the growth from scan flops, lockup latches and repair buffers are
+not counted, because they come later.
 
-The floorplan stage takes the core area as that sum over 0.52, makes the core
-twice as wide as it is tall, and snaps the height to whole rows of 0.27 um and
-the width to whole sites of 0.054 um. The die adds a margin of 2.16 um (eight
-rows) on every side, so the core corner lies on both the row and the site grid.
+The core area is that sum over 0.52, with the core twice as wide as it is
+tall, the height snapped to whole rows of 0.27 um and the width to whole sites
+of 0.054 um. The die adds a margin of 2.16 um (eight rows) on every side, so
+the core corner lies on both the row and the site grid.
 
 ==========================================  ====================
 Figure (``STAGE_DEPTH`` = 6, run 12)        Value
@@ -35,9 +35,15 @@ Die                                         200.394 x 102.600 um
 Die area, goal at most 21,300 um2           20,560 um2
 ==========================================  ====================
 
-The floorplan follows the netlist, so it resizes itself as the RTL changes. The
-macros, the port band and the mesh strip keep their places, and the link logic
-takes the area that is left.
+Every level and revision shares this outline, because the abstract and the
+pin positions are common to all of them. ``flow/settings.tcl`` therefore
+holds the core at 3,631 sites by 364 rows (``core_sites``, ``core_rows``).
+The floorplan stage still prints the size that the 52% target alone would
+give, and then takes the fixed core. Revision 3 has a little more cell area
+than revision 1, and its netlist starts at 52.07% in this core, within the
+half point that the floorplan check allows. Sized from its own cell area, the
+core would have been five sites (0.27 um) wider, and every north pin would
+have moved.
 
 Regions
 -------
@@ -291,8 +297,8 @@ Hand-off views
 --------------
 
 ``make views`` builds the views that a parent level needs from the final
-layout into ``build/LEVEL/views``, where ``LEVEL`` is ``hobby_ll`` or
-``hobby_ll_g12``.
+layout into ``build/LEVEL/views``, where ``LEVEL`` names any of the four
+levels.
 
 ========================================  ==============================================
 File                                      Contents
@@ -330,10 +336,10 @@ whose test enable is held at 1, while their SDC files keep ``scan_en`` at 1.
 Run ``make handoff`` once the layout signs off and before you commit it. It
 brings the views and the switch results up to date and copies the files that
 integration reads into ``handoff/``: the abstract, the Liberty and SDC files,
-the two pin tables and ``switch_results.txt``. For G12 it copies only the
-Liberty and SDC files and the switch results, the last as
-``hobby_ll_g12_switch_results.txt``, and stops unless the abstract and the pin
-tables that G12 built equal the committed ones. The netlist and the
+the two pin tables and ``switch_results.txt``. At every other level it copies
+only the Liberty and SDC files and the switch results, the last as
+``LEVEL_switch_results.txt``, and stops unless the abstract and the pin tables
+that the level built equal the committed ones. The netlist and the
 parasitics stay in the build folder. The first line of every copied file
 names the make target that wrote it, and the copy stops on a file without
 that line. Every sign-off run compares each of its files in ``handoff/`` with
@@ -351,8 +357,8 @@ Checks
 and placed DEF files and the flow settings. It prints each check and fails on
 any miss:
 
-- the starting utilization within 0.5% of 52%, and signal routing within M1 to
-  M7 with M7 on top,
+- the starting utilization within 0.5 points of 52%, and signal routing within
+  M1 to M7 with M7 on top,
 - 13 macros, all in R0, five columns of one receive and one transmit bank, the
   receive banks on the south edge, 8 um channels, the columns from about 25 to
   107 um, the retry SRAMs 19 um east of the last column, under the port band,
@@ -374,12 +380,19 @@ check-clock-trees``, which Hobby-LL own checks describes.
 Speed grade G12
 ---------------
 
-Grade G12 is built with ``make LEVEL=hobby_ll_g12`` into
-``build/hobby_ll_g12``, and every build path in this document has its twin
-there. The level is a drop-in for the base. It starts from the base's
-synthesized netlist, which make copies from ``build/hobby_ll`` and does not
-synthesize again, so the RTL, ``STAGE_DEPTH``, the netlist and the starting
-utilization of 52.00% are the base's. The floorplan stages then give it the
+Each G12 level is a drop-in for the base grade's level of the same revision,
+and every build path in this document has its twin in its build folder.
+
+======================  =====================  ==================================
+G12 level               Revision               Netlist copied from
+======================  =====================  ==================================
+``hobby_ll_g12_eco1``   3                      ``build/hobby_ll_eco1``
+``hobby_ll_g12``        1                      ``build/hobby_ll``
+======================  =====================  ==================================
+
+A G12 level does not synthesize again, so the RTL, ``STAGE_DEPTH``, the
+netlist and the starting utilization are those of its base grade's level:
+52.07% for revision 3 and 52.00% for revision 1. The floorplan stages then give it the
 base's outline, pins with their layers and positions, macro placement and M7
 straps, and the scan stages build the base's scan architecture. A netlist
 synthesized at 800 ps would be allowed only if its cell area, in the base's
@@ -387,18 +400,20 @@ outline, kept the starting utilization within the half point of the floorplan
 check. About 2% more cell area already gives 52.6%. ``make check-floorplan
 LEVEL=hobby_ll_g12`` holds the G12 layout to the same checks as the base's.
 
-``make signoff`` synthesizes the base first and then builds and judges both
-levels side by side, each with ``make signoff-level``, and both run the
-sign-off command with ``--release``. G12 reads the base's netlist without
-checking the base's synthesis again, so that the two levels never share a
-build step. ``make ci`` adds G12's function checks
-(``function-g12``) and its early sign-off run on its own placed DEF
-(``early-g12``).
+``make signoff`` synthesizes ``hobby_ll_eco1`` first and then builds and
+judges the two revision 3 levels side by side, each with ``make
+signoff-level``, and both run the sign-off command with ``--release``.
+``hobby_ll_g12_eco1`` reads that netlist without checking its synthesis
+again, so that the two levels never share a build step. ``make ci`` adds
+G12's function checks (``function-g12-eco1``) and its early sign-off run on
+its own placed DEF (``early-g12-eco1``). The revision 1 levels are built by
+the ``make signoff`` of commit bb3b490.
 
 Only what follows synthesis may differ. ``flow/settings.tcl`` and
 ``flow/settings_backend.tcl`` read ``flow/levels/LEVEL.tcl`` last, and that
 file may change the threshold assignment, the placement and repair margins,
-the tree settings and the M5 and M6 straps. The base's file changes nothing.
+the tree settings and the M5 and M6 straps. The base's file changes nothing,
+and each revision 3 level reads its grade's file as it is.
 
 =============================================  ===========  ===============================
 Setting                                        Base         G12

@@ -25,24 +25,29 @@ takes one grade for all four copies.
 Revisions
 ---------
 
-Revision 2 is a functional ECO, ECO 1, made on a grade's routed layout. It
-keeps that grade's clock, outline, pins and abstract, and its cell is also
-named ``hobby_ll``. It changes only what a register reset alone does to
-CREDIT_LIMIT, RETRY_TIMEOUT and a write not yet sent to the link (Hobby-LL
-interface, section Registers), and the value of ID. Both grades have a
-revision 2 level, made by the same change: ``hobby_ll_eco1`` on the base's
-routed layout and ``hobby_ll_g12_eco1`` on G12's, each as released in 1.2 and
-rebuilt unchanged since. The revision 1 levels stay built, as the ECOs' starts
-and as released parts.
+Every revision keeps its grade's clock, outline, pins and abstract, and its
+cell is named ``hobby_ll``. Revision 3 is the part described by the
+specification. Its levels, ``hobby_ll_eco1`` for the base grade and
+``hobby_ll_g12_eco1`` for G12, are laid out with the same flow and settings
+as revision 1 of their grade from a patched copy of the RTL. Revision 2 was
+made under the same level names by a functional ECO, ECO 1, on the routed
+layouts of revision 1 (Hobby-LL ECO 1).
 
-=====================  =====  ===================================  ========  ==========
-Level                  Grade  Built as                             Revision  ID
-=====================  =====  ===================================  ========  ==========
-``hobby_ll``           base   release 1.2 layout                   1         0x484C4C01
-``hobby_ll_g12``       G12    release 1.2 layout                   1         0x484C4C01
-``hobby_ll_eco1``      base   ECO 1 on the base's layout           2         0x484C4C02
-``hobby_ll_g12_eco1``  G12    ECO 1 on G12's layout                2         0x484C4C02
-=====================  =====  ===================================  ========  ==========
+=====================  =====  ========  ==========  ========================================  ===========
+Level                  Grade  Revision  ID          Built as                                  Releases
+=====================  =====  ========  ==========  ========================================  ===========
+``hobby_ll``           base   1         0x484C4C01  own layout of ``rtl/``                    1.0 to 1.4
+``hobby_ll_g12``       G12    1         0x484C4C01  own layout of the base's netlist          1.1 to 1.4
+``hobby_ll_eco1``      base   2         0x484C4C02  ECO 1 on the layout of ``hobby_ll``       1.3, 1.4
+``hobby_ll_g12_eco1``  G12    2         0x484C4C02  ECO 1 on the layout of ``hobby_ll_g12``   1.4
+``hobby_ll_eco1``      base   3         0x484C4C03  own layout of the patched RTL             1.5
+``hobby_ll_g12_eco1``  G12    3         0x484C4C03  own layout of the base grade's revision   1.5
+                                                    3 netlist
+=====================  =====  ========  ==========  ========================================  ===========
+
+Release 1.5 builds only its two revision 3 levels. The revision 1 and
+revision 2 levels are built by the ``make signoff`` of commit bb3b490
+(release 1.4), and their views are taken from that commit.
 
 The hand-off level is the level whose views a release gives you to build
 with. Each release names it for each grade:
@@ -55,26 +60,58 @@ Release  Base grade           G12                    Revision of the hand-off pa
 1.2      ``hobby_ll``         ``hobby_ll_g12``       1
 1.3      ``hobby_ll_eco1``    ``hobby_ll_g12``       2 for the base, 1 for G12
 1.4      ``hobby_ll_eco1``    ``hobby_ll_g12_eco1``  2
+1.5      ``hobby_ll_eco1``    ``hobby_ll_g12_eco1``  3
 =======  ===================  =====================  ===============================
 
-Release 1.4 signed off all four levels, and its row gives the hand-off levels
-it hands you. Every release from 1.4 also builds both revision 1 levels, whose
-views stay in ``handoff/`` under their own names, so a revision 1 part can
-still be built from a later release.
+The README gives the sign-off status of each release. Note that a level name
+does not tell the revision, because ``hobby_ll_eco1`` and
+``hobby_ll_g12_eco1`` are revision 2 in releases 1.3 and 1.4 and revision 3
+from release 1.5.
 
-Your driver tells the revisions apart by reading ID, never by the release. On
-revision 2 a register reset alone leaves the limits and the timeout as you
-wrote them, and needs no action.
+Faults of earlier revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every part whose ID reads 0x484C4C01 is revision 1, whatever release and grade
-it was built from, and needs the rule below. Its registers read their reset
-values after a register reset alone, while the link keeps the values written
-before, and a write that was in flight may have been dropped. Keep your own
-copy of every CREDIT_LIMIT and RETRY_TIMEOUT value that you write. As soon as
-the register domain leaves a register reset alone, write all of them again,
-RETRY_TIMEOUT first. Write the VN0 and VN1 pools before VNA when you lower
-them below 4 to give VNA more than 12. In general, write every limit that lies
-below its reset value before any that lies above it.
+Your driver tells the revisions apart by reading ID, never by the release or
+the level name. Revision 1 and revision 2 parts keep the faults below, which
+revision 3 removes. Only a revision 3 part is free of all of them.
+
+===  ==================================================================  ==========  ==========  ==========
+No.  Fault                                                               Revision 1  Revision 2  Revision 3
+===  ==================================================================  ==========  ==========  ==========
+1    A sequenced flit lost while the PHY changes rate is never           yes         yes         no
+     recovered when no sequenced flit follows it. The flit and its
+     data are held for good, and the link deadlocks.
+2    A link or mesh reset alone reaches the other domain's flops         yes         yes         no
+     asynchronously through the queue flush without resetting them.
+     Data can be delivered corrupt under a good CRC, a queue can
+     overrun, and lines can be lost. After ``rst_lnk_n`` alone the
+     mesh ports' valid and ready outputs fall without a mesh clock
+     edge.
+3    RETRY_REQ repeats too early. Extra RETRY_REQ flits leave when the   yes         yes         no
+     block becomes ACTIVE, and the repeat timer runs from the raise
+     of a request, not from its slot.
+4    ``cfg_ack`` stays high until the next ``clk_cfg`` edge after        yes         yes         no
+     ``rst_cfg_n`` asserts.
+5    A register reset alone returns CREDIT_LIMIT and RETRY_TIMEOUT to    yes         no          no
+     their reset values while the link keeps the values written
+     before, and may drop a write in flight.
+===  ==================================================================  ==========  ==========  ==========
+
+Hobby-LL gives no driver rule for faults 1 to 4. On a revision 3 part the stalled
+acknowledge of fault 1 starts a replay after ``RETRY_TIMEOUT`` link clocks,
+counted in ERR_REPLAY (Hobby-LL specification, section Replay).
+
+On revisions 2 and 3 a register reset alone leaves the limits and the timeout
+as you wrote them, and needs no action. Every part whose ID reads 0x484C4C01
+is revision 1, whatever release and grade it was built from, and needs the
+rule below for fault 5. Its registers read their reset values after a
+register reset alone, while the link keeps the values written before, and a
+write that was in flight may have been dropped. Keep your own copy of every
+CREDIT_LIMIT and RETRY_TIMEOUT value that you write. As soon as the register
+domain leaves a register reset alone, write all of them again, RETRY_TIMEOUT
+first. Write the VN0 and VN1 pools before VNA when you lower them below 4 to
+give VNA more than 12. In general, write every limit that lies below its
+reset value before any that lies above it.
 
 Every write sends all of these registers to the link together, and those not
 yet written still hold their reset values, 4 + 4 + 12 = 20 for each class.
@@ -92,36 +129,39 @@ in ERR_PROTO, and those credits stay lost until the link next initializes.
 Hand-off views
 --------------
 
-Every view of a grade is built by ``make views`` from that grade's final
+Every view of a level is built by ``make views`` from that level's final
 layout. ``make handoff`` brings the views and the switch results up to date,
 checks that the first line of each file names the make target that wrote it,
-and copies the files that differ by release into ``handoff/``. The sign-off
-run of each grade compares each committed file with a fresh build. The
-abstract and the pin tables are common to both grades, and the G12 build must
-rebuild them equal to the committed ones.
+and copies the files that differ by level into ``handoff/``. The sign-off
+run of each level compares each committed file with a fresh build. The
+abstract and the pin tables are common to every level and revision, and each
+level must rebuild them equal to the committed ones.
 
-===============  ====================================================  =================================================
-View             Base                                                  G12
-===============  ====================================================  =================================================
-abstract         ``handoff/hobby_ll.lef``                              the same file
-timing models    ``handoff/hobby_ll_MODE_CORNER.lib``                  ``handoff/hobby_ll_g12_MODE_CORNER.lib``
-constraints      ``handoff/hobby_ll_MODE_CORNER.sdc``                  ``handoff/hobby_ll_g12_MODE_CORNER.sdc``
-pin tables       ``handoff/pins_phy.txt``, ``handoff/pins_mesh.txt``   the same files
-switch results   ``handoff/switch_results.txt``                        ``handoff/hobby_ll_g12_switch_results.txt``
-merged layout    ``build/hobby_ll/final.gds``                          ``build/hobby_ll_g12/final.gds``
-netlist          ``build/hobby_ll/views/hobby_ll.v``                   ``build/hobby_ll_g12/views/hobby_ll.v``
-parasitics       ``build/hobby_ll/views/hobby_ll_CORNER.spef``         ``build/hobby_ll_g12/views/hobby_ll_CORNER.spef``
-===============  ====================================================  =================================================
+The views of release 1.5, revision 3 of each grade:
+
+===============  ==========================================================  ===============================================================
+View             Base grade, ``hobby_ll_eco1``                               G12, ``hobby_ll_g12_eco1``
+===============  ==========================================================  ===============================================================
+abstract         ``handoff/hobby_ll.lef``                                    the same file
+timing models    ``handoff/hobby_ll_eco1_MODE_CORNER.lib``                   ``handoff/hobby_ll_g12_eco1_MODE_CORNER.lib``
+constraints      ``handoff/hobby_ll_eco1_MODE_CORNER.sdc``                   ``handoff/hobby_ll_g12_eco1_MODE_CORNER.sdc``
+pin tables       ``handoff/pins_phy.txt``, ``handoff/pins_mesh.txt``         the same files
+switch results   ``handoff/hobby_ll_eco1_switch_results.txt``                ``handoff/hobby_ll_g12_eco1_switch_results.txt``
+merged layout    ``build/hobby_ll_eco1/final.gds``                           ``build/hobby_ll_g12_eco1/final.gds``
+netlist          ``build/hobby_ll_eco1/views/hobby_ll.v``                    ``build/hobby_ll_g12_eco1/views/hobby_ll.v``
+parasitics       ``build/hobby_ll_eco1/views/hobby_ll_CORNER.spef``          ``build/hobby_ll_g12_eco1/views/hobby_ll_CORNER.spef``
+===============  ==========================================================  ===============================================================
 
 ``MODE`` is ``func_f``, ``func_r`` or ``shift`` and ``CORNER`` is ``SS`` or
-``FF``, so each grade has six timing models and six constraint files. The
-revision 2 levels' views follow the same pattern under their own names:
-``handoff/hobby_ll_eco1_MODE_CORNER.lib`` and ``.sdc`` and
-``handoff/hobby_ll_eco1_switch_results.txt`` for the base grade,
-``handoff/hobby_ll_g12_eco1_MODE_CORNER.lib`` and ``.sdc`` and
-``handoff/hobby_ll_g12_eco1_switch_results.txt`` for G12, with the merged
-layout, netlist and parasitics in ``build/hobby_ll_eco1`` and
-``build/hobby_ll_g12_eco1``. They share the abstract and the pin tables.
+``FF``, so each level has six timing models and six constraint files. The
+revision 1 files follow the same pattern under their own level names:
+``handoff/hobby_ll_MODE_CORNER.lib`` and ``.sdc`` with
+``handoff/switch_results.txt`` for the base grade, and
+``handoff/hobby_ll_g12_MODE_CORNER.lib`` and ``.sdc`` with
+``handoff/hobby_ll_g12_switch_results.txt`` for G12. They are release 1.4's,
+and only the ``make signoff`` of commit bb3b490 rebuilds them. The views of a
+revision 2 part are the ``hobby_ll_eco1_*`` and ``hobby_ll_g12_eco1_*`` files
+of that commit.
 
 ====================  ==================================================
 View                  Contents
@@ -283,14 +323,16 @@ files of the hand-off give, or the port budgets do not hold. The Liberty models 
      - none
 
 The latest sinks come from the project's own clock-tree check on each grade's
-layout with the sign-off command's parasitics, run 12 in runs/ for the base
-and run 13 for G12. In ``shift`` the three base trees end within 19 ps of each
-other at SS.
+revision 1 layout with the sign-off command's parasitics, run 12 in runs/ for
+the base and run 13 for G12. In ``shift`` the three base trees end within
+19 ps of each other at SS. The revision 3 levels are laid out afresh with the
+same tree settings, and the clock paths in the timing models of the level that
+you build with are the ones to match.
 
 The mean arrivals of the block's link and mesh trees are given below. Those
-of G12 are held within 10 ps of the base's at SS and at FF (Hobby-LL clocking,
-reset and test, section Mean clock arrival), so trees balanced to the base
-serve either grade.
+of a G12 level are held within 10 ps of the base grade's level of the same
+revision at SS and at FF (Hobby-LL clocking, reset and test, section Mean
+clock arrival), so trees balanced to the base grade serve either grade.
 
 =================================  =================  =================
 Tree, mode                         Base, SS / FF      G12, SS / FF
@@ -301,8 +343,8 @@ link, ``func_r``                   255.7 / 156.6      261.3 / 160.0
 mesh, ``func_f`` and ``func_r``    240.9 / 147.3      244.3 / 149.6
 =================================  =================  =================
 
-The figures come from the project's own clock check on the final layouts with
-the sign-off command's parasitics (run 13 in runs/). The register tree of G12
+The figures come from the project's own clock check on the revision 1 final
+layouts with the sign-off command's parasitics (run 13 in runs/). The register tree of G12
 arrives later than the base's, by 23.4 ps at SS (251.4 against 228.0 ps) and
 11.9 ps at FF. No rule holds it to the base, because the register port's
 budgets are 2.0 ns of a 5.0 ns period, but a register network balanced to the
@@ -337,17 +379,30 @@ Reset alone       Clocks that must run                       Shortest assertion
 
 The link and mesh resets both reach the two-clock queues, whose sides run on
 the link clock and on ``clk_mesh``, so 5.4 ns, a little over four periods of
-``clk_lnk_r``, covers either rate. What each reset alone does to the messages in flight, and
-when each port accepts its first transfer, is given in Hobby-LL interface,
-section Resets.
+``clk_lnk_r``, covers either rate. What each reset alone does to the messages
+in flight, and when each port accepts its first transfer, is given in
+Hobby-LL interface, section Resets.
+
+On revision 3 the side of a two-clock queue whose domain is not being reset
+takes the other domain's reset through two flops of its own clock. After
+``rst_lnk_n`` alone, the mesh ports' valid and ready outputs therefore fall at
+an edge of ``clk_mesh``, within two mesh clocks of the assertion. On
+revisions 1 and 2 they fall without a clock edge (fault 2 of section Revisions).
+
+On revision 3 ``cfg_ack`` falls as soon as ``rst_cfg_n`` asserts, through a
+path without a clock edge. The constraints bound that path to 2000 ps inside
+the block, on top of the port's 2000 ps output delay, 4000 ps from
+``rst_cfg_n`` to ``cfg_ack`` in all. On revisions 1 and 2 ``cfg_ack`` stays high
+until the next ``clk_cfg`` edge (fault 4), so your register master must not
+take an acknowledge seen while it asserts ``rst_cfg_n``.
 
 At power-on, assert all three resets together, with every clock running, for
 at least 20 ns. The rate-select flop, the clock switch, the CREDIT_LIMIT and
 RETRY_TIMEOUT registers and the link's shadows of them are reset only while
 ``rst_lnk_n`` and ``rst_cfg_n`` are both asserted, and that brings the block up
 on ``clk_lnk_f`` with the reset credit limits. After power-on, you can assert
-any reset alone. A reset alone never changes the rate, and on revision 2 it
-never changes the credit limits or RETRY_TIMEOUT either. On revision 1 a
+any reset alone. A reset alone never changes the rate, and on revisions 2 and
+3 it never changes the credit limits or RETRY_TIMEOUT either. On revision 1 a
 register reset alone resets those registers but not the shadows, and section
 Revisions gives what you must then do. A link reset at one end is a peer reset
 at the other, with the loss given under known limits below.
@@ -371,7 +426,7 @@ link up as follows at both of its ends:
 6. Release ``rst_lnk_n`` and ``rst_mesh_n``, in either order.
 7. Read STATUS until bit 0 (link ACTIVE) is set.
 
-The sequence is the same for both revisions. Because every register and
+The sequence is the same for every revision. Because every register and
 shadow starts from its reset value and no credit is granted while the link is
 in reset, the order of the writes in steps 3 and 4 does not matter here.
 
@@ -393,8 +448,14 @@ To change the rate of a running link:
    ``clk_lnk_f``, while the PHY changes the lane rate.
 3. Read STATUS (0x02) until bit 3 shows the new rate. The switch follows CTRL a
    few link clocks after the write.
-4. Read ERR_CRC and ERR_RETRY if you need the count of flits that were lost
-   while the clock changed. They are replayed, and the link stays ACTIVE.
+4. Read ERR_CRC, ERR_RETRY and ERR_REPLAY if you need the count of flits
+   that were lost while the clock changed. They are replayed, and the link
+   stays ACTIVE.
+
+A flit lost at the change that another sequenced flit follows is asked for by
+the receiver with a RETRY_REQ. One that no sequenced flit follows is replayed
+once the acknowledge has stalled for ``RETRY_TIMEOUT`` link clocks, on
+revision 3 only (fault 1 of section Revisions).
 
 If you write CTRL again during a change, the last write wins.
 
@@ -431,7 +492,8 @@ power of one copy                            116.5 mW              113.2 mW     
 
 The power figures assume 2.5 mW for each retry SRAM and 1.5 mW for each
 register file, plus the logic at the activity of the testbench's workload run.
-The link logic of G12 switches faster, so a G12 copy draws more, and its own
+They are the figures of the revision 1 layouts. Revision 3 is laid out with
+the same grid. The link logic of G12 switches faster, so a G12 copy draws more, and its own
 M5 and M6 straps, if any, are described in Hobby-LL floorplan, section Speed
 grade G12. Budget your grid for the grade that you pick.
 
@@ -462,6 +524,6 @@ A peer reset drops up to four flits that the transmitter had picked but not yet
 sent, with their headers, and counts them in ERR_LOST together with its
 unacknowledged flits.
 
-Both grades are signed off with the release bars. G12 stayed open until the
-testbench's ``credits`` run was renewed, because the earlier run's scenario
+The README gives the sign-off status of each level. G12 stayed open in
+release 1.1 until the testbench's ``credits`` run was renewed, because the earlier run's scenario
 depended on the phase of the clocks (Hobby-LL design review, finding G5).

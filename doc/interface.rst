@@ -55,7 +55,8 @@ side never idles. ``phy_tx_valid`` and ``phy_tx_flit`` come straight from flops.
 
 Both directions are timed to the link clock that the switch selects. While the
 rate changes, the switch holds its output low for a few clocks, and flits lost
-in that gap are recovered by retry.
+in that gap are recovered by retry (Hobby-LL specification, section Clock
+switch).
 
 Mesh transmit port
 ------------------
@@ -115,11 +116,14 @@ Name                       Direction  Width  Clock         Meaning
 ``mesh_rx_data_ready``     in         1      ``clk_mesh``  you can take a beat
 =========================  =========  =====  ============  ======================================================
 
-In each mesh clock the block presents at most one header. It chooses a class
-that has a header in the receive header queue and whose ready bit was high at
-the previous rising edge, rotating over the classes. A header transfers on an
-edge at which ``mesh_rx_hdr_valid`` is high and ``mesh_rx_hdr_ready`` is high
-for the class of the presented header.
+In each mesh clock the block presents at most one header, rotating over the
+classes. It chooses the header in the clock before it presents it, among the
+classes that have a header in the receive header queue and whose ready bit was
+high at the rising edge that starts that clock. That is the edge before the one
+at which the header is first presented, so a header can be presented for one
+clock after its class's ready bit falls, and is not taken then. A header
+transfers on an edge at which ``mesh_rx_hdr_valid`` is high and
+``mesh_rx_hdr_ready`` is high for the class of the presented header.
 
 If the ready bit of the presented class is low, the header is not taken, and in
 the next clock the block may present a header of another class, or none. Note
@@ -197,7 +201,8 @@ ignored on write.
 =========  ===============  ======  ============  =====================================================
 Address    Name             Access  Reset value   Contents
 =========  ===============  ======  ============  =====================================================
-0x00       ID               RO      0x484C4C02    block identifier, revision 2
+0x00       ID               RO      0x484C4C03    block identifier, revision 3 (0x484C4C02 on
+                                                  revision 2, 0x484C4C01 on revision 1)
 0x01       CTRL             RW      0             bit 0: rate select, 0 for ``clk_lnk_f``, 1 for
                                                   ``clk_lnk_r``
 0x02       STATUS           RO      0             bit 0: link ACTIVE; bit 1: receiver in RETRY_WAIT;
@@ -205,7 +210,8 @@ Address    Name             Access  Reset value   Contents
 0x03       RETRY_TIMEOUT    RW      128           bits 9:0, link clocks
 0x08       ERR_CRC          RC      0             flits received in error
 0x09       ERR_RETRY        RC      0             RETRY_REQ flits sent
-0x0A       ERR_REPLAY       RC      0             replays started
+0x0A       ERR_REPLAY       RC      0             replays started, by a RETRY_REQ or by a stalled
+                                                  acknowledge
 0x0B       ERR_LOST         RC      0             unacknowledged flits lost at initialization
 0x0C       ERR_POISON       RC      0             poisoned lines delivered on the receive mesh port
 0x0D       ERR_PROTO        RC      0             acknowledges, retry requests or grants out of range
@@ -253,7 +259,10 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a synchronizer in
-its own domain. The logic behind a port leaves reset two or three clocks of its
+its own domain. Logic of a domain that is not being reset sees the other
+domain's reset through two flops of its own clock, so the side of a two-clock
+queue in that domain enters reset at the second edge of its clock after the
+assertion. The logic behind a port leaves reset two or three clocks of its
 domain after the reset input rises. A two-clock queue is in reset while either
 of its domains is.
 
@@ -262,10 +271,15 @@ Reset asserted                     Logic in reset                               
 =================================  =====================================================  ==============================================
 ``rst_lnk_n`` alone                link domain, both sides of every two-clock queue,      mesh domain state, registers, shadows,
                                    the link-side staging FIFO, staged transmit            rate-select flop
-                                   headers and repacking buffer
+                                   headers and repacking buffer. The mesh side of
+                                   the queues enters reset at the second mesh clock
+                                   edge after the assertion.
 ``rst_mesh_n`` alone               mesh domain, both sides of every two-clock queue,      link state, sequence numbers, retry buffer,
                                    the link-side staging FIFO, staged transmit            transmit credits, registers
-                                   headers and repacking buffer
+                                   headers and repacking buffer. The link side of the
+                                   queues, the staging FIFO, the staged headers and
+                                   the repacking buffer enter reset at the second
+                                   link clock edge after the assertion.
 ``rst_cfg_n`` alone                register domain but for the registers kept, and        CTRL, RETRY_TIMEOUT, CREDIT_LIMIT, a pending
                                    every error counter is cleared                         transfer, shadows, the link and its traffic
 ``rst_lnk_n`` and ``rst_cfg_n``    as for each alone, and also the rate-select flop       mesh domain state
@@ -322,8 +336,12 @@ are granted again from the free entries. The same happens in this block when
 its peer resets. It then keeps and delivers every header and line that its
 queues hold, and grants only what is free.
 
-Every port holds its valid and ready outputs low while the logic behind it is in
-reset, and accepts a transfer in the first clock after.
+Every port holds its valid and ready outputs low and accepts no transfer while
+the logic behind it is in reset, and accepts a transfer in the first clock after.
+A port whose own domain is being reset drops these outputs as soon as its reset
+is asserted, without waiting for a clock edge. A port whose own domain is not
+being reset (the mesh ports after ``rst_lnk_n`` alone) drops them at an edge of
+its own clock, within two of its clocks of the assertion.
 
 .. list-table::
    :header-rows: 1
@@ -333,24 +351,24 @@ reset, and accepts a transfer in the first clock after.
      - Held low while
      - First access after the reset
    * - ``phy_tx_valid``
-     - the link domain is in reset
+     - the link domain is in reset, from the assertion of ``rst_lnk_n``
      - an INIT flit leaves in the first link clock after
    * - ``phy_rx_valid`` (input)
      - the link domain is in reset, and flits are ignored
-     - a flit in the first link clock after is checked
+     - flits are ignored for ``RETRY_TIMEOUT`` link clocks after the link domain leaves reset (Hobby-LL specification, section Link initialization)
    * - ``mesh_tx_hdr_ready``, ``mesh_tx_data_ready``
-     - the mesh domain or the queues are in reset
+     - the mesh domain or the queues are in reset, from the assertion of ``rst_mesh_n``, or from an edge of ``clk_mesh`` within two mesh clocks of the assertion of ``rst_lnk_n`` alone
      - a header or beat presented in the first clock in which its ready is high transfers
    * - ``mesh_rx_hdr_valid``, ``mesh_rx_data_valid``
-     - the mesh domain or the queues are in reset
+     - the mesh domain or the queues are in reset, from the assertion of ``rst_mesh_n``, or from an edge of ``clk_mesh`` within two mesh clocks of the assertion of ``rst_lnk_n`` alone
      - a header or beat can transfer in the first clock in which it is presented
    * - ``cfg_ack``
-     - the register domain is in reset
+     - the register domain is in reset, from the time step in which ``rst_cfg_n`` asserts, also at power-up when the acknowledge flop starts unknown
      - a ``cfg_req`` raised in the first clock after is served
 
 Because the queues are in reset while either domain is, the mesh ports stay
-quiet during a link reset alone, until the queue reset has been released in the
-mesh domain.
+quiet during a link reset alone, from the second mesh clock edge after the
+assertion until the queue reset has been released in the mesh domain.
 
 Requests that meet
 ------------------
@@ -372,7 +390,7 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - a grant that would raise a pool above the transmitter's own limit
      - The grant is clipped to the limit and counted in ERR_PROTO.
    * - a RETRY_REQ or an acknowledge due while new flits wait
-     - Both come ahead of new flits. The RETRY_REQ is sent in the next free header-flit slot of the output.
+     - Both come ahead of new flits. The RETRY_REQ is sent in the next free header-flit slot of the output once the block is ACTIVE.
    * - a CREDIT_LIMIT or RETRY_TIMEOUT write acknowledged just before a register reset alone
      - The write reaches the link, and the register keeps the written value. On revision 1 the write is dropped unless its transfer had started.
    * - a register write during a rate change

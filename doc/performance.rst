@@ -50,7 +50,8 @@ data region holds 16 lines, so a burst of one class holds ``C`` = 16 lines, and
 a burst that mixes DRS and NCB holds 32.
 
 While the burst runs, the link drains one line per ``p`` mesh clocks (3.56 in
-``func_f`` and 5.33 in ``func_r`` for one class) after a start delay ``d``, which
+``func_f`` and 5.33 in ``func_r`` for one class, 3.11 and 4.67 for DRS and NCB
+mixed) after a start delay ``d``, which
 is the time for the first line to cross to the link side, be picked, and for the
 freed entry to cross back. The mesh stop adds one line per two mesh clocks, so a
 burst of ``N`` lines fits while
@@ -65,16 +66,15 @@ The start delay is estimated from the synchronizers and pipeline stages at about
 =====================================  ==========  =================  =================
 Burst                                  ``C``       ``func_f``         ``func_r``
 =====================================  ==========  =================  =================
-one class, link stalled                14          14 lines           14 lines
-one class, link draining               14          about 25 lines     about 18 lines
-DRS and NCB mixed, link stalled        28          28 lines           28 lines
-DRS and NCB mixed, link draining       28          about 68 lines     about 44 lines
+one class, link stalled                16          16 lines           16 lines
+one class, link draining               16          about 29 lines     about 21 lines
+DRS and NCB mixed, link stalled        32          32 lines           32 lines
+DRS and NCB mixed, link draining       32          about 80 lines     about 51 lines
 =====================================  ==========  =================  =================
 
-Note that with the link stalled, a burst of 16 lines at the full port rate
-needs both data classes, because one class alone stops at 14. At the reset
-credit limits one class has 16 credits (its own VN pool of 4 and VNA's 12), so
-a burst of up to 16 lines needs no credit return from the peer.
+With the link stalled, one class alone takes a burst of 16 lines at the full
+port rate. At the reset credit limits one class has 16 credits (its own VN pool
+of 4 and VNA's 12), so such a burst needs no credit return from the peer.
 
 Receive burst
 -------------
@@ -121,7 +121,9 @@ The specification requires at most eight link clocks from a flit on the receive
 pins to the first transmitted flit that acknowledges it, with no other transmit
 traffic. The pipeline is budgeted at three link clocks in the receive path up to
 the new expected sequence number, and three in the transmit path from there to
-the pins.
+the pins. Counted in link clock edges, as ``ack_latency_clk`` is (section
+Measured figures), the path from the capture in stage 1 to the load of the
+output register in stage 6 takes five.
 
 ===========================================================  ===========
 Stage                                                        Link clock
@@ -161,9 +163,11 @@ Figure                 Run          What is counted                             
 ``mesh_rx_line_clk``   burst        mesh clocks per line delivered on the receive       at most 2.0   2.00
                                     mesh port, over a burst of at least 16 lines
                                     from full queues
-``ack_latency_clk``    ack          largest number of link clocks from a flit on the    at most 8     5
-                                    receive pins to the first transmitted flit that
-                                    acknowledges it, with no other transmit traffic
+``ack_latency_clk``    ack          largest number of link clock edges from the edge    at most 8     5
+                                    that captures a flit from the receive pins to the
+                                    edge that loads the first flit that acknowledges
+                                    it onto the transmit pins, with no other transmit
+                                    traffic
 =====================  ===========  ==================================================  ============  ==========
 
 A payload flit is an HDR flit that carries at least one header, or a data

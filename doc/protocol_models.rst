@@ -382,11 +382,11 @@ Vanished last flit
   3. A holds flit 0 unacknowledged for good, and B never receives the
      header.
 
-  Fix: the replay on a stalled acknowledge at both ends. Testbench case
-  ``vanished_last_flit``: drop the last HDR flit of a burst during a rate
-  change, once in each direction. Check that the sender replays after
-  RETRY_TIMEOUT clocks, ERR_REPLAY counts the replay, and the header is
-  delivered once.
+  Fix: the replay on a stalled acknowledge at both ends. Testbench cases
+  ``lost_header`` and ``lossy_traffic`` of the ``rate`` run lose every flit
+  sent while the PHY changes rate, the first with one header as the only
+  flit and the link idle afterwards, the second under traffic both ways.
+  Each checks that every message is delivered.
 
 Stall replay racing a retry request
   With an acknowledge that freed the ring entry at once, the model stopped
@@ -408,10 +408,8 @@ Stall replay racing a retry request
   was sent. A sees REPLAY_START(0, 2) while it expects 1, counts an error,
   enters RETRY_WAIT and sends RETRY_REQ(1), and B replays from 1. The model
   passes with the ring's kept copies (see the message model above).
-  Testbench case ``stall_replay_race_retry_req``: make one HDR flit vanish
-  and corrupt the next, with RETRY_TIMEOUT set so that the stall replay
-  fires before the RETRY_REQ arrives. Check that the receiver asks again
-  once, every header is delivered once, and ERR_PROTO stays 0.
+  No testbench case makes this race yet. The bench's lossy rate changes can
+  reach it, but none checks that it occurred.
 
 The pipeline model found no fault in the rules as amended. Its checks were
 seen to fail on deliberately broken copies (below). The following directed

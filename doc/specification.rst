@@ -100,8 +100,9 @@ Bits       Field     Meaning
 A line takes three data flits, in order. The first carries line bits 170 to
 0, the second bits 341 to 171, and the third bits 511 to 342 in chunk bits
 169 to 0, with chunk bit 170 sent as 0. The poison bit of every data flit of
-a line is equal. A line is poisoned at the receiver if any of its flits has
-the bit set.
+a line is equal, except that a mesh reset sets it on the remaining flits of a
+line already started on the link. A line is poisoned at the receiver if any of
+its flits has the bit set.
 
 Header flit (bit 175 = 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -207,7 +208,9 @@ data flits then follow in slot order.
 When data flits are still owed for an earlier data header, the next flit is a
 data flit, except that an HDR flit is inserted ahead of it when the previous
 flit was a data flit and either an eligible header without a line or an
-urgent credit return is waiting. A credit return of a VN0 or VN1 pool is
+urgent credit return is waiting. After a replay, new flits resume after five
+link clocks of NULL flits, or of control flits that are due, even while data
+flits of a message are owed. A credit return of a VN0 or VN1 pool is
 urgent when the peer holds no granted credit of that pool and none of VNA, and
 a VNA return is urgent when the peer holds no VNA credit and no credit of at
 least one VN pool, because only then can the peer be stopped. Other credit
@@ -226,10 +229,11 @@ fill. In each link clock, when a flit with ``h`` headers leaves the output
 register, ``T`` becomes ``max(T - 1, 0) + h``. A flit with ``h`` headers may
 leave only when ``max(T - 1, 0) + h`` is at most 8. This holds for new flits
 and for replayed HDR flits alike. While a replayed HDR flit waits for room,
-NULL flits are sent in its place. The room test of the pick is this test
-applied to the flit being built, so ``T`` must already count every flit that
-leaves before it. The FIFO writes out one header before it takes those of an
-arriving flit, as the formula assumes.
+NULL flits are sent in its place, and it leaves at most one link clock after it
+fits. The room test of the pick is this test applied to the flit being built,
+so ``T`` must already count every flit that leaves before it. The FIFO writes
+out one header before it takes those of an arriving flit, as the formula
+assumes.
 
 The receiver still guards the FIFO. A header flit whose headers do not fit is
 dropped and treated as a flit in error, so it is replayed later.
@@ -259,7 +263,25 @@ REPLAY_START with ``S`` and ``E`` (its next sequence number), then sends the
 flits ``S`` to ``E - 1`` from the retry buffer on consecutive clocks where the
 staging tokens allow, and then resumes new flits. A RETRY_REQ that arrives
 during a replay restarts it from its own ``S``. A RETRY_REQ outside the
-window is ignored and counted as a protocol error.
+window is ignored and counted as a protocol error. A RETRY_REQ that falls due
+during a replay is sent between two replayed flits.
+
+The transmitter also replays when its acknowledge stalls. While it is ACTIVE,
+is not replaying and holds unacknowledged sequenced flits, it counts the link
+clocks in which its acknowledge does not move. The count restarts at zero when
+an acknowledge moves the window or a RETRY_REQ inside the window is taken, and
+it stays at zero while a replay runs and while every sent flit is
+acknowledged. When the count reaches ``RETRY_TIMEOUT``, the transmitter
+replays from its oldest unacknowledged flit as if a RETRY_REQ carrying that
+number had arrived. It sends REPLAY_START with ``S`` set to the oldest
+unacknowledged number and ``E`` to its next new number, then the flits ``S``
+to ``E - 1``. ERR_REPLAY counts these replays with the others.
+
+This recovers a lost sequenced flit that no later sequenced flit follows,
+because the receiver detects a lost flit only when the next sequenced flit
+fails the rolling CRC. A replay started by the stall is always safe. A
+receiver whose expected number differs from ``S`` treats the REPLAY_START as
+an error, enters RETRY_WAIT and asks for its expected number.
 
 Receiver rules
 --------------
@@ -281,16 +303,23 @@ In NORMAL:
   error.
 - a flit that fails its CRC, has a reserved type, brings a data flit that no
   header announced, or brings headers that do not fit the staging FIFO, is an
-  error. The receiver counts it, drops it, enters RETRY_WAIT and sends a
+  error. The receiver counts it, drops it, enters RETRY_WAIT and raises a
   RETRY_REQ with the expected number.
 
 In RETRY_WAIT, sequenced flits are dropped unchecked. Unsequenced flits are
 used as in NORMAL. A flit that fails its CRC is counted and dropped, and no
-request is sent for it. A REPLAY_START whose ``S`` equals the expected number
-returns the receiver to NORMAL, and one with another ``S`` is ignored. If none
-arrives within ``RETRY_TIMEOUT`` link clocks of the last RETRY_REQ (register
-RETRY_TIMEOUT, reset value 128), the RETRY_REQ is sent again, because a
-request can itself be lost to an error.
+request is raised for it. A REPLAY_START whose ``S`` equals the expected number
+returns the receiver to NORMAL, and one with another ``S`` is ignored.
+
+Entering RETRY_WAIT raises one request. Its RETRY_REQ leaves in the first free
+header-flit slot of the output once the block is ACTIVE, and waits while the
+block is in INIT. A repeat timer restarts when the packer takes the RETRY_REQ
+into a slot, and holds while a raised request waits for its slot. If the
+receiver is still in RETRY_WAIT when the timer reaches ``RETRY_TIMEOUT`` link
+clocks (register RETRY_TIMEOUT, reset value 128), the request is raised again,
+because a request can itself be lost to an error. Two RETRY_REQ flits of one
+RETRY_WAIT therefore leave the transmit pins at least ``RETRY_TIMEOUT`` link
+clocks apart, plus the few clocks from the timer's expiry to the slot.
 
 A repeated request restarts the peer's replay, so ``RETRY_TIMEOUT`` must be
 longer than the round trip from a RETRY_REQ leaving to its REPLAY_START
@@ -298,8 +327,8 @@ arriving. With a shorter timeout the peer restarts a replay whose flits the
 receiver has already taken, and the acknowledges of those flits free
 retry-buffer entries that the restarted replay still has to send.
 
-A RETRY_REQ and any acknowledge have priority over new flits: the request is
-sent in the next free header-flit slot of the output, ahead of new traffic.
+A RETRY_REQ and any acknowledge have priority over new flits, so a raised
+request goes out ahead of new traffic.
 
 Link initialization
 -------------------
@@ -321,7 +350,10 @@ otherwise end INIT at this end while the peer never learns of the reset.
 
 While ``seen`` is set in INIT, a flit in error puts the receiver in
 RETRY_WAIT as in ACTIVE, because the peer may already be ACTIVE and the lost
-flit may be sequenced. The RETRY_REQ is sent once the block is ACTIVE.
+flit may be sequenced. The request waits in INIT with its repeat timer held,
+and its RETRY_REQ leaves in the first free slot once the block is ACTIVE. No
+other RETRY_REQ leaves at that moment, because a slot that carries no control
+flit never holds a RETRY_REQ payload.
 
 An ACTIVE block that receives a good INIT flit with ``seen`` clear takes it
 as a reset of the peer. It then:
@@ -331,7 +363,8 @@ as a reset of the peer. It then:
   their headers and counted in ERR_LOST too, because their credits belong to
   the peer's previous initialization,
 - sets its transmit sequence number, its receive expected number and both
-  seeds to their initial values, and its transmit credits to zero,
+  seeds to their initial values and its transmit credits to zero, and leaves
+  RETRY_WAIT,
 - sets every grant that it had made to the peer to zero, since the peer lost
   its credit counters,
 - finishes a line that it was receiving as a poisoned line, and abandons a
@@ -376,8 +409,13 @@ Reset of one domain
 
 There are three resets, ``rst_lnk_n``, ``rst_mesh_n`` and ``rst_cfg_n``, each
 asserted asynchronously and released through a synchronizer in its own
-domain. A reset of one domain removes whole messages and never splits a header
-from its line.
+domain. Logic of a domain that is not being reset sees the other domain's
+reset through two flops of its own clock. After ``rst_mesh_n`` alone, the link
+side of the two-clock queues, the link-side staging FIFO, the staged transmit
+headers and the repacking buffer are flushed at the second link clock edge
+after the assertion. After ``rst_lnk_n`` alone, the mesh side of the queues is
+flushed at the second mesh clock edge. A reset of one domain removes whole
+messages and never splits a header from its line.
 
 Link reset (``rst_lnk_n`` alone)
   The link domain restarts with INIT flits, and every unacknowledged flit is
@@ -423,13 +461,20 @@ of a receive header region, and the live RETRY_TIMEOUT goes back to 128.
 Hobby-LL integration, section Revisions, gives the rule for revision 1 parts.
 
 Every port holds its valid and ready outputs low while the logic behind it is
-in reset. They fall as soon as the reset is asserted, without waiting for a
-clock edge, and a transfer takes place only at a clock edge where valid and
-ready are both high. A line is never split at a mesh data port: a line whose
-first beat has transferred is completed by its second beat before any other
-beat, and on the transmit port the second beat of a line whose first beat was
-taken before a link reset is accepted and discarded with the owed lines. A two-clock queue's logic is in reset while either of its domains
-is.
+in reset, and no port accepts a transfer then. A port whose own domain is being
+reset drops these outputs as soon as its reset is asserted, without waiting for
+a clock edge. A port whose own domain is not being reset (the mesh ports after
+``rst_lnk_n`` alone) drops them at an edge of its own clock, within two of its
+clocks of the assertion. A transfer takes place only at a clock edge where
+valid and ready are both high. A two-clock queue's logic is in reset while
+either of its domains is.
+
+A line is never split at a mesh data port. A line whose first beat has
+transferred is completed by its second beat before any other beat. On the
+receive port that second beat is the line's own, and the line is poisoned only
+if its data flits were. On the transmit port the second beat of a line whose
+first beat was taken before a link reset is accepted and discarded with the
+owed lines.
 
 Clock switch
 ------------
@@ -438,9 +483,16 @@ Clock switch
 from the rate-select flop through a synchronizer in each link clock. The switch
 stops the old clock on a low phase before it starts the new one on a low
 phase, so no pulse at its output is shorter than the shorter of the two
-clocks' high and low phases. Flits lost while the clock changes are recovered
-by retry. Both ends of a link change rate together, under the PHY's control,
-and the block has no notion of the peer's rate.
+clocks' high and low phases. Both ends of a link change rate together, under
+the PHY's control, and the block has no notion of the peer's rate.
+
+Flits lost while the clock changes are recovered by retry. A lost sequenced
+flit that another sequenced flit follows makes that flit fail the rolling CRC,
+and the receiver asks for it with a RETRY_REQ. A lost sequenced flit that no
+other follows leaves the peer's acknowledge stalled, and the transmitter
+replays it after ``RETRY_TIMEOUT`` link clocks (section Replay). Both ends lose
+flits at a rate change, so both must replay on a stalled acknowledge, and so
+must a model that stands in for the peer in a testbench.
 
 Speed grades
 ------------
@@ -476,9 +528,13 @@ Revision 2 of each grade, ``hobby_ll_eco1`` for the base and
 ``hobby_ll_g12_eco1`` for G12, is a functional ECO on that grade's routed
 layout. It changes only what a register reset alone does to the credit
 limits, RETRY_TIMEOUT and a pending write (section Reset of one domain), and
-the value of ID. This specification describes revision 2. The levels
-``hobby_ll`` and ``hobby_ll_g12`` are revision 1, in every release that
-builds them, and their ID reads 0x484C4C01.
+the value of ID, which reads 0x484C4C02. Revision 3 adds the replay on a
+stalled acknowledge (section Replay), the RETRY_REQ timing of section Receiver
+rules, the cross-domain reset timing of section Reset of one domain and the
+``cfg_ack`` reset rule of section Registers, and its ID reads 0x484C4C03. This
+specification describes revision 3. The levels ``hobby_ll`` and
+``hobby_ll_g12`` are revision 1, in every release that builds them, and their
+ID reads 0x484C4C01.
 
 Registers
 ---------
@@ -487,20 +543,24 @@ The register port is a four-phase handshake on ``clk_cfg``. You raise
 ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable. The block
 raises ``cfg_ack`` after the access, with ``cfg_rdata`` valid on a read, and
 holds it until you drop ``cfg_req``. It then drops ``cfg_ack``, and you may
-start the next access in the clock after that. Addresses are word addresses.
+start the next access in the clock after that. ``cfg_ack`` is low in the same
+time step in which ``rst_cfg_n`` asserts, because it is gated with the register
+domain's synchronized reset, which asserts asynchronously. This also holds at
+power-up, when the acknowledge flop starts unknown. Addresses are word addresses.
 A read of an unmapped address returns 0, and a write to one is ignored.
 
 =========  ===============  ======  =====================================================
 Address    Name             Access  Contents
 =========  ===============  ======  =====================================================
-0x00       ID               RO      0x484C4C02 (0x484C4C01 on revision 1)
+0x00       ID               RO      0x484C4C03 (0x484C4C02 on revision 2,
+                                    0x484C4C01 on revision 1)
 0x01       CTRL             RW      bit 0: rate select, 0 for ``clk_lnk_f``, 1 for ``clk_lnk_r``
 0x02       STATUS           RO      bit 0: link ACTIVE; bit 1: receiver in RETRY_WAIT;
                                     bit 2: replay in progress; bit 3: rate in use
 0x03       RETRY_TIMEOUT    RW      bits 9:0, link clocks, reset value 128
 0x08       ERR_CRC          RC      flits received in error
 0x09       ERR_RETRY        RC      RETRY_REQ flits sent
-0x0A       ERR_REPLAY       RC      replays started
+0x0A       ERR_REPLAY       RC      replays started, by a RETRY_REQ or by a stalled acknowledge
 0x0B       ERR_LOST         RC      flits lost at a re-initialization    
 0x0C       ERR_POISON       RC      poisoned lines delivered on the receive mesh port
 0x0D       ERR_PROTO        RC      acknowledges, retry requests or grants out of range

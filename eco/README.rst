@@ -2,11 +2,30 @@ Hobby-LL ECO 1 patches
 ======================
 
 ``make LEVEL=hobby_ll_eco1 eco-sources`` copies ``rtl/`` and ``tb/`` to
-``build/hobby_ll_eco1/src`` and applies the two patches of this folder, so
-that the released sources stay as they are. ``rtl.patch`` makes revision 2
-(Hobby-LL ECO 1, section The change). ``tb.patch`` adds the testbench cases
-below to two runs of the bench, and the ECO level's sign-off runs the patched
-copy.
+``build/hobby_ll_eco1/src`` and applies the patches of this folder, so that
+the released sources stay as they are.
+
+=========================  ==========  ====================================================
+Patch                      Applies to  Change
+=========================  ==========  ====================================================
+``rtl.patch``              ``rtl/``    ECO 1, which makes revision 2 (Hobby-LL ECO 1,
+                                       section The change)
+``revision3_rtl.patch``    ``rtl/``    the mends of revision 3, on top of ``rtl.patch``
+                                       (Hobby-LL specification, section Speed grades)
+``tb.patch``               ``tb/``     the testbench cases of ECO 1 below, in two runs of
+                                       the bench
+``revision3_tb.patch``     ``tb/``     on top of ``tb.patch``: the ID of revision 3, the
+                                       peer's replay on a stalled acknowledge and its check
+                                       of the RETRY_REQ interval, and the cases of revision
+                                       3 (Hobby-LL testbench)
+=========================  ==========  ====================================================
+
+The copy is revision 3, which both levels of release 1.5 are laid out from,
+and their sign-off runs its bench. Revision 2 is ``rtl.patch`` and
+``tb.patch`` alone, as commit bb3b490 (release 1.4) applies them. The rest of
+this document gives ECO 1's testbench cases and their results on revision 2,
+which revision 3 keeps. ``make bench-revision2`` runs revision 3's bench on
+revision 2 (Hobby-LL own checks, section Checks of the revision 3 levels).
 
 Limits through a reset
 ----------------------
@@ -15,8 +34,9 @@ Revision 2 keeps the CREDIT_LIMIT registers, RETRY_TIMEOUT and a write that
 still waits for its transfer to the link through a register reset alone. They
 reset only while ``rst_lnk_n`` and ``rst_cfg_n`` are both asserted, like the
 shadows. The ECO's test patch adds four cases and two peer checks for this,
-and keeps the twelve runs of the base bench. In the copy the ID is expected to
-read 0x484C4C02, and ``reset_cfg`` expects the limits and RETRY_TIMEOUT
+and keeps the twelve runs of the base bench. In revision 2's copy the ID is
+expected to read 0x484C4C02 (0x484C4C03 in revision 3's), and ``reset_cfg``
+expects the limits and RETRY_TIMEOUT
 written before the register reset (2, 10 and 100) where release 1.2 reads the
 reset values.
 
@@ -117,7 +137,8 @@ for the base and G12 only.
 Results of the ECO runs
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-All twelve runs of the ECO level pass on the revision 2 RTL at 0.8889 ns, in
+These are the results on revision 2 (runs 16 to 18). All twelve runs of the
+ECO level pass on the revision 2 RTL at 0.8889 ns, in
 Verilator with seeds 1 to 8 (``reset_cfg`` and ``reset_link`` also with seeds
 9 to 40) and in the four-state simulator with seeds 1 to 4. Together they take
 about 2.8 s in Verilator, against 2.6 to 2.8 s for the sixteen runs before the
@@ -171,12 +192,12 @@ Weaknesses of the ECO runs
 The ECO runs on G12 at 800 ps
 -----------------------------
 
-``hobby_ll_g12_eco1`` applies the same two patches to a copy in
+``hobby_ll_g12_eco1`` applies the same patches to a copy in
 ``build/hobby_ll_g12_eco1/src`` and runs the same bench at G12's period,
-0.8 ns, so the ID is expected to read 0x484C4C02 there too. The bench of the
-base and G12 (``tb/``) still expects 0x484C4C01. ``make
-LEVEL=hobby_ll_g12_eco1 bench-seeds`` and ``bench-seeds-4state`` ran ECO 1's
-seeds on the copy at 0.8 ns (run 18):
+0.8 ns, so the ID is expected to read as at the base grade's level there too.
+The bench of the revision 1 levels (``tb/``) still expects 0x484C4C01. On
+revision 2, ``make LEVEL=hobby_ll_g12_eco1 bench-seeds`` and
+``bench-seeds-4state`` ran ECO 1's seeds on the copy at 0.8 ns (run 18):
 
 =====================  ==========================================  ==========
 Simulator              Runs and seeds                              Passed
@@ -188,9 +209,9 @@ four-state simulator   all twelve runs at seeds 1 to 4             48 of 48
 =====================  ==========================================  ==========
 
 The four cases passed in every ``reset_cfg`` and ``reset_link`` run among
-them. ``make LEVEL=hobby_ll_g12_eco1 bench-revision1`` runs the patched bench's
-``reset_cfg`` on the released RTL, revision 1, at 0.8 ns and seed 1, and
-expects both register-reset cases to fail. They did, ``limits_cfg`` with 16
+them. At commit bb3b490, ``make LEVEL=hobby_ll_g12_eco1 bench-revision1`` runs
+the patched bench's ``reset_cfg`` on the released RTL, revision 1, at 0.8 ns
+and seed 1, and expects both register-reset cases to fail. They did, ``limits_cfg`` with 16
 errors and ``limits_cfg_pending`` with 18, and the run's own checks failed on
 the ID and on the values kept through the register reset, as at 888.9 ps. The
 first error lines of each case:
@@ -217,8 +238,8 @@ configuration, and each must fail its bench there.
 Surviving mutants in the patched copy
 -------------------------------------
 
-The mutant check of the ECO level draws from the patched copy, and the same
-four changes survive there as at the base and G12, numbered 24, 95, 107 and
+The mutant check of the ECO level draws from the patched copy. In revision
+2's copy the same four changes survive as at the base and G12, numbered 24, 95, 107 and
 109. The four patches of ``tests/mutants`` and the caught mutant of
 ``tests/mutants/faults`` apply to the copy without offset or fuzz, since
 none of them touches the lines that ``rtl.patch`` changes. ``make LEVEL=hobby_ll_eco1
@@ -259,3 +280,9 @@ above, and each second proof again found the mutant's netlist equivalent to
 the mutated copy at 2,375 of 2,375 points. The caught mutant was found
 different at ``cfg_rdata[2]`` in frame 7, in 148 s. ``make mutant-proofs``
 fails at the G12 ECO level too.
+
+No mutant proof on revision 3's copy is recorded. The four patches of
+``tests/mutants`` apply to it, two of them with offsets of 16 and 1 lines. The
+caught mutant's patch does not apply there, because ``revision3_rtl.patch``
+rewrites the access term of the register port that it edits, so ``make
+mutant-proofs-faults`` cannot run on revision 3 as it stands.
