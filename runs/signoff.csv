@@ -34,19 +34,19 @@ hobby_ll_eco1,bench_rx_line_rate_gbps,154.71
 hobby_ll_eco1,bench_tx_flit_pct,100
 hobby_ll_eco1,bench_tx_line_rate_gbps,151.83
 hobby_ll_eco1,bench_window_ns,2664
-hobby_ll_eco1,cell_area_um2,6725.45
+hobby_ll_eco1,cell_area_um2,6669.84
 hobby_ll_eco1,core_area_um2,19270.2
 hobby_ll_eco1,die_area_um2,20560.4
-hobby_ll_eco1,excepted_endpoints,41116
-hobby_ll_eco1,exceptions,53
-hobby_ll_eco1,hold_slack_ns,0.011639
-hobby_ll_eco1,max_delays_ns,19.1111
+hobby_ll_eco1,excepted_endpoints,34246
+hobby_ll_eco1,exceptions,54
+hobby_ll_eco1,hold_slack_ns,0.007041
+hobby_ll_eco1,max_delays_ns,23.1111
 hobby_ll_eco1,period_ns,0.8889
-hobby_ll_eco1,power_mw,113.26
-hobby_ll_eco1,setup_slack_ns,0.027142
-hobby_ll_eco1,synth_cells,35260
-hobby_ll_eco1,timed_endpoints,61295
-hobby_ll_eco1,wire_length_um,362612
+hobby_ll_eco1,power_mw,112.947
+hobby_ll_eco1,setup_slack_ns,0.019924
+hobby_ll_eco1,synth_cells,35318
+hobby_ll_eco1,timed_endpoints,61363
+hobby_ll_eco1,wire_length_um,367377
 hobby_ll_g12,bench_ack_latency_clk,5
 hobby_ll_g12,bench_mesh_rx_header_to_beat_clk,5
 hobby_ll_g12,bench_mesh_rx_line_clk,2
@@ -82,16 +82,16 @@ hobby_ll_g12_eco1,bench_rx_line_rate_gbps,170.24
 hobby_ll_g12_eco1,bench_tx_flit_pct,100
 hobby_ll_g12_eco1,bench_tx_line_rate_gbps,167.68
 hobby_ll_g12_eco1,bench_window_ns,2400
-hobby_ll_g12_eco1,cell_area_um2,6691.67
+hobby_ll_g12_eco1,cell_area_um2,6722.97
 hobby_ll_g12_eco1,core_area_um2,19270.2
 hobby_ll_g12_eco1,die_area_um2,20560.4
-hobby_ll_g12_eco1,excepted_endpoints,41116
-hobby_ll_g12_eco1,exceptions,53
-hobby_ll_g12_eco1,hold_slack_ns,0.007524
-hobby_ll_g12_eco1,max_delays_ns,18.9333
+hobby_ll_g12_eco1,excepted_endpoints,34246
+hobby_ll_g12_eco1,exceptions,54
+hobby_ll_g12_eco1,hold_slack_ns,0.012591
+hobby_ll_g12_eco1,max_delays_ns,22.9333
 hobby_ll_g12_eco1,period_ns,0.8
-hobby_ll_g12_eco1,power_mw,119.579
-hobby_ll_g12_eco1,setup_slack_ns,0.034034
-hobby_ll_g12_eco1,synth_cells,35260
-hobby_ll_g12_eco1,timed_endpoints,61295
-hobby_ll_g12_eco1,wire_length_um,364429
+hobby_ll_g12_eco1,power_mw,119.863
+hobby_ll_g12_eco1,setup_slack_ns,0.036273
+hobby_ll_g12_eco1,synth_cells,35318
+hobby_ll_g12_eco1,timed_endpoints,61363
+hobby_ll_g12_eco1,wire_length_um,357309
