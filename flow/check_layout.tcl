@@ -33,10 +33,29 @@ puts "check: constraints read"
 set report $::env(FLOW_REPORT_DIR)/check_setup.txt
 estimate_parasitics -placement
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $report
-if {[file size $report] > 0} {
-  set channel [open $report]
-  puts [read $channel]
-  close $channel
+
+# Keep an endpoint that only a bounded path from an asynchronous input reaches, such as the first
+# flop of a reset synchronizer that samples another domain's reset. The check lists it as having
+# no clocked arrival, but its max-delay path is timed. Every other line is a gap.
+set channel [open $report]
+set gaps {}
+foreach line [split [read $channel] "\n"] {
+  set pin [string trim $line]
+  if {$pin eq "" || [string match "Warning: There are * unconstrained endpoints." $line]} {
+    continue
+  }
+  if {[string match "  *" $line] && [llength [set found [get_pins -quiet $pin]]] == 1} {
+    set path [find_timing_paths -to $found -path_delay max]
+    if {[llength $path] == 1 && [get_property $path slack] ne "INF"} {
+      puts "check: $pin is reached only by a timed max-delay path, slack [get_property $path slack]"
+      continue
+    }
+  }
+  lappend gaps $line
+}
+close $channel
+if {[llength $gaps] > 0} {
+  puts [join $gaps "\n"]
   fail "timing setup has gaps, listed in $report"
 }
 puts "check: timing setup checked"
