@@ -524,17 +524,17 @@ Both grades keep the outline, the pins and the abstract, so either can take
 the place of the other at the chip. What G12 shares with the base and what it
 may change is given in Hobby-LL floorplan, section Speed grade G12.
 
-Revision 2 of each grade, ``hobby_ll_eco1`` for the base and
-``hobby_ll_g12_eco1`` for G12, is a functional ECO on that grade's routed
-layout. It changes only what a register reset alone does to the credit
-limits, RETRY_TIMEOUT and a pending write (section Reset of one domain), and
-the value of ID, which reads 0x484C4C02. Revision 3 adds the replay on a
+Each grade has three revisions. Revision 1 is the levels ``hobby_ll`` and
+``hobby_ll_g12``, whose ID reads 0x484C4C01. Revision 2, made by a functional
+ECO on each grade's routed layout, changes only what a register reset alone
+does to the credit limits, RETRY_TIMEOUT and a pending write (section Reset of
+one domain), and its ID reads 0x484C4C02. Revision 3 adds the replay on a
 stalled acknowledge (section Replay), the RETRY_REQ timing of section Receiver
 rules, the cross-domain reset timing of section Reset of one domain and the
-``cfg_ack`` reset rule of section Registers, and its ID reads 0x484C4C03. This
-specification describes revision 3. The levels ``hobby_ll`` and
-``hobby_ll_g12`` are revision 1, in every release that builds them, and their
-ID reads 0x484C4C01.
+``cfg_ack`` reset rule of section Registers, and its ID reads 0x484C4C03. It
+is laid out afresh for each grade, as the levels ``hobby_ll_eco1`` and
+``hobby_ll_g12_eco1``, which keep the names under which revision 2 was made.
+This specification describes revision 3.
 
 Registers
 ---------

@@ -43,3 +43,8 @@ Run 19 is release 1.4, ``make signoff`` of the four levels from a clean
 checkout, each on its own cores, with both ECO stages started on their
 starts' rebuilt routed databases. Its figures in ``runs.csv`` are the G12 ECO
 level's; the other levels repeated runs 17 and 18.
+
+Run 20 is revision 3 and release 1.5: the bench and model work on the mends,
+three layouts of each revision 3 level, the sign-off figures recorded on the
+third, and ``make signoff`` of the two revision 3 levels from a clean
+checkout. Its figures in ``runs.csv`` are the base grade's revision 3 level's.
