@@ -202,6 +202,14 @@ number 17, holds ``rst_in_n`` of ``u_both_cfg_rst_sync`` at 1 in the
 test-mode bypass of the reset synchronizer, which only scan mode uses and the
 bench never drives. No test catches it yet, and no proof was run.
 
+CI
+--
+
+``.ci/run`` from a clean clone of commit eb5be7c with an empty home folder
+exited 0 after 569 s, with all six steps passed. The first attempt, at commit
+bcc5ed0, failed its flow step on the two synchronizer D pins that only the
+reset's max-delay path reaches, which the layout check now keeps.
+
 Not run
 -------
 
