@@ -209,8 +209,8 @@ When data flits are still owed for an earlier data header, the next flit is a
 data flit, except that an HDR flit is inserted ahead of it when the previous
 flit was a data flit and either an eligible header without a line or an
 urgent credit return is waiting. After a replay, new flits resume after five
-link clocks of NULL flits, or of control flits that are due, even while data
-flits of a message are owed. A credit return of a VN0 or VN1 pool is
+NULL flits, even while data flits of a message are owed. A control flit that
+falls due then is sent in addition, one link clock more. A credit return of a VN0 or VN1 pool is
 urgent when the peer holds no granted credit of that pool and none of VNA, and
 a VNA return is urgent when the peer holds no VNA credit and no credit of at
 least one VN pool, because only then can the peer be stopped. Other credit
