@@ -449,6 +449,12 @@ Run            Result that must appear                       Fault of revision 2
 ``window``     no replay of the stalled window               the same as ``rate``
 =============  ============================================  ======================================
 
+``make bench-old-bound`` runs the ``window`` run of the revision 3 bench at
+the level's period and seed 1 with ``+timeout_bound=request``, so that case
+``ack_round_trip`` writes RETRY_TIMEOUT one above the RETRY_REQ round trip
+rather than at the bound of Hobby-LL specification, section Replay. It fails
+unless the block sends REPLAY_START on that link without errors.
+
 The hold-buffer comparison by class and the floorplan check of the final
 layout against the start belong to ECO 1's stage, and so does ``make
 bench-revision1``. They run at commit bb3b490 (Hobby-LL ECO 1).

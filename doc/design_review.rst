@@ -388,3 +388,9 @@ check that covers it. The rules of revision 3 are in the specification.
      - One entry per reset, listing only the flops that the reset clears: ``u_tx_path.*`` and ``u_rx_path.*`` for the link reset, ``u_mesh_rx.*``, ``u_mesh_tx.*`` and the mesh-side poison counters and handshakes of ``u_regs`` for the mesh reset, and the register domain's flops and clock-gate enables of ``u_regs`` for the register reset.
      - the sign-off ``crossings`` check on the placed layouts of revision 3, where it must pass, and of revision 1, where it must fail on 1,728 crossings from ``rst_lnk_n`` into ``u_mesh_rx`` and ``u_mesh_tx`` in each functional mode. On revision 1 the link reset's entry takes the link-domain flops that the mesh reset also reached, so only the ``rst_lnk_n`` half is reported.
      - covered by revision 3 (run 20)
+   * - M6
+     - ``RETRY_TIMEOUT`` is written just above the RETRY_REQ round trip, the one bound that the specification gave. The peer sends lines back to back and carries its acknowledges only in header and NULL flits, so the acknowledge of a single flit from the block waits behind six data flits. The acknowledge round trip then exceeds ``RETRY_TIMEOUT``, the block replays on a link without errors, and the peer counts the REPLAY_START in ERR_CRC.
+     - medium
+     - The specification bounds ``RETRY_TIMEOUT`` from below by the acknowledge round trip, ``2L + A + D + 2`` link clocks, from the channel and the peer's acknowledge latency and longest run of flits without an acknowledge, ``2L + 13`` between two Hobby-LL ends (Hobby-LL specification, section Replay). The RTL is unchanged.
+     - ``window`` (``ack_round_trip``) at that bound, and ``make bench-old-bound``, which must see the same case fail at the RETRY_REQ round trip plus one
+     - covered by revision 3 (run 21)

@@ -434,9 +434,14 @@ Write the same credit limits at both ends. A transmitter treats a grant that
 would raise a pool above its own limit as a protocol error, clips it and counts
 it in ERR_PROTO, so a lower limit at one end loses the difference for good.
 
-RETRY_TIMEOUT must be longer than the round trip, which is about ``2L + 10``
-link clocks for a one-way PHY and channel latency of ``L`` link clocks. The
-reset value of 128 covers ``L`` up to about 55. A latency that is fixed in
+RETRY_TIMEOUT must cover the acknowledge round trip, or the block replays on
+a link without errors. Between two Hobby-LL ends it must be at least ``2L +
+13`` link clocks, where ``L`` is the one-way latency of PHY and channel in
+link clocks, counted from the rising edge at which one end sends a flit to
+the rising edge at which the other end takes it in. Against another peer, use
+that peer's acknowledge latency and its longest run of flits without an
+acknowledge (Hobby-LL specification, section Replay). The reset value of 128
+covers ``L`` up to 57. A latency that is fixed in
 nanoseconds takes fewer link clocks in mode R, so a value chosen for mode F also
 holds in mode R. In G12 the same latency takes about 11% more link clocks in
 mode F than in the base grade.

@@ -207,7 +207,8 @@ Address    Name             Access  Reset value   Contents
                                                   ``clk_lnk_r``
 0x02       STATUS           RO      0             bit 0: link ACTIVE; bit 1: receiver in RETRY_WAIT;
                                                   bit 2: replay in progress; bit 3: rate in use
-0x03       RETRY_TIMEOUT    RW      128           bits 9:0, link clocks
+0x03       RETRY_TIMEOUT    RW      128           bits 9:0, link clocks, at least ``2L + A + D + 2``
+                                                  (Hobby-LL specification, section Replay)
 0x08       ERR_CRC          RC      0             flits received in error
 0x09       ERR_RETRY        RC      0             RETRY_REQ flits sent
 0x0A       ERR_REPLAY       RC      0             replays started, by a RETRY_REQ or by a stalled

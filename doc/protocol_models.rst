@@ -118,8 +118,9 @@ exactly as a RETRY_REQ for the oldest unacknowledged number: REPLAY_START
 with ``S`` the oldest number and ``E`` the next new number, then the flits
 ``S`` to ``E - 1``. The stall count is not modelled. The rule waits instead
 until nothing can move the end's acknowledge any more, which stands for a
-count that exceeds the round trip. That is the case when all of the
-following hold:
+count that exceeds the acknowledge round trip, as the lower bound of
+``RETRY_TIMEOUT`` in Hobby-LL specification, section Replay, requires. That
+is the case when all of the following hold:
 
 - none of the end's own HDR flits is still in the channel,
 - no flit in the channel from the peer carries an acknowledge that would move

@@ -283,6 +283,26 @@ fails the rolling CRC. A replay started by the stall is always safe. A
 receiver whose expected number differs from ``S`` treats the REPLAY_START as
 an error, enters RETRY_WAIT and asks for its expected number.
 
+The count must not reach ``RETRY_TIMEOUT`` while an acknowledge is still on
+its way, or a link without errors replays and the peer counts the
+REPLAY_START in ERR_CRC. ``RETRY_TIMEOUT`` must therefore be at least
+``2L + A + D + 2`` link clocks, where:
+
+- ``L`` is the one-way latency of PHY and channel, in link clocks from the
+  rising edge at which one end sends a flit to the rising edge at which the
+  other end takes it in (1 for two ends wired flop to flop),
+- ``A`` is the peer's acknowledge latency, in link clocks from the rising edge
+  at which it takes a flit in to the rising edge at which it sends the first
+  flit whose acknowledge covers it, while it has nothing else to send,
+- ``D`` is the longest run of flits without an acknowledge that the peer
+  sends. Data flits carry none.
+
+The 2 is the block's own: two link clocks from taking a flit in to using its
+acknowledge. A Hobby-LL end has ``A`` = 5 and ``D`` = 6 (the data flits of an
+HDR flit with a DRS and an NCB header), so between two Hobby-LL ends
+``RETRY_TIMEOUT`` must be at least ``2L + 13``. This bound is larger than the
+one of section Receiver rules, and both must hold.
+
 Receiver rules
 --------------
 

@@ -61,6 +61,7 @@ def main():
     parser.add_argument("--run", action="append", default=[],
                         help="RUN=SEEDS, such as reset_cfg=1-40; ALL=SEEDS gives every run")
     parser.add_argument("--simulate", help="four-state simulator command; without it the bench runs in Verilator")
+    parser.add_argument("--plusarg", action="append", default=[], help="extra plusarg for every run, such as +name=value")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=900, help="seconds for one run")
     parser.add_argument("--show-errors", type=int, default=0, help="print this many error lines of each failing run")
@@ -98,7 +99,7 @@ def main():
     results = []
     for run in RUNS:
         for seed in sorted(wanted.get(run, ())):
-            plusargs = [f"+test={run}", f"+period_ns={arguments.period}"]
+            plusargs = [f"+test={run}", f"+period_ns={arguments.period}"] + arguments.plusarg
             if arguments.simulate:
                 command = shlex.split(arguments.simulate) + files + ["--top", "hobby_ll_tb", "--seed", str(seed)] + plusargs
             else:
