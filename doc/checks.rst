@@ -455,6 +455,16 @@ the level's period and seed 1 with ``+timeout_bound=request``, so that case
 rather than at the bound of Hobby-LL specification, section Replay. It fails
 unless the block sends REPLAY_START on that link without errors.
 
+``make pair-ack-bound`` (``scripts/run_ack_bound.py``) checks the same bound
+between two blocks of the level's RTL, wired through a channel of flops,
+``tests/pair/hobby_ll_ack_bound_tb.sv``. One end sends DRS and NCB lines back
+to back, and the other sends a single header now and then while its header
+ready opens in bursts, so that its sequenced flits are often alone on the
+link. Over channels of 7 and 2 link clocks (L = 8 and 3) and four seeds of
+30,000 link clocks each, no run may replay at RETRY_TIMEOUT = ``2L + 13``, and
+every run must replay at ``2L + 12``. Each run reads ERR_REPLAY and ERR_CRC at
+both ends and checks every message once and in order.
+
 The hold-buffer comparison by class and the floorplan check of the final
 layout against the start belong to ECO 1's stage, and so does ``make
 bench-revision1``. They run at commit bb3b490 (Hobby-LL ECO 1).

@@ -412,8 +412,9 @@ the ``make signoff`` of commit bb3b490.
 Only what follows synthesis may differ. ``flow/settings.tcl`` and
 ``flow/settings_backend.tcl`` read ``flow/levels/LEVEL.tcl`` last, and that
 file may change the threshold assignment, the placement and repair margins,
-the tree settings and the M5 and M6 straps. The base's file changes nothing,
-and each revision 3 level reads its grade's file as it is.
+the tree settings and the M5 and M6 straps. The base's file changes nothing.
+Each revision 3 level reads its grade's file, and G12's revision 3 then drops
+the root delay buffers.
 
 =============================================  ===========  ===============================
 Setting                                        Base         G12
@@ -423,9 +424,10 @@ link paths taken to SLVT once the trees stand  none         within 40 ps of the 
 setup repair margin at the tree stage          0            10 ps
 paths taken to SLVT in the ECO                 none         within 5 ps, on the sign-off
                                                             parasitics
-tree settings                                  section      the base's, and one BUFx4 SLVT
-                                               Clock trees  between each of the link and
-                                                            mesh root gates and its tree
+tree settings                                  section      the base's. Revision 1 adds one
+                                               Clock trees  BUFx4 SLVT between each of the
+                                                            link and mesh root gates and
+                                                            its tree
 M5 and M6 straps                               section      the base's
                                                Power grid
 =============================================  ===========  ===============================
@@ -454,6 +456,9 @@ lie under the obstruction and away from the M7 pins, so they change neither
 the LEF nor the base. The G12 layout drops 2.87% (20.1 mV) at 119.6 mW,
 0.13% under the limit and outside that band, so G12 keeps the base's grid.
 
-The buffer after each root gate brings the link and mesh trees of G12 to the
-base's mean arrival. Without it they came about 10 ps early at SS (Hobby-LL
-clocking, reset and test, section Mean clock arrival).
+On revision 1 the buffer after each root gate brings the link and mesh trees
+of G12 to the base's mean arrival. Without it they came about 10 ps early at
+SS (Hobby-LL clocking, reset and test, section Mean clock arrival). Revision 3
+of G12 has no such buffer. With it, its mesh tree arrived 19.7 ps and its
+link tree up to 11.5 ps later than the base's at SS, and without it both lie
+within 10 ps of the base's (``flow/levels/hobby_ll_g12_eco1.tcl``).

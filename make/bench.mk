@@ -22,3 +22,9 @@ bench-seeds-4state: $(if $(IS_ECO),eco-sources)
 	@test -n "$(BENCH_PERIOD_NS)" || { echo "$@: LINK_F_PERIOD_PS ('$(LINK_F_PERIOD_PS)') is no period in ps"; exit 1; }
 	python3 scripts/run_bench.py --rtl $(CHECK_RTL) --tb $(BENCH_TB) --period $(BENCH_PERIOD_NS) \
 	  --simulate "$(SIMULATE_4STATE)" $(addprefix --run ,$(BENCH_4STATE_SEEDS)) --show-errors 5 --out $(BENCH_SEEDS_DIR)/four_state
+
+# Two blocks of the level's RTL over a channel of 7 and of 2 link clocks: no replay at RETRY_TIMEOUT 2L + 13,
+# and a replay in every run one link clock below it
+.PHONY: pair-ack-bound
+pair-ack-bound: $(if $(IS_ECO),eco-sources)
+	taskset -c $(BENCH_CORES) python3 scripts/run_ack_bound.py --rtl $(CHECK_RTL) --out $(CHECK_DIR)/ack_bound
