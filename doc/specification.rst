@@ -303,6 +303,11 @@ HDR flit with a DRS and an NCB header), so between two Hobby-LL ends
 ``RETRY_TIMEOUT`` must be at least ``2L + 13``. This bound is larger than the
 one of section Receiver rules, and both must hold.
 
+The bound covers a link without errors. While the peer replays, the
+acknowledges of its replayed flits are ignored, so a replay longer than
+``RETRY_TIMEOUT`` allows can let the count expire. The replay that follows is
+safe like any other, and the peer may count its REPLAY_START as an error.
+
 Receiver rules
 --------------
 

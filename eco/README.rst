@@ -16,11 +16,12 @@ Patch                      Applies to  Change
                                        the bench
 ``revision3_tb.patch``     ``tb/``     on top of ``tb.patch``: the ID of revision 3, the
                                        peer's replay on a stalled acknowledge and its check
-                                       of the RETRY_REQ interval, and the cases of revision
-                                       3 (Hobby-LL testbench)
+                                       of the RETRY_REQ interval, a channel latency, the
+                                       cases of revision 3, ``ack_round_trip`` and the
+                                       reset in test mode (Hobby-LL testbench)
 =========================  ==========  ====================================================
 
-The copy is revision 3, which both levels of release 1.5 are laid out from,
+The copy is revision 3, which both levels of release 1.6 are laid out from,
 and their sign-off runs its bench. Revision 2 is ``rtl.patch`` and
 ``tb.patch`` alone, as commit bb3b490 (release 1.4) applies them. The rest of
 this document gives ECO 1's testbench cases and their results on revision 2,
