@@ -232,7 +232,7 @@ check that covers it.
      - medium
      - The mean arrival of the G12 link and mesh trees stays within 10 ps of the base's at SS and at FF. The clock check prints both levels' figures, and Hobby-LL integration gives them.
      - ``make check-arrivals`` on both layouts
-     - closed: the first G12 layout came 10.1 ps early at SS; one buffer after each root gate brought it to +1.5 to +5.6 ps (run 13)
+     - closed: the first G12 layout came 10.1 ps early at SS; one buffer after each root gate brought revision 1 to +1.5 to +5.6 ps (run 13). Revision 3 of G12 came +19.7 ps late with that buffer and -4.9 to +6.9 ps without it (runs 20 and 21)
    * - G3
      - A synthesis at 800 ps with 2% more cell area raises the starting utilization to about 52.6%, outside the floorplan check's half point, and the outline of a drop-in cannot grow.
      - low
@@ -393,4 +393,4 @@ check that covers it. The rules of revision 3 are in the specification.
      - medium
      - The specification bounds ``RETRY_TIMEOUT`` from below by the acknowledge round trip, ``2L + A + D + 2`` link clocks, from the channel and the peer's acknowledge latency and longest run of flits without an acknowledge, ``2L + 13`` between two Hobby-LL ends (Hobby-LL specification, section Replay). The RTL is unchanged.
      - ``window`` (``ack_round_trip``) at that bound, and ``make bench-old-bound``, which must see the same case fail at the RETRY_REQ round trip plus one
-     - covered by revision 3 (run 21)
+     - closed: ``ack_round_trip`` passes at the bound and fails at the old one, and two blocks replay at ``2L + 12`` and never at ``2L + 13`` (run 21)

@@ -325,9 +325,10 @@ files of the hand-off give, or the port budgets do not hold. The Liberty models 
 The latest sinks come from the project's own clock-tree check on each grade's
 revision 1 layout with the sign-off command's parasitics, run 12 in runs/ for
 the base and run 13 for G12. In ``shift`` the three base trees end within
-19 ps of each other at SS. The revision 3 levels are laid out afresh with the
-same tree settings, and the clock paths in the timing models of the level that
-you build with are the ones to match.
+19 ps of each other at SS. The revision 3 levels are laid out afresh, G12's
+without the delay buffer after its link and mesh root gates, and the clock
+paths in the timing models of the level that you build with are the ones to
+match.
 
 The mean arrivals of the block's link and mesh trees are given below. Those
 of a G12 level are held within 10 ps of the base grade's level of the same
@@ -338,17 +339,17 @@ clock arrival), so trees balanced to the base grade serve either grade.
 Tree, mode                         Base, SS / FF      G12, SS / FF
                                    (ps)               (ps)
 =================================  =================  =================
-link, ``func_f``                   255.7 / 156.3      257.7 / 157.8
-link, ``func_r``                   255.7 / 156.6      261.3 / 160.0
-mesh, ``func_f`` and ``func_r``    240.9 / 147.3      244.3 / 149.6
+link, ``func_f``                   271.0 / 169.9      266.6 / 165.0
+link, ``func_r``                   270.2 / 170.5      266.9 / 165.6
+mesh, ``func_f`` and ``func_r``    230.6 / 142.7      237.5 / 146.7
 =================================  =================  =================
 
-The figures come from the project's own clock check on the revision 1 final
-layouts with the sign-off command's parasitics (run 13 in runs/). The register tree of G12
-arrives later than the base's, by 23.4 ps at SS (251.4 against 228.0 ps) and
-11.9 ps at FF. No rule holds it to the base, because the register port's
-budgets are 2.0 ns of a 5.0 ns period, but a register network balanced to the
-base sees that shift.
+The figures come from the project's own clock check on the revision 3 final
+layouts with the sign-off command's parasitics (run 21 in runs/). The register
+tree of G12 arrives 2.2 ps earlier than the base's at SS (215.2 against
+217.4 ps) and 2.4 ps earlier at FF. No rule holds it to the base, because the
+register port's budgets are 2.0 ns of a 5.0 ns period, but a register network
+balanced to the base sees that shift.
 
 Both link clocks must run while either is selected, during reset included. The
 switch's synchronizers run on both, and a change of rate cannot finish while

@@ -48,3 +48,9 @@ Run 20 is revision 3 and release 1.5: the bench and model work on the mends,
 three layouts of each revision 3 level, the sign-off figures recorded on the
 third, and ``make signoff`` of the two revision 3 levels from a clean
 checkout. Its figures in ``runs.csv`` are the base grade's revision 3 level's.
+
+Run 21 is release 1.6: the lower bound of RETRY_TIMEOUT checked in the bench
+and between two blocks, the reset in test mode, G12's revision 3 laid out
+without its root delay buffers, and ``make signoff`` of the two revision 3
+levels from a clean checkout with an empty build folder. Its figures in
+``runs.csv`` are the base grade's revision 3 level's.
