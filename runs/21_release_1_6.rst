@@ -86,7 +86,7 @@ file's null period for it, and the design files of both levels now give
 With both cases, all twelve runs passed at seeds 1 and 2 at both periods,
 ``make bench-seeds`` passed 160 of 160 runs at each level, and ``make
 bench-seeds-4state`` with seed 1 passed all twelve runs in the four-state
-simulator at 888.9 ps. ``make LEVEL=hobby_ll_eco1 mutant-proofs`` ran the
+simulator at each level's period. ``make LEVEL=hobby_ll_eco1 mutant-proofs`` ran the
 four older survivors on revision 3, and each ended undecided after about
 880 s of its 900 s budget.
 
