@@ -422,7 +422,7 @@ link up as follows at both of its ends:
 3. Write CREDIT_LIMIT for each pool that should differ from its reset value.
    For every class ``c``, the limits of pools ``c``, ``6 + c`` and 12 must add up
    to at most 21, the size of a receive header region.
-4. Write RETRY_TIMEOUT if the round trip needs more than 128 link clocks.
+4. Write RETRY_TIMEOUT if its lower bounds (below) exceed 128 link clocks.
 5. Write 1 to CTRL bit 0 if the PHY starts in mode R.
 6. Release ``rst_lnk_n`` and ``rst_mesh_n``, in either order.
 7. Read STATUS until bit 0 (link ACTIVE) is set.
@@ -436,16 +436,19 @@ would raise a pool above its own limit as a protocol error, clips it and counts
 it in ERR_PROTO, so a lower limit at one end loses the difference for good.
 
 RETRY_TIMEOUT must cover the acknowledge round trip, or the block replays on
-a link without errors. Between two Hobby-LL ends it must be at least ``2L +
-13`` link clocks, where ``L`` is the one-way latency of PHY and channel in
-link clocks, counted from the rising edge at which one end sends a flit to
-the rising edge at which the other end takes it in. Against another peer, use
-that peer's acknowledge latency and its longest run of flits without an
-acknowledge (Hobby-LL specification, section Replay). The reset value of 128
-covers ``L`` up to 57. A latency that is fixed in
-nanoseconds takes fewer link clocks in mode R, so a value chosen for mode F also
-holds in mode R. In G12 the same latency takes about 11% more link clocks in
-mode F than in the base grade.
+a link without errors, and the round trip from a RETRY_REQ to its
+REPLAY_START, or one error brings a run of repeated requests and replays.
+Between two Hobby-LL ends the first is the larger, and RETRY_TIMEOUT must be
+at least ``2L + 13`` link clocks, where ``L`` is the one-way latency of PHY and
+channel in link clocks, counted from the rising edge at which one end sends a
+flit to the rising edge at which the other end takes it in. Against another
+peer, use that peer's acknowledge latency, its longest run of flits without an
+acknowledge and its REPLAY_START latency (Hobby-LL specification, sections
+Replay and Receiver rules), and write at least the larger of the two bounds
+given there. The reset value of 128 covers ``L`` up to 57. A latency that is
+fixed in nanoseconds takes fewer link clocks in mode R, so a value chosen for
+mode F also holds in mode R. In G12 the same latency takes about 11% more link
+clocks in mode F than in the base grade.
 
 To change the rate of a running link:
 

@@ -208,7 +208,8 @@ Address    Name             Access  Reset value   Contents
 0x02       STATUS           RO      0             bit 0: link ACTIVE; bit 1: receiver in RETRY_WAIT;
                                                   bit 2: replay in progress; bit 3: rate in use
 0x03       RETRY_TIMEOUT    RW      128           bits 9:0, link clocks, at least ``2L + A + D + 2``
-                                                  (Hobby-LL specification, section Replay)
+                                                  and ``2L + R + 3`` (Hobby-LL specification,
+                                                  sections Replay and Receiver rules)
 0x08       ERR_CRC          RC      0             flits received in error
 0x09       ERR_RETRY        RC      0             RETRY_REQ flits sent
 0x0A       ERR_REPLAY       RC      0             replays started, by a RETRY_REQ or by a stalled
@@ -390,6 +391,8 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - Both apply, so the count becomes count + returned - debited. The pick of that clock tests the count held before the return.
    * - a grant that would raise a pool above the transmitter's own limit
      - The grant is clipped to the limit and counted in ERR_PROTO.
+   * - a RETRY_REQ and the acknowledge of the same flit
+     - Both are tested against the window held before the flit. A RETRY_REQ in the window sets the oldest unacknowledged number to its ``S``, and the acknowledge then moves nothing. A RETRY_REQ outside the window starts no replay, and an acknowledge in the window is then taken. The flit counts one protocol error if either lies outside the window.
    * - a RETRY_REQ or an acknowledge due while new flits wait
      - Both come ahead of new flits. The RETRY_REQ is sent in the next free header-flit slot of the output once the block is ACTIVE.
    * - a CREDIT_LIMIT or RETRY_TIMEOUT write acknowledged just before a register reset alone

@@ -107,8 +107,9 @@ Cover                                       Case
 
 The retry timeout is modelled as a request that may repeat only once the
 previous request and any REPLAY_START answering it have left both channels.
-This is the specification's requirement that the timeout exceed the round
-trip. Setting ``TIMEOUT_AFTER_RTT`` to false lets the request repeat at any
+This stands for the lower bound of Hobby-LL specification, section Receiver
+rules, ``2L + R + 3`` link clocks, which keeps the timeout longer than the
+round trip from a RETRY_REQ to its REPLAY_START. Setting ``TIMEOUT_AFTER_RTT`` to false lets the request repeat at any
 time in RETRY_WAIT (target ``early-timeout``).
 
 Both ends replay on a stalled acknowledge. The rule *acknowledge stall
@@ -293,8 +294,9 @@ Errors in INIT with ``seen`` set
   block is ACTIVE (see the second counterexample).
 
 Retry timeout
-  The requirement that ``RETRY_TIMEOUT`` exceed the round trip is kept, and
-  the specification now gives the reason (see the third counterexample).
+  ``RETRY_TIMEOUT`` must be at least ``2L + R + 3`` link clocks (Hobby-LL
+  specification, section Receiver rules), which exceeds the round trip from a
+  RETRY_REQ to its REPLAY_START (see the third counterexample).
 
 Timing of the stall replay
   The stall count restarts whenever the acknowledge moves, so the model lets
@@ -367,10 +369,14 @@ Retry timeout shorter than the round trip
   allowed to repeat at any time (target ``early-timeout``) the run found no
   error in 30.7 million states and did not finish within 300 seconds, so the
   target fails with *did not finish* and no longer shows a reason for the
-  requirement. Testbench case ``retry_req_repeat_after_lost_replay_start``:
-  with RETRY_TIMEOUT just above the round trip, corrupt a REPLAY_START.
-  Check that the request repeats once, the replay completes, and ERR_PROTO
-  stays 0. Setting RETRY_TIMEOUT below the round trip is not supported.
+  requirement. What a shorter timeout costs on the block is throughput, not
+  data: each restarted REPLAY_START is an error at a receiver that has passed
+  its ``S``, so requests and replays can follow one another for as long as the
+  peer has traffic, and the model's properties do not measure that. Testbench
+  case ``retry_req_repeat_after_lost_replay_start``: with RETRY_TIMEOUT at the
+  bound of section Receiver rules, corrupt a REPLAY_START. Check that the
+  request repeats once, the replay completes, and ERR_PROTO stays 0. Setting
+  RETRY_TIMEOUT below that bound is not supported.
 
 Vanished last flit
   Without the stall replay (target ``no-stall-replay``), the liveness property

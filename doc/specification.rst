@@ -300,8 +300,9 @@ REPLAY_START in ERR_CRC. ``RETRY_TIMEOUT`` must therefore be at least
 The 2 is the block's own: two link clocks from taking a flit in to using its
 acknowledge. A Hobby-LL end has ``A`` = 5 and ``D`` = 6 (the data flits of an
 HDR flit with a DRS and an NCB header), so between two Hobby-LL ends
-``RETRY_TIMEOUT`` must be at least ``2L + 13``. This bound is larger than the
-one of section Receiver rules, and both must hold.
+``RETRY_TIMEOUT`` must be at least ``2L + 13``. That is larger than the bound
+of section Receiver rules, ``2L + 11`` between two Hobby-LL ends, and both
+must hold.
 
 The bound covers a link without errors. While the peer replays, the
 acknowledges of its replayed flits are ignored, so a replay longer than
@@ -347,10 +348,16 @@ RETRY_WAIT therefore leave the transmit pins at least ``RETRY_TIMEOUT`` link
 clocks apart, plus the few clocks from the timer's expiry to the slot.
 
 A repeated request restarts the peer's replay, so ``RETRY_TIMEOUT`` must be
-longer than the round trip from a RETRY_REQ leaving to its REPLAY_START
-arriving. With a shorter timeout the peer restarts a replay whose flits the
-receiver has already taken, and the acknowledges of those flits free
-retry-buffer entries that the restarted replay still has to send.
+at least ``2L + R + 3`` link clocks. Here ``L`` is as in section Replay, and
+``R`` is the peer's time from the rising edge at which it takes a RETRY_REQ in
+to the rising edge at which it sends its REPLAY_START (8 for a Hobby-LL end).
+The 3 is the block's own: the timer starts when the packer takes the request,
+before the request reaches the pins, and a REPLAY_START ends RETRY_WAIT only
+after the receive pipeline. With a shorter timeout the timer can expire before
+the block has acted on a REPLAY_START that arrived in time, and the repeated
+request leaves after the receiver has returned to NORMAL. The peer restarts its replay, the receiver, which has
+passed ``S`` by then, takes the restarted REPLAY_START as an error and asks
+again, and this can repeat for as long as the peer has traffic.
 
 A RETRY_REQ and any acknowledge have priority over new flits, so a raised
 request goes out ahead of new traffic.

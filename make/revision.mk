@@ -55,8 +55,8 @@ bench-revision2: eco-sources
 	    || { echo "$@: run $$run did not fail with /$$pattern/ on revision 2"; exit 1; }; \
 	  echo "$@: run $$run fails on revision 2 with /$$pattern/"; done
 
-# The revision 3 bench's ack_round_trip case with RETRY_TIMEOUT at the RETRY_REQ round trip plus one, the
-# lower bound before the acknowledge round trip was counted: the block must replay on a link without errors
+# The revision 3 bench's ack_round_trip case with RETRY_TIMEOUT at the RETRY_REQ round trip plus one, which
+# leaves out the acknowledge round trip: the block must replay on a link without errors
 OLD_BOUND_DIR = $(CHECK_DIR)/bench_old_bound
 OLD_BOUND_EXPECT ?= 'case.ack_round_trip:.channel.latency.[0-9]+:.block.sent.REPLAY_START.from.[0-9]+.on.a.link.without.errors'
 
@@ -67,8 +67,8 @@ bench-old-bound: eco-sources
 	@if taskset -c $(BENCH_CORES) python3 scripts/run_bench.py --rtl $(CHECK_RTL) --tb $(ECO_SOURCES)/tb \
 	    --period $(BENCH_PERIOD_NS) --run window=1 --plusarg +timeout_bound=request --show-errors 10 \
 	    --out $(OLD_BOUND_DIR)/runs > $(OLD_BOUND_DIR)/run.log 2>&1; then \
-	  cat $(OLD_BOUND_DIR)/run.log; echo "$@: the case passed at the old bound"; exit 1; fi
+	  cat $(OLD_BOUND_DIR)/run.log; echo "$@: the case passed at the RETRY_REQ round trip plus one"; exit 1; fi
 	@cat $(OLD_BOUND_DIR)/run.log
 	@grep -Eq $(OLD_BOUND_EXPECT) $(OLD_BOUND_DIR)/runs/window_1.log \
 	  || { echo "$@: the window run did not fail with /$(OLD_BOUND_EXPECT)/"; exit 1; }
-	@echo "$@: the block replays on a link without errors at the old bound"
+	@echo "$@: the block replays on a link without errors at the RETRY_REQ round trip plus one"
