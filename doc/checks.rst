@@ -460,10 +460,24 @@ between two blocks of the level's RTL, wired through a channel of flops,
 ``tests/pair/hobby_ll_ack_bound_tb.sv``. One end sends DRS and NCB lines back
 to back, and the other sends a single header now and then while its header
 ready opens in bursts, so that its sequenced flits are often alone on the
-link. Over channels of 7 and 2 link clocks (L = 8 and 3) and four seeds of
-30,000 link clocks each, no run may replay at RETRY_TIMEOUT = ``2L + 13``, and
-every run must replay at ``2L + 12``. Each run reads ERR_REPLAY and ERR_CRC at
-both ends and checks every message once and in order.
+link. ``clk_lnk_f`` runs at the level's period, 888 ps at the base grade and
+800 ps at G12. Over channels of 7 and 2 link clocks (L = 8 and 3) and four
+seeds of 30,000 link clocks each, no run may replay at RETRY_TIMEOUT = ``2L +
+13``, and every run must replay at ``2L + 12``. Each run reads ERR_REPLAY and
+ERR_CRC at both ends and checks every message once and in order.
+
+``make pair-request-bound`` runs the same bench for the bound of Hobby-LL
+specification, section Receiver rules. End A keeps RETRY_TIMEOUT at ``2L +
+13``, and end B writes ``2L + 11``, which is ``2L + R + 3`` with a Hobby-LL
+peer's ``R`` of 8. End A sends single headers, so end B's own acknowledge bound
+is lower and does not decide. The bench corrupts the first sequenced flit to
+end B at or after link clock 2,000 + 1,000 x seed, runs 10,000 link clocks of
+traffic and checks every message once and in order. At ``2L + 11`` every run
+must end with one flit in error and one RETRY_REQ at end B, one replay at end
+A, and no error or request at end A; end A must send its REPLAY_START 8 link
+clocks after it takes the RETRY_REQ in, counted at its pins. At ``2L + 10``
+every run must fail with repeated RETRY_REQ flits from end B, and a run that
+fails for another reason fails the target.
 
 The hold-buffer comparison by class and the floorplan check of the final
 layout against the start belong to ECO 1's stage, and so does ``make

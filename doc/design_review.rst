@@ -394,3 +394,9 @@ check that covers it. The rules of revision 3 are in the specification.
      - The specification bounds ``RETRY_TIMEOUT`` from below by the acknowledge round trip, ``2L + A + D + 2`` link clocks, from the channel and the peer's acknowledge latency and longest run of flits without an acknowledge, ``2L + 13`` between two Hobby-LL ends (Hobby-LL specification, section Replay). The RTL is unchanged.
      - ``window`` (``ack_round_trip``) at that bound, and ``make bench-old-bound``, which must see the same case fail at the RETRY_REQ round trip plus one
      - closed: ``ack_round_trip`` passes at the bound and fails at the old one, and two blocks replay at ``2L + 12`` and never at ``2L + 13`` (run 21)
+   * - M7
+     - ``RETRY_TIMEOUT`` lies between the RETRY_REQ round trip and two link clocks above it, against a peer whose REPLAY_START latency ``R`` makes that bound larger than the acknowledge bound of M6. The repeat timer expires before the block has acted on a REPLAY_START that arrived in time, and the repeated request restarts the peer's replay after the receiver has passed its ``S``. The receiver takes the restarted REPLAY_START as an error and asks again, and this repeats for as long as the peer has traffic, so one error cuts the receive rate.
+     - low
+     - The specification bounds ``RETRY_TIMEOUT`` from below by ``2L + R + 3`` link clocks, where ``R`` is 8 for a Hobby-LL end and the 3 is the block's own, ``2L + 11`` between two Hobby-LL ends (Hobby-LL specification, section Receiver rules). The RTL is unchanged.
+     - ``make pair-request-bound``: two blocks, one corrupted flit, and end B's ``RETRY_TIMEOUT`` at ``2L + 11``, where one RETRY_REQ must follow, and at ``2L + 10``, where the requests must repeat; end A's REPLAY_START latency must be 8
+     - closed: one request at ``2L + 11`` and repeated requests at ``2L + 10`` in every run, at both levels' periods, with ``R`` of 8 (run 22)

@@ -54,3 +54,8 @@ and between two blocks, the reset in test mode, G12's revision 3 laid out
 without its root delay buffers, and ``make signoff`` of the two revision 3
 levels from a clean checkout with an empty build folder. Its figures in
 ``runs.csv`` are the base grade's revision 3 level's.
+
+Run 22 has no layout: the RETRY_REQ bound of RETRY_TIMEOUT checked between two
+blocks, and the two-block bench run at each level's link clock period. Its
+row in ``runs.csv`` leaves the layout columns empty, and the sign-off figures
+stay those of run 21.

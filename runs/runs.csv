@@ -30,3 +30,4 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,synth_cell_area_um2,time,no
 19_release_1_4,full sign-off of all four levels (release),34.0,0.0,7.5,0 after incremental global route,0,5340.8,2026-12-22 01:18,make signoff from a clean checkout of bb3b490 in 225 min: hobby_ll and hobby_ll_g12 SIGNOFF PASS with --release (31 passed each) and hobby_ll_eco1 and hobby_ll_g12_eco1 SIGNOFF PASS with --release (32 passed each); ECOs from the rebuilt routed databases with 186/185 added 67/67 removed 0 moved or resized 693/694 nets rerouted; 55 hand-off files equal in 64 comparisons; own checks fault cases and final proofs pass at all four; memory peak 38.4 GB; figures are the G12 ECO level's
 20_release_1_5,full sign-off of both revision 3 levels (release),19.9,0.0,7.0,0 after incremental global route,0,5352.0,2026-12-23 00:51,revision 3 laid out afresh from the patched RTL in three layouts per level (reset path to cfg_ack bound; core frozen at 3631 x 364); make signoff of 97590ac in 86 min: hobby_ll_eco1 and hobby_ll_g12_eco1 SIGNOFF PASS with --release (31 passed each); hand-off files equal; own checks fault cases and final proofs pass; check-arrivals at G12 fails (mesh +19.7 ps; link +11.5 ps against 10 ps) and stands in tb/pending; figures are the base grade level's
 21_release_1_6,full sign-off of both revision 3 levels (release),19.9,0.0,7.0,0 after incremental global route,0,5352.0,2026-12-23 06:09,RETRY_TIMEOUT bound 2L + A + D + 2 stated in the specification with RTL unchanged; ack_round_trip case and two-block bench (no replay at 2L + 13 and a replay at 2L + 12); reset in test mode catches mutant 17; G12 laid out without root delay buffers (arrivals -4.9 to +6.9 ps); make signoff of 1b79428 from an empty build folder in 101 min: hobby_ll_eco1 and hobby_ll_g12_eco1 SIGNOFF PASS with --release (31 passed each); hand-off files equal; own checks fault cases final proofs and check-arrivals pass; figures are the base grade level's
+22_retry_request_bound,bench runs only (no layout),,,,,,,2026-12-23 07:20,RETRY_TIMEOUT bound 2L + R + 3 of section Receiver rules stated in the specification with RTL unchanged; make pair-request-bound: one RETRY_REQ at 2L + 11 and repeated requests at 2L + 10 in every run with R of 8; make pair-ack-bound at each level's period (888 and 800 ps) passes; layout and sign-off figures are run 21's

@@ -1,4 +1,4 @@
-// Acknowledge bound between two blocks
+// Acknowledge bound and RETRY_REQ bound between two blocks
 module hobby_ll_ack_bound_tb;
   import hll_pkg::*;
 
@@ -17,6 +17,14 @@ module hobby_ll_ack_bound_tb;
   int open_clocks = 60;
   int drain_limit = 20000;
 
+  // RETRY_REQ bound: with +corrupt_at, the first sequenced flit to end B at or after that link
+  // clock is corrupted, end B writes +retry_timeout_b (default +retry_timeout), and the run checks
+  // that one error gives one RETRY_REQ and one replay. End A sends single headers, so end B's
+  // stall count is not the bound that decides.
+  longint corrupt_at = 0;
+  int retry_timeout_b = 0;
+  localparam int HOBBY_LL_R = 8;
+
   logic clk_lnk_f = 1'b0;
   logic clk_lnk_r = 1'b0;
   logic clk_mesh = 1'b0;
@@ -26,11 +34,14 @@ module hobby_ll_ack_bound_tb;
   logic rst_mesh_n = 1'b0;
   logic rst_cfg_n = 1'b0;
 
-  // clocks, with the mesh and register clock phases drawn from the seed
+  // clocks, with the mesh and register clock phases drawn from the seed. The half period of
+  // clk_lnk_f comes from +link_f_half_ps, 444 ps for the base grade and 400 ps for G12.
+  int link_f_half_ps = 444;
   /* verilator lint_off ZERODLY */
   initial begin
+    void'($value$plusargs("link_f_half_ps=%d", link_f_half_ps));
     #(137ps);
-    forever #(444ps) clk_lnk_f = ~clk_lnk_f;
+    forever #(link_f_half_ps * 1ps) clk_lnk_f = ~clk_lnk_f;
   end
 
   initial begin
@@ -154,6 +165,11 @@ module hobby_ll_ack_bound_tb;
   int worst_lone_flits [2] = '{0, 0};
   int replay_starts [2] = '{0, 0};
   longint first_replay_cycle = -1;
+  int retry_reqs [2] = '{0, 0};
+  bit corrupted = 1'b0;
+  longint corrupted_cycle = -1;
+  longint request_in_cycle [2] = '{-1, -1};
+  int replay_latency [2] = '{-1, -1};
 
   always @(negedge clk_lnk_f) begin
     logic [FLIT_W-1:0] flit;
@@ -174,6 +190,25 @@ module hobby_ll_ack_bound_tb;
       phy_rx_flit[1 - e] = channel[e][read_slot][FLIT_W-1:0];
     end
 
+    // corrupt one sequenced flit on its way to end B
+    if (corrupt_at > 0 && !corrupted && cycle >= corrupt_at && phy_rx_valid[END_B] &&
+        (!phy_rx_flit[END_B][F_KIND] || phy_rx_flit[END_B][F_TYPE_HI:F_TYPE_LO] == TYPE_HDR)) begin
+      phy_rx_flit[END_B][3] = ~phy_rx_flit[END_B][3];
+      corrupted = 1'b1;
+      corrupted_cycle = cycle;
+      $display("ack_bound: link clock %0d: corrupted a sequenced flit to end B", cycle);
+    end
+
+    // RETRY_REQ flits taken in, for the REPLAY_START latency R. A flit on the receive pins at this
+    // falling edge is taken in at the next rising edge, and a flit on the transmit pins left at the
+    // rising edge before, so R is the difference of the two falling edges less one.
+    for (int e = 0; e < 2; e++) begin
+      if (phy_rx_valid[e] && phy_rx_flit[e][F_KIND] && phy_rx_flit[e][F_TYPE_HI:F_TYPE_LO] == TYPE_RETRY_REQ &&
+          request_in_cycle[e] < 0) begin
+        request_in_cycle[e] = cycle;
+      end
+    end
+
     // flits leaving at this link clock
     for (int e = 0; e < 2; e++) begin
       if (phy_tx_valid[e] === 1'b1) begin
@@ -187,7 +222,16 @@ module hobby_ll_ack_bound_tb;
           end
           measuring = 1'b0;
         end
-        if (flit[F_KIND] && flit_type == TYPE_RETRY_REQ) measuring = 1'b0;
+        if (flit[F_KIND] && flit_type == TYPE_REPLAY_START && request_in_cycle[e] >= 0 && replay_latency[e] < 0) begin
+          replay_latency[e] = int'(cycle - request_in_cycle[e] - 1);
+          $display("ack_bound: end %s sends REPLAY_START %0d link clocks after taking a RETRY_REQ in", end_name(e),
+                   replay_latency[e]);
+        end
+        if (flit[F_KIND] && flit_type == TYPE_RETRY_REQ) begin
+          measuring = 1'b0;
+          retry_reqs[e]++;
+          $display("ack_bound: link clock %0d: end %s sends a RETRY_REQ", cycle, end_name(e));
+        end
         if (!flit[F_KIND] || flit_type == TYPE_HDR) begin
           lone[e][next_seq[e]] = (oldest[e] == next_seq[e]);
           send_cycle[e][next_seq[e]] = cycle;
@@ -483,8 +527,10 @@ module hobby_ll_ack_bound_tb;
     void'($value$plusargs("gap_max=%d", gap_max));
     void'($value$plusargs("hold=%d", hold_clocks));
     void'($value$plusargs("open=%d", open_clocks));
-    $display("ack_bound: channel %0d link clocks each way, L %0d, RETRY_TIMEOUT %0d (2L + 13 is %0d), %0d link clocks of traffic",
-             channel_clocks, latency, retry_timeout, 2 * latency + 13, run_clocks);
+    void'($value$plusargs("corrupt_at=%d", corrupt_at));
+    if (!$value$plusargs("retry_timeout_b=%d", retry_timeout_b)) retry_timeout_b = retry_timeout;
+    $display("ack_bound: channel %0d link clocks each way, L %0d, RETRY_TIMEOUT %0d (2L + 13 is %0d), %0d link clocks of traffic, clk_lnk_f period %0d ps",
+             channel_clocks, latency, retry_timeout, 2 * latency + 13, run_clocks, 2 * link_f_half_ps);
 
     // hold every reset, then release the register and mesh domains
     repeat (20) @(negedge clk_cfg);
@@ -495,7 +541,11 @@ module hobby_ll_ack_bound_tb;
     // set the timeout at both ends while their link domains are in reset
     for (int e = 0; e < 2; e++) begin
       cfg_expect(e, REG_ID, 32'h484C4C03, "ID");
-      cfg_write_reg(e, REG_RETRY_TIMEOUT, retry_timeout);
+      cfg_write_reg(e, REG_RETRY_TIMEOUT, e == END_B ? retry_timeout_b : retry_timeout);
+    end
+    if (corrupt_at > 0) begin
+      $display("ack_bound: end B RETRY_TIMEOUT %0d (2L + R + 3 is %0d with R %0d), one flit to end B corrupted at link clock %0d or later",
+               retry_timeout_b, 2 * latency + HOBBY_LL_R + 3, HOBBY_LL_R, corrupt_at);
     end
     repeat (4) @(negedge clk_cfg);
     @(negedge clk_lnk_f);
@@ -511,7 +561,7 @@ module hobby_ll_ack_bound_tb;
     if (!(status[0][0] && status[1][0])) begin
       fail($sformatf("link not ACTIVE, STATUS %h and %h", status[0], status[1]));
     end
-    for (int e = 0; e < 2; e++) cfg_expect(e, REG_RETRY_TIMEOUT, retry_timeout, "RETRY_TIMEOUT");
+    for (int e = 0; e < 2; e++) cfg_expect(e, REG_RETRY_TIMEOUT, e == END_B ? retry_timeout_b : retry_timeout, "RETRY_TIMEOUT");
     $display("ack_bound: both ends read ACTIVE at link clock %0d", cycle);
 
     // run traffic
@@ -552,17 +602,40 @@ module hobby_ll_ack_bound_tb;
       cfg_read(e, REG_ERR_REPLAY, err_replay[e]);
       cfg_read(e, REG_ERR_CRC, err_crc[e]);
       cfg_read(e, REG_ERR_RETRY, err_retry[e]);
-      if (err_replay[e] != 0) fail($sformatf("end %s replayed %0d times", end_name(e), err_replay[e]));
-      if (err_crc[e] != 0) fail($sformatf("end %s counted %0d flits in error", end_name(e), err_crc[e]));
+      if (corrupt_at == 0) begin
+        if (err_replay[e] != 0) fail($sformatf("end %s replayed %0d times", end_name(e), err_replay[e]));
+        if (err_crc[e] != 0) fail($sformatf("end %s counted %0d flits in error", end_name(e), err_crc[e]));
+      end
       if (err_replay[e] != replay_starts[e]) begin
         $display("ack_bound: note, end %s ERR_REPLAY %0d against %0d REPLAY_START flits at its pins", end_name(e),
                  err_replay[e], replay_starts[e]);
       end
     end
 
+    // one corrupted flit: one error and one RETRY_REQ at end B, one replay at end A, and end A's
+    // REPLAY_START latency as the specification gives it
+    if (corrupt_at > 0) begin
+      if (!corrupted) fail("no sequenced flit to end B was corrupted");
+      if (err_crc[END_B] != 1) fail($sformatf("end B counted %0d flits in error, expected 1", err_crc[END_B]));
+      if (err_retry[END_B] != 1 || retry_reqs[END_B] != 1) begin
+        fail($sformatf("end B sent %0d RETRY_REQ flits (ERR_RETRY %0d) for one corrupted flit, expected 1", retry_reqs[END_B],
+                       err_retry[END_B]));
+      end
+      if (err_replay[END_A] != 1) fail($sformatf("end A replayed %0d times, expected 1", err_replay[END_A]));
+      if (err_crc[END_A] != 0 || err_replay[END_B] != 0 || retry_reqs[END_A] != 0) begin
+        fail($sformatf("end A counted %0d flits in error and sent %0d RETRY_REQ flits, end B replayed %0d times, expected none",
+                       err_crc[END_A], retry_reqs[END_A], err_replay[END_B]));
+      end
+      if (replay_latency[END_A] != HOBBY_LL_R) begin
+        fail($sformatf("end A sent its REPLAY_START %0d link clocks after taking the RETRY_REQ in, expected %0d",
+                       replay_latency[END_A], HOBBY_LL_R));
+      end
+    end
+
     passed = (errors == 0);
     summary = $sformatf("ack_bound: c %0d L %0d RETRY_TIMEOUT %0d clocks %0d", channel_clocks, latency, retry_timeout,
                         run_clocks);
+    if (corrupt_at > 0) summary = {summary, $sformatf(" B %0d R %0d", retry_timeout_b, replay_latency[END_A])};
     for (int e = 0; e < 2; e++) begin
       summary = {summary, $sformatf(" | %s replay %0d crc %0d retry %0d, longest wait %0d, lone flits %0d,", end_name(e),
                                     err_replay[e], err_crc[e], err_retry[e], longest_wait[e], lone_flits[e]),
